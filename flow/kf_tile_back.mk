@@ -31,7 +31,14 @@ tile-views: $(foreach corner,$(TILE_CORNERS),$(TILE_VIEWS)/kf_tile_$(corner).lib
 # CLOCK TREE AND ROUTING
 $(eval $(call tile_stage,4_cts.odb,cts,3_place.odb,flow/kf_tile/cts.tcl))
 $(eval $(call tile_stage,5_1_grt.odb,grt,4_cts.odb,flow/kf_tile/global_route.tcl))
-$(eval $(call tile_stage,5_route.odb,route,5_1_grt.odb,flow/kf_tile/detail_route.tcl))
+# Detailed routing is most of the run and scales with threads, so it gets more of them. The
+# count is part of the stage's stamp, since results repeat only at a fixed count.
+TILE_ROUTE_THREADS ?= 10
+$(TILE_BUILD)/route.inputs.sha: private TILE_THREADS = $(TILE_ROUTE_THREADS)
+$(TILE_BUILD)/5_route.odb: $(TILE_BUILD)/route.inputs.sha $(TILE_BUILD)/5_1_grt.odb
+	TILE_BUILD=$(TILE_BUILD) TILE_THREADS=$(TILE_ROUTE_THREADS) openroad -no_init -no_splash -exit \
+	  -threads $(TILE_ROUTE_THREADS) flow/kf_tile/detail_route.tcl > $(TILE_BUILD)/logs/route.log 2>&1 \
+	  || { tail -20 $(TILE_BUILD)/logs/route.log; exit 1; }
 $(eval $(call tile_stage,6_final.odb,final,5_route.odb,flow/kf_tile/finish.tcl))
 $(TILE_BUILD)/6_final.def $(TILE_BUILD)/6_final.v $(TILE_BUILD)/6_final.spef: $(TILE_BUILD)/6_final.odb ;
 
