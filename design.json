@@ -62,7 +62,7 @@
   "data": [
    "tests/cases"
   ],
-  "seconds": 58,
+  "seconds": 71,
   "timescale": "1ns/1ps",
   "plusargs": [
    "+test=workload",
@@ -74,6 +74,7 @@
    "+test=core_reset",
    "+test=apb_reset",
    "+test=collide",
+   "+test=corners",
    "+test=commit_word",
    "+test=commit_threshold"
   ]

@@ -1,5 +1,6 @@
 include = "signoff/kf_block.limits.toml"
 design = "design.json"
+patience = 4
 
 [vars]
 tile_views = "build/kf_tile/views"

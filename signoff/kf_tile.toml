@@ -1,5 +1,6 @@
 include = "signoff/kf_tile.limits.toml"
 design = "designs/kf_tile.json"
+patience = 2
 
 [files]
 synth = "build/kf_tile/1_synth.v"

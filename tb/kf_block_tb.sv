@@ -133,7 +133,7 @@ module kf_block_tb;
   logic [64:0] frame_words [0:MAX_BEATS];
   logic [63:0] expect_words [0:2 * MAX_GOOD];
   logic [63:0] const_words [0:256];
-  logic [31:0] meta [0:15];
+  logic [31:0] meta [0:MAX_GOOD + 15];        // run parameters, then per-candidate values
   int          beat_count;
   int          good_count;
   int          const_count;
@@ -160,7 +160,7 @@ module kf_block_tb;
       expect_words[i] = '0;
     for (int i = 0; i <= 256; i++)
       const_words[i] = '0;
-    for (int i = 0; i < 16; i++)
+    for (int i = 0; i < MAX_GOOD + 16; i++)
       meta[i] = '0;
     $readmemh({prefix, "_frames.hex"}, frame_words);
     $readmemh({prefix, "_expected.hex"}, expect_words);
@@ -1224,6 +1224,52 @@ module kf_block_tb;
     apb_expect(STATUS, 32'h0);
   endtask
 
+  // CORNER CASES OF THE FIT
+  // Each case is sent once for every tile, after a THRESHOLD write of its level that cases of
+  // equal level share. The write waits until the FIFO is seen empty, so that every copy before it
+  // was sent with the old level. While the tiles are busy, the copies of the next case are
+  // dispatched as the copies of the last one finish, and those all take the same time, so one
+  // case still reaches every tile.
+  task automatic test_corners();
+    int          copies;
+    int          sent;
+    int          groups;
+    int          last;
+    logic [31:0] level;
+    logic [31:0] status;
+    copies = int'(meta[3]);
+    program_constants();
+    ready_percent = 100;
+    finder_spacing = 0;
+    finder_gap_percent = 0;
+    sent = 0;
+    groups = 0;
+    for (int first = 0; first < good_count; first = last + 1) begin
+      level = meta[4 + first];
+      last = first;
+      while (last + 1 < good_count && meta[5 + last] == level)
+        last++;
+
+      // every copy so far out of the FIFO
+      wait_accepted(sent);
+      status = '1;
+      while (status[5:0] != 0)
+        apb_read(STATUS, status);
+
+      apb_write(THRESHOLD, level);
+      for (int i = first; i <= last; i++)
+        for (int c = 0; c < copies; c++)
+          finder_queue.push_back(good_frame[i]);
+      sent += (last - first + 1) * copies;
+      groups++;
+    end
+    wait_idle();
+    $display("%0d cases in %0d copies each, %0d threshold writes", good_count, copies, groups);
+    apb_expect(THRESHOLD, level, 32'hFFFF);
+    apb_expect(STATUS, 32'h0);
+    check_counters();
+  endtask
+
   // CORE RESET AGAINST A COMPLETED WRITE
   localparam real APB_PERIOD_NS = 10.0;
 
@@ -1498,6 +1544,7 @@ module kf_block_tb;
       "core_reset": test_core_reset();
       "apb_reset": test_apb_reset();
       "collide": test_collide();
+      "corners": test_corners();
       "commit_word": test_commit(1'b1);
       "commit_threshold": test_commit(1'b0);
       default: fail($sformatf("unknown test %s", test));

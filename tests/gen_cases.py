@@ -274,7 +274,7 @@ def tile_cases():
     slots += [("five", None, default, False), ("four", None, default, False)]
     tile_run("slots", 109, slots)
 
-    tile_corners("corners", 113)
+    return tile_corners("corners", 113)
 
 
 # CORNER CASES
@@ -881,13 +881,16 @@ def tile_corners(name, seed):
     const_words = model.random_const_words(rng)
     cases, pool, case_events = make_corners(rng, const_words)
     records = []
+    corners = []
     for cand, variances, event, extra in cases:
         _, trace = model.fit(cand, 0xFFFF, variances)
         levels = {trace["worst_chi"], max(trace["worst_chi"] - 1, 0), extra} - {None}
         for threshold in sorted(levels):
             records.append(tile_case(rng, cand, variances, threshold, event[0]))
+        corners.append((cand, variances, sorted(levels)))
     write_hex(f"tile_{name}.hex", [len(records)] + [word for record in records for word in record], 16)
     print_corner_counts(f"tile_{name}", cases, pool, case_events)
+    return corners
 
 
 # BLOCK CASES
@@ -908,7 +911,7 @@ def good(cand):
     return [(data, int(index == 7)) for index, data in enumerate(model.cand_beats(cand))]
 
 
-def block_run(name, seed, etas, plan, bad_share=0.0, all_words=False, bad_lengths=None):
+def block_run(name, seed, etas, plan, bad_share=0.0, bad_lengths=None):
     """plan: list of (kind, layer, threshold) per good candidate, in acceptance order.
 
     bad_lengths: per good candidate, the lengths of the malformed frames sent ahead of it.
@@ -948,10 +951,7 @@ def block_run(name, seed, etas, plan, bad_share=0.0, all_words=False, bad_length
         if beat0 != expect[2 * number] | (number & 63) or beat1 != expect[2 * number + 1]:
             raise SystemExit(f"{name}: result {number} disagrees with the model")
 
-    if all_words:
-        used = list(range(128))
-    else:
-        used = sorted({8 * eta + slot for eta in etas for slot in range(8)})
+    used = sorted({8 * eta + slot for eta in etas for slot in range(8)})
     beats = [(last << 64) | data for frame in frames for data, last in frame]
     write_hex(f"block_{name}_frames.hex", [len(beats)] + beats, 17)
     write_hex(f"block_{name}_expected.hex", [len(plan)] + expect, 16)
@@ -1005,7 +1005,7 @@ def block_cases():
     write_meta("framing", [info["good"], info["bad"], info["refits"]])
 
     plan = mix(rng, 10, {"clean": 60, "outlier": 40})
-    info = block_run("registers", 204, [0, 15], plan, bad_share=0.3, all_words=True)
+    info = block_run("registers", 204, [0, 15], plan, bad_share=0.3)
     write_meta("registers", [info["good"], info["bad"], info["refits"]])
 
     # phase A and C at the default threshold, phase B at 200.0
@@ -1035,10 +1035,94 @@ def block_cases():
     write_meta("collide", [info["good"], info["bad"], info["refits"], 32, 32, 32, 64])
 
 
+def pack_corners(corners, sectors):
+    """Eta sector and layer slots for each corner case, so that one constants table gives every case
+    the variances that the tile run gave it.
+
+    A sector and curvature bin hold eight variances, one for each slot. A case takes the slots that
+    already hold its values and free ones for the rest, so stubs of equal variance share a slot. Slot
+    and sector select the variances and take no other part in the fit. Returns the cases that found
+    room, as (candidate, variances, thresholds), and the variances by sector, bin and slot.
+    """
+    cells = collections.defaultdict(dict)
+    placed = []
+    for cand, variances, thresholds in corners:
+        curvature = model.curvature_bin(cand.curv)
+        for eta in sectors:
+            cell = cells[eta, curvature]
+            slot_of = {value: slot for slot, value in cell.items()}
+            new = sorted(set(variances) - set(slot_of))
+            free = [slot for slot in range(8) if slot not in cell]
+            if len(new) > len(free):
+                continue
+            for value, slot in zip(new, free):
+                cell[slot] = value
+                slot_of[value] = slot
+            moved = copy_candidate(cand)
+            moved.eta = eta
+            for stub, value in zip(moved.stubs, variances):
+                stub.slot = slot_of[value]
+            placed.append((moved, variances, thresholds))
+            break
+    return placed, cells
+
+
+def block_corners(name, seed, corners, sectors, copies):
+    """The tile's corner cases through the block at their own thresholds. The bench sends each one
+    copies times in a row, so that as many tiles fit it."""
+    rng = random.Random(seed)
+    const_words = model.random_const_words(rng)
+    placed, cells = pack_corners(corners, sectors)
+    used = set()
+    for (eta, curvature), cell in cells.items():
+        for slot, value in cell.items():
+            index = 8 * eta + slot
+            const_words[index] &= ~(1023 << (10 * curvature))
+            const_words[index] |= value << (10 * curvature)
+            used.add(index)
+
+    # one good frame for each case and threshold, in order of threshold so that equal ones follow
+    # each other and share a register write
+    records = sorted(((threshold, number) for number, (_, _, levels) in enumerate(placed)
+                      for threshold in levels))
+    frames = []
+    expect = []
+    thresholds = []
+    for threshold, number in records:
+        cand, variances, _ = placed[number]
+        if model.variances_for(cand, const_words) != variances:
+            raise SystemExit(f"{name}: case {number} does not get its variances from the table")
+        frames.append(good(cand))
+        beats, _, _ = expected(cand, const_words, threshold)
+        expect += beats
+        thresholds.append(threshold)
+
+    reference = model.block_run(frames, const_words, thresholds)
+    for number, (beat0, beat1) in enumerate(reference["results"]):
+        if beat0 != expect[2 * number] | (number & 63) or beat1 != expect[2 * number + 1]:
+            raise SystemExit(f"{name}: result {number} disagrees with the model")
+
+    beats = [(last << 64) | data for frame in frames for data, last in frame]
+    write_hex(f"block_{name}_frames.hex", [len(beats)] + beats, 17)
+    write_hex(f"block_{name}_expected.hex", [len(frames)] + expect, 16)
+    const = [len(used)]
+    for index in sorted(used):
+        const += [index, const_words[index]]
+    write_hex(f"block_{name}_const.hex", const, 16)
+    refits = sum((beat0 >> 6) & 1 for beat0 in expect[0::2])
+    write_meta(name, [len(frames), 0, refits, copies] + thresholds)
+    print(f"block_{name}: {len(placed)} of {len(corners)} corner cases, {len(frames)} results, "
+          f"{len(used)} constants words, {len(set(thresholds))} thresholds")
+
+
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
-    tile_cases()
+    corners = tile_cases()
     block_cases()
+
+    # Each constants word costs three register writes, so the run takes the cases that fit four
+    # eta sectors, smoother sums first as the tile run orders them.
+    block_corners("corners", 210, corners, range(4), 16)
 
 
 if __name__ == "__main__":
