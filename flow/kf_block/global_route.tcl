@@ -36,7 +36,9 @@ global_route -congestion_iterations 64 -congestion_report_file $reports/grt_cong
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 10
+# Legalising the hold buffers and routing them again cost a scan path 12.8 ps at FF on the
+# trial block (+10.1 ps at repair, -2.8 ps after), so hold is repaired to 20 ps here.
+repair_timing -hold -hold_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
