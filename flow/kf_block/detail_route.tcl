@@ -19,9 +19,11 @@ detailed_route \
 set handle [open $reports/route_drc.rpt]
 set violations [regexp -all -line {^\s*violation type:} [read $handle]]
 close $handle
+# A routed block with violations still goes on to fill and GDS, so that the sign-off run sees
+# it; the sign-off's routing and drc checks then fail on them.
 if {$violations > 0} {
-  write_db $::env(BLOCK_DIR)/5_route_failed.odb
-  error "detail route: $violations violations left, see $reports/route_drc.rpt"
+  puts "detail route: WARNING $violations violations left, see $reports/route_drc.rpt"
+} else {
+  puts "detail route: no violations"
 }
-puts "detail route: no violations"
 write_db $::env(BLOCK_DIR)/5_route.odb

@@ -20,11 +20,13 @@ detailed_route -output_drc $build/reports/route_drc.rpt -output_maze $build/logs
 set handle [open $build/reports/route_drc.rpt]
 set violations [regexp -all -line {^\s*violation type:} [read $handle]]
 close $handle
+# A routed tile with violations still goes on to fill, GDS and its views, so that the whole
+# flow and the sign-off run see it; the sign-off's routing and drc checks then fail on them.
 if {$violations > 0} {
-  write_db $build/5_route_failed.odb
-  error "detail route: $violations violations left, see $build/reports/route_drc.rpt"
+  puts "detail route: WARNING $violations violations left, see $build/reports/route_drc.rpt"
+} else {
+  puts "detail route: no violations"
 }
-puts "detail route: no violations"
 
 # ANTENNAS
 # The kit's technology LEF states no antenna rule, so this check has nothing to find here; it

@@ -36,7 +36,7 @@ tile's bench has since gained a run for the corners of the fit arithmetic, and i
 
 Open: the tile's detailed route, GDS and views; the block on the routed tile's views through
 GDS; the full sign-off of each level; IR drop; flat timing; the block's scan shift and clock
-tree checks on routed data; the block's mutant bar (21 of 30 against 26);
+tree checks on routed data; the block's mutant bar (24 of 30 against 26, a listed miss);
 RTL freeze, which waits for the full pass.
 
 | target (specification) | limit | measured | run |
@@ -44,8 +44,8 @@ RTL freeze, which waits for the full pass.
 | tile bench latency, first beat in to last result beat out | at most 384 cycles | 345 (323 with a free result slot) | `signoff --only bench`, kf_tile, RTL 4b7343f |
 | block candidate interval at saturation | at most 24 cycles | 14.81 | `signoff --only bench`, kf_block, `test=workload` |
 | block latency at the sustained rate | at most 448 cycles | 360 | `signoff --only bench`, kf_block, `test=sustained` |
-| coverage, lines and branches | at least 90% | tile 99.88% and 99.82%, block 99.91% and 99.71% | `signoff --only coverage` |
-| mutants caught | 26 of 30, 14 of 20 in control | tile 28 of 30, 20 of 20 in control; block 21 of 30 (misses), 16 of 20 in control | `signoff --only mutants`; `signoff/pending` |
+| coverage, lines and branches | at least 90% | tile 99.88% and 99.82%, block 99.91% and 99.86% | `signoff --only coverage` |
+| mutants caught | 26 of 30, 14 of 20 in control | tile 28 of 30, 20 of 20 in control; block 24 of 30 (miss, see `signoff/pending`), 16 of 20 in control | `signoff --only mutants`; `signoff/pending` |
 | clk_core 943 ps at SS, block | slack >= 0 | +28.6 ps after global route, hold -2.8 ps at FF, on the tile's global-route models (estimate) | runs/block_clock_tree.rst, trial C |
 | clk_core 943 ps at SS, tile | slack >= 0 | +22.0 ps at placement, +7.3 ps after the clock tree, +7.2 ps after global route | runs/tile_place_scatter.rst, runs/tile_back.rst |
 | hold at SS and FF, tile | slack >= 0 | +19.7 ps at SS, +4.5 ps at FF after global route | runs/tile_back.rst |
@@ -78,7 +78,12 @@ smoother gain that the scattering fix needs (DR-21), and the design stays at 16 
   common release from reset gives and no logic checks.
 - The multiplier takes a product's upper bits from the unshifted sum, which is right only
   because every raw product in the schedule has a shift of 0.
-- The block bench's runs take about 59 s together, over the 40 s that keeps the mutant and
+- Six block mutants survive (24 of 30 against a bar of 26) after three rounds of directed
+  runs: a covariance sign bit that no drawn candidate makes negative, the clock gate's
+  scan-only SE pin, two multiplier internals that no corner case reaches, the APB request-word
+  enable (visible only if PADDR moved during an access), and a determinant's low bit stuck at 1,
+  which changes no result for any reachable determinant. Each is in `signoff/pending`.
+- The block bench's runs take about 71 s together, over the 40 s that keeps the mutant and
   gate-level runs short.
 - A missing stub's scattering is placed at the last radius before it, which overestimates its
   noise at later layers on purpose.
