@@ -14,7 +14,9 @@ foreach sdc $sdc_func {
 
 # FILL
 # Plain fillers only: decap cells placed after routing can break spacing to the wires.
-filler_placement $fillers
+# Each Vt has its own fillers, since a gap takes the implant of the cells beside it: the
+# settings' LVT fillers and their SLVT twins.
+filler_placement [concat $fillers {FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}]
 check_placement -verbose
 global_connect
 
