@@ -2,15 +2,17 @@ include = "signoff/kf_block.limits.toml"
 design = "design.json"
 patience = 4
 
+# The build folders can be named on the command line (-D block_build=...) to judge a trial copy.
 [vars]
+block_build = "build/kf_block"
 tile_views = "build/kf_tile/views"
 tile_lef = "build/kf_tile/views/kf_tile.lef"
 tile_report = "build/signoff/kf_tile/report.json"
 
 [files]
-synth = "build/kf_block/1_synth.v"
-odb = "build/kf_block/6_final.odb"
-gds = "build/kf_block/6_final.gds"
+synth = "$block_build/1_synth.v"
+odb = "$block_build/6_final.odb"
+gds = "$block_build/6_final.gds"
 
 [[mode]]
 name = "func"

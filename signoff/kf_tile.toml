@@ -2,10 +2,14 @@ include = "signoff/kf_tile.limits.toml"
 design = "designs/kf_tile.json"
 patience = 2
 
+# The build folder can be named on the command line (-D tile_build=...) to judge a trial copy.
+[vars]
+tile_build = "build/kf_tile"
+
 [files]
-synth = "build/kf_tile/1_synth.v"
-odb = "build/kf_tile/6_final.odb"
-gds = "build/kf_tile/6_final.gds"
+synth = "$tile_build/1_synth.v"
+odb = "$tile_build/6_final.odb"
+gds = "$tile_build/6_final.gds"
 
 [[mode]]
 name = "func"

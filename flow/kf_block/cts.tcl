@@ -42,7 +42,8 @@ proc clock_buffer {name master x y input_net {type CLOCK}} {
   set cell [[ord::get_db] findMaster $master]
   set inst [odb::dbInst_create $::block $cell $name]
   [$inst findITerm A] connect $input_net
-  set output [odb::dbNet_create $::block $name]
+  # A netlist may not give a net and a cell one name, so the output net takes a suffix.
+  set output [odb::dbNet_create $::block ${name}_net]
   $output setSigType $type
   [$inst findITerm Y] connect $output
   $inst setLocation [expr {$x - [$cell getWidth] / 2}] [expr {$y - [$cell getHeight] / 2}]
