@@ -37,8 +37,11 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100
 # Legalising the hold buffers and routing them again cost a scan path 12.8 ps at FF on the
-# trial block (+10.1 ps at repair, -2.8 ps after), so hold is repaired to 20 ps here.
-repair_timing -hold -hold_margin 20
+# trial block (+10.1 ps at repair, -2.8 ps after). With a 20 ps margin the next trial read
+# +6.4 ps at FF after global route and -7.0 ps after extraction (res_ready into the collector),
+# since the global-route estimate sets the wires' delay higher than extraction does (setup at
+# SS went from +2.1 to +66.1 ps). Hold is therefore repaired to 35 ps here.
+repair_timing -hold -hold_margin 35
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
