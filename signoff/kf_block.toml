@@ -61,8 +61,8 @@ reason = "four-phase request and acknowledge between clk_apb and clk_core"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_bridge.request_word*", "u_regs.response_data*"]
-reason = "held by the sender while its request or acknowledge is high, and taken only after the synchronized handshake"
+from = ["u_bridge.request_word*", "u_bridge.request_write", "u_bridge.request_data*", "u_regs.response_data*", "u_regs.response_error"]
+reason = "loaded with the request or the acknowledge and held by the sender while it is high, and taken only after the synchronized handshake"
 
 [[crossing]]
 scheme = "reset"
@@ -76,3 +76,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the top's flops stitched into the nine chains by the flow after placement"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "APB addresses bytes and every register is a 32-bit word, so the two low address bits select nothing"
