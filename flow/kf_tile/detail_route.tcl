@@ -2,6 +2,7 @@ source flow/kf_tile/settings.tcl
 source flow/kf_tile/settings_backend.tcl
 source flow/common/strict_log.tcl
 source flow/common/checks.tcl
+source flow/kf_tile/band_check.tcl
 set_thread_count $threads
 source flow/common/libraries.tcl
 
@@ -14,6 +15,8 @@ if {![grt::have_routes]} {
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$clock_max_layer
 detailed_route -output_drc $build/reports/route_drc.rpt -output_maze $build/logs/route_maze.log \
   -droute_end_iter $route_end_iteration -verbose 1
+# The routing takes hours, so it is kept before any check can stop the stage.
+write_db $build/5_route.unchecked.odb
 
 # CHECKS
 # The router writes one entry for each violation it could not clear.
@@ -34,4 +37,4 @@ if {$violations > 0} {
 check_antennas -report_file $build/reports/route_antennas.rpt
 check_band route
 
-write_db $build/5_route.odb
+file rename -force $build/5_route.unchecked.odb $build/5_route.odb
