@@ -111,5 +111,39 @@ floorplan check passes. The tree is as in trial B (tile pins 290.4 to 292.7 ps a
 registers at about 522.9 ps). After global route, with no overflow: setup +28.6 ps at SS,
 hold +12.8 ps at SS and -2.8 ps at FF, 8,495 cells in the top.
 
-Not run on any trial: detailed route to the end, extraction, GDS (the trials' tile views have
-no layout), sign-off.
+Trial D, to the end of routing
+------------------------------
+
+The committed block flow (``make kf_block-final``, four threads, its own build folder), on the
+tile's global-route views of the third tile run: an abstract from the global-route database,
+which equals the one from the filled copy line for line, and Liberty at SS and FF written from
+the global-route database with global-route parasitics, one corner a session. The hold margin
+of global route was 20 ps.
+
+- After global route: setup +2.1 ps at SS (``cand_valid`` into the candidate FIFO, through a
+  hold buffer on the port), hold +19.5 ps at SS and +6.4 ps at FF, 9,225 cells in the top.
+- Detailed route: 6,160 violations after the first pass, 100 part way through the second, and
+  none at the end, in about 1.5 hours on four threads.
+- After fill and extraction: setup +66.1 ps at SS, hold +22.7 ps at SS and -7.0 ps at FF
+  (``res_ready`` into ``u_collector.result_sent``, 7 endpoints, -19.7 ps in all). Global route's
+  estimate set the wires slower than extraction does, so setup gained 64 ps and FF hold lost
+  13.4 ps. Hold is now repaired to 35 ps at global route.
+- ``signoff run --only`` on a copy, with the tile's global-route views: structure, crossings,
+  placement, macros, grid, routing, antenna, lvs, corners, parasitics, electrical, sdc,
+  constrained and exceptions gave no failure beyond the three below; the deck was stopped
+  with 17 of its 510 windows done, to free memory for the tile's router; power and drop need the
+  tile's own sign-off report and did not run.
+
+  - Yosys refused the netlist: ``Cannot add cell `\clksram_0' because a signal with the same
+    name was already created``. The flow's placed clock and reset buffers gave their output
+    nets their own names. Those nets now take a ``_net`` suffix; the copy was renamed by a
+    scratch script for this trial.
+  - 186 crossings were not listed: the request's write flag and data and the response's error
+    bit, which the bridge and the register block load and hold with the word index and the
+    response data. They now join that qualified crossing. ``apb_paddr[1:0]`` are listed as
+    unread, as the port table of the specification states.
+  - Hold -6.8 ps at FF, as above, and one register clock pin (``u_regs.frame_errors[18]``)
+    with a 79 ps slew at TT against 60 ps, 26 um below its leaf buffer. Not yet traced further.
+
+Not run on any trial: GDS with the routed tile's layout, the deck to the end, drop, a complete
+sign-off.

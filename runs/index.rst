@@ -129,3 +129,24 @@ and fix of each change.
      - not run
      - top only
      - `block_clock_tree <block_clock_tree.rst>`__, trial C
+   * - T7
+     - kf_tile
+     - detailed route, 0 violations after nine passes; lost to a missing source in the stage's
+       own check, run again
+     - +7.2 (global route)
+     - 0
+     - +4.5 (global route)
+     - 0
+     - 0 (router)
+     - not read
+     - `tile_back <tile_back.rst>`__, third run
+   * - BD
+     - kf_block
+     - filled and extracted, on the tile's global-route views (estimate)
+     - +66.1
+     - 0
+     - -7.0
+     - 0
+     - 0 (router)
+     - 215,243.6 (top cells and tiles' outlines)
+     - `block_clock_tree <block_clock_tree.rst>`__, trial D

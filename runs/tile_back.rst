@@ -233,3 +233,100 @@ this tile are not in it.
 the north third of the west and east edges, the M6 band over the middle third with no strap
 in it, and the register, clock and scan pins on the south edge. It was drawn by
 ``flow/common/picture.tcl`` from the global-route database and scaled to 400 pixels wide.
+
+Third run, rebuilt on a new machine
+===================================
+
+The build folder was empty, so the tile was rebuilt from the committed files with
+``make tile-views tile-route-picture`` (eight threads a stage, ten for detailed route). Every
+figure up to global route equals the second run's: 43,586 cells synthesized, +22.0 ps and
+57.52% at placement, +7.3 ps after the tree, +7.2 ps, hold +19.7 ps at SS and +4.5 ps at FF,
+48,772 cells and 63.35% after global route. Synthesis to global route took 48 minutes.
+
+Detailed route to the end
+-------------------------
+
+Ten threads, with a block trial at four threads and sign-off trials beside it. The router
+cleared every violation in nine passes, from 13:36 to 16:55 by the clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - kind
+     - violations after
+     - minutes
+     - memory (GB)
+   * - 0
+     - first route
+     - 20,447
+     - 25.6
+     - 13.9
+   * - 1
+     - optimization
+     - 6,105
+     - 41.1
+     - 15.9
+   * - 2
+     - optimization
+     - 5,463
+     - 40.9
+     - 16.4
+   * - 3
+     - optimization
+     - 373
+     - 30.8
+     - 16.6
+   * - 4
+     - optimization
+     - 42
+     - 12.6
+     - 16.4
+   * - 5
+     - guides tiles
+     - 17
+     - 3.3
+     - 16.4
+   * - 6
+     - guides tiles
+     - 17
+     - 2.0
+     - 16.4
+   * - 7
+     - stubborn tiles
+     - 1
+     - about 36
+     - up to 39.8
+   * - 8
+     - stubborn tiles
+     - 0
+     - not read
+     - not read
+
+The stubborn-tiles pass took the router's memory from 16 GB to 39.8 GB on a 47 GB machine with
+no swap; a sign-off trial beside it was stopped and a swap file added so that the router was not
+killed. The next run of this stage should have the machine to itself, or swap.
+
+The stage then stopped at its own band check (``invalid command name "check_band"``): the
+script had never reached its end before, and did not source ``band_check.tcl``. The routed
+database had not been written, so the route was lost. The script now sources the check, and
+writes the routed database before any check can stop it. The route was started again at the
+same thread count, from which the same result is expected.
+
+Stages after the route, tried on a copy of the global-route database
+--------------------------------------------------------------------
+
+Since no run had reached them, the finish, view, abstract and GDS steps were run on a copy of
+the global-route database in a scratch folder while the router worked:
+
+- Filling stopped at once with ``DPL-0050 No fillers found for SLVTN``: the placer fills each
+  gap with the Vt of its neighbours, and only LVT fillers were named. The stage now names the
+  SLVT fillers too.
+- The abstract from that copy equals the global-route abstract, line for line: pins and
+  obstructions do not change with routing, and the M6 band is open in both.
+- The GDS streamed with every cell matched. The Liberty step ran without parasitics.
+- ``signoff run --only structure,crossings,placement,macros,grid,drc`` on that copy passed
+  each of those checks. The deck ran on 36 of the die's 128 windows and took 51 minutes on
+  one core; 64,009 markers lay in rules that stock blocks also break (the supply grid's stacked
+  vias, ``V2.M3.AUX.2`` and ``V4.M5.AUX.2`` for the most part), and none elsewhere. Power and
+  drop need extracted wires and could not run on it.
