@@ -457,10 +457,37 @@ Every tile port is registered, so a hop is the neighbour's clock-to-output, its 
 the channel wire and the input buffer, within one cycle. The budgets count from the mean clock
 arrival at the tile's registers.
 
-.. note::
+The tile's constraints (``constraints/kf_tile_ports.sdc``) give every chain, reset and scan
+port these budgets, counted from the mean clock arrival at the tile's registers, with 28 ps of
+setup and 8 ps of hold uncertainty and 5% derates on cells and wires:
 
-   Placeholder: the input and output delay figures of the tile's ports (maximum at SS, minimum
-   at FF) and their derivation are inserted here from the tile's constraints.
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - maximum (SS)
+     - minimum (FF)
+     - derivation
+   * - chain, reset and scan inputs
+     - 370 ps
+     - -25 ps
+     - the neighbour launches at most 350 ps after the clock and the channel and tap skew add
+       up to 20 ps; the minimum leaves 45 ps of hold margin below the neighbour's 20 ps
+   * - chain and scan outputs
+     - 565 ps
+     - -20 ps
+     - the rest of the 943 ps cycle after the neighbour's input budget, less its setup
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+The block is built on the tile's views from global route (``make tile-views-grt``): the
+abstract, which equals the routed tile's line for line since pins and obstructions are fixed
+at the floorplan, and Liberty at SS and FF with global-route parasitics. The block can so be
+placed and routed while the tile routes. It is signed off, and its flat timing read, on the
+routed tile's views: GDS, abstract, and Liberty at SS, TT and FF from the extracted tile, each
+corner written in a session of its own and without the ports' driving cell. The block's hold
+margin at global route (35 ps) covers the difference between the two sets of views.
 
 Vt rules
 --------

@@ -3,9 +3,12 @@ TILE_TOP_RTL        ?= rtl/kf_tile.sv
 BLOCK_RTL       ?= $(filter-out $(TILE_TOP_RTL),$(shell tclsh flow/common/rtl_files.tcl rtl kf_block kf_tile)) \
                    $(BLOCK_DIR)/kf_tile_ports.sv
 TILE_DIR        ?= $(or $(TILE_BUILD),build/kf_tile)
-TILE_LEF        ?= $(TILE_DIR)/views/kf_tile.lef
-TILE_LIB_SLOW   ?= $(TILE_DIR)/views/kf_tile_SS.lib
-BLOCK_THREADS   ?= 8
+# The block is built on the tile's global-route views, so that it can be placed and routed
+# while the tile routes (the abstract equals the routed tile's), and is signed off on the
+# routed tile's views (signoff/kf_block.toml). Five threads leave ten to the tile's router.
+TILE_LEF        ?= $(TILE_DIR)/views_grt/kf_tile.lef
+TILE_LIB_SLOW   ?= $(TILE_DIR)/views_grt/kf_tile_SS.lib
+BLOCK_THREADS   ?= 5
 ORFS_DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 BLOCK_TOOLS     := $(shell yosys -V 2>&1 | head -1; openroad -version 2>&1 | tail -1)

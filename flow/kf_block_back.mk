@@ -1,5 +1,6 @@
-TILE_LIB_FAST ?= $(TILE_DIR)/views/kf_tile_FF.lib
+TILE_LIB_FAST ?= $(TILE_DIR)/views_grt/kf_tile_FF.lib
 TILE_GDS      ?= $(TILE_DIR)/views/kf_tile.gds
+TILE_GDS_LEF  ?= $(TILE_DIR)/views/kf_tile.lef
 BLOCK_GDS_EMPTY ?= fake.*
 BLOCK_PLATFORM = $(FLOW_HOME)/platforms/asap7
 BLOCK_CELL_LEFS = $(BLOCK_PLATFORM)/lef/asap7_tech_1x_201209.lef \
@@ -15,7 +16,7 @@ BACK_IN_cts   = $(BACK_COMMON) flow/kf_block/cts.tcl
 BACK_IN_grt   = $(BACK_COMMON) flow/kf_block/global_route.tcl
 BACK_IN_route = $(BACK_COMMON) flow/kf_block/detail_route.tcl
 BACK_IN_final = $(BACK_COMMON) flow/kf_block/finish.tcl
-BACK_IN_gds   = $(BLOCK_CELL_LEFS) $(BLOCK_CELL_GDS) $(TILE_LEF) $(TILE_GDS) $(BLOCK_PLATFORM)/KLayout/asap7.lyt \
+BACK_IN_gds   = $(BLOCK_CELL_LEFS) $(BLOCK_CELL_GDS) $(TILE_GDS_LEF) $(TILE_GDS) $(BLOCK_PLATFORM)/KLayout/asap7.lyt \
                 $(FLOW_HOME)/util/def2stream.py $(FLOW_HOME)/util/generate_klayout_tech.py
 BACK_IN_eco   = $(BACK_COMMON) flow/kf_block/eco.tcl
 BACK_IN_picture = flow/kf_block/route_picture.tcl
@@ -52,7 +53,7 @@ $(BLOCK_DIR)/6_final.def $(BLOCK_DIR)/6_final.v: $(BLOCK_DIR)/6_final.odb ;
 # with only a warning. The SRAMs have no layout and stay black boxes, hence the empty-cell pattern.
 $(BLOCK_DIR)/6_final.gds: $(BLOCK_DIR)/back_gds.inputs.sha $(BLOCK_DIR)/6_final.def
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(BLOCK_PLATFORM)/KLayout/asap7.lyt \
-	  --output $(BLOCK_DIR)/klayout.lyt --lef-files $(BLOCK_CELL_LEFS) $(TILE_LEF) --reference-dir $(BLOCK_DIR)
+	  --output $(BLOCK_DIR)/klayout.lyt --lef-files $(BLOCK_CELL_LEFS) $(TILE_GDS_LEF) --reference-dir $(BLOCK_DIR)
 	GDS_ALLOW_EMPTY='$(BLOCK_GDS_EMPTY)' klayout -zz -rd design_name=kf_block -rd in_def=$(BLOCK_DIR)/6_final.def \
 	  -rd in_files="$(BLOCK_CELL_GDS) $(TILE_GDS)" -rd seal_file= -rd out_file=$@.new \
 	  -rd tech_file=$(BLOCK_DIR)/klayout.lyt -rd layer_map= \

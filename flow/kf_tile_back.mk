@@ -7,6 +7,7 @@ TILE_CELL_GDS  = $(TILE_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds \
                  $(TILE_PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
 TILE_CORNERS   = SS TT FF
 TILE_VIEWS     = $(TILE_BUILD)/views
+TILE_VIEWS_GRT = $(TILE_BUILD)/views_grt
 
 TILE_BACKEND     = $(TILE_COMMON) flow/kf_tile/settings_backend.tcl
 TILE_IN_cts      = $(TILE_BACKEND) flow/kf_tile/cts.tcl flow/common/report.tcl
@@ -18,7 +19,7 @@ TILE_IN_gds      = $(TILE_CELL_LEFS) $(TILE_CELL_GDS) $(TILE_PLATFORM)/KLayout/a
 TILE_IN_views    = $(TILE_BACKEND) flow/kf_tile/views.tcl
 TILE_IN_abstract = $(TILE_BACKEND) flow/kf_tile/abstract.tcl
 
-.PHONY: tile-cts tile-grt tile-route tile-final tile-gds tile-views tile-route-picture
+.PHONY: tile-cts tile-grt tile-route tile-final tile-gds tile-views tile-views-grt tile-route-picture
 tile-cts: $(TILE_BUILD)/4_cts.odb
 tile-grt: $(TILE_BUILD)/5_1_grt.odb
 tile-route: $(TILE_BUILD)/5_route.odb
@@ -27,6 +28,8 @@ tile-gds: $(TILE_BUILD)/6_final.gds
 tile-route-picture: $(TILE_BUILD)/6_final.png
 tile-views: $(foreach corner,$(TILE_CORNERS),$(TILE_VIEWS)/kf_tile_$(corner).lib) \
             $(TILE_VIEWS)/kf_tile.lef $(TILE_VIEWS)/kf_tile.gds
+
+tile-views-grt: $(foreach corner,SS FF,$(TILE_VIEWS_GRT)/kf_tile_$(corner).lib) $(TILE_VIEWS_GRT)/kf_tile.lef
 
 # CLOCK TREE AND ROUTING
 $(eval $(call tile_stage,4_cts.odb,cts,3_place.odb,flow/kf_tile/cts.tcl))
@@ -57,6 +60,16 @@ $(TILE_BUILD)/6_final.gds: $(TILE_BUILD)/gds.inputs.sha $(TILE_BUILD)/6_final.de
 $(TILE_VIEWS)/kf_tile_%.lib: $(TILE_BUILD)/views.inputs.sha $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.spef
 	TILE_VIEW_CORNER=$* $(TILE_OPENROAD) flow/kf_tile/views.tcl > $(TILE_BUILD)/logs/views_$*.log 2>&1 \
 	  || { tail -20 $(TILE_BUILD)/logs/views_$*.log; exit 1; }
+
+# Early views from global route, on which the block is built while the tile routes. The
+# block is signed off on the routed tile's views.
+$(TILE_VIEWS_GRT)/kf_tile_%.lib: $(TILE_BUILD)/views.inputs.sha $(TILE_BUILD)/5_1_grt.odb
+	TILE_VIEW_STAGE=5_1_grt TILE_VIEW_CORNER=$* $(TILE_OPENROAD) flow/kf_tile/views.tcl > $(TILE_BUILD)/logs/views_grt_$*.log 2>&1 \
+	  || { tail -20 $(TILE_BUILD)/logs/views_grt_$*.log; exit 1; }
+
+$(TILE_VIEWS_GRT)/kf_tile.lef: $(TILE_BUILD)/abstract.inputs.sha $(TILE_BUILD)/5_1_grt.odb
+	ABSTRACT_STAGE=5_1_grt ABSTRACT_FOLDER=views_grt $(TILE_OPENROAD) flow/kf_tile/abstract.tcl > $(TILE_BUILD)/logs/abstract_grt.log 2>&1 \
+	  || { tail -20 $(TILE_BUILD)/logs/abstract_grt.log; exit 1; }
 
 $(TILE_VIEWS)/kf_tile.lef: $(TILE_BUILD)/abstract.inputs.sha $(TILE_BUILD)/6_final.odb
 	$(TILE_OPENROAD) flow/kf_tile/abstract.tcl > $(TILE_BUILD)/logs/abstract.log 2>&1 \

@@ -9,7 +9,12 @@ set view_corner $::env(TILE_VIEW_CORNER)
 set corners [list $view_corner $view_corner]
 source flow/common/libraries.tcl
 
-read_db $build/6_final.odb
+# The routed tile gives the views that the block is signed off with, from its extracted
+# parasitics. The global-route database gives early views that the block is built on while
+# the tile routes, with global-route parasitics; its abstract is the same.
+set view_stage [expr {[info exists ::env(TILE_VIEW_STAGE)] ? $::env(TILE_VIEW_STAGE) : "6_final"}]
+set view_folder [expr {$view_stage eq "6_final" ? "views" : "views_grt"}]
+read_db $build/$view_stage.odb
 
 # write_timing_model counts a port's driving cell into every arc of the model, and the block
 # times its own drivers, so the driver is dropped in this session.
@@ -20,12 +25,18 @@ set ::clock_tree_built 1
 foreach sdc $sdc_func {
   read_sdc_strict $sdc
 }
-read_spef $build/6_final.spef
+if {$view_stage eq "6_final"} {
+  read_spef $build/6_final.spef
+} else {
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer $clock_rc_layer
+  estimate_parasitics -global_routing
+}
 set_propagated_clock [all_clocks]
 
-file mkdir $build/views
-write_timing_model -library_name kf_tile_$view_corner -cell_name $design $build/views/${design}_$view_corner.lib
-report_clock_latency > $build/reports/views_latency_$view_corner.rpt
+file mkdir $build/$view_folder
+write_timing_model -library_name kf_tile_$view_corner -cell_name $design $build/$view_folder/${design}_$view_corner.lib
+report_clock_latency > $build/reports/${view_folder}_latency_$view_corner.rpt
 
 # CLOCK PIN SLEW
 set worst 0.0
@@ -37,4 +48,4 @@ foreach pin [all_registers -clock_pins] {
     set worst_pin [get_full_name $pin]
   }
 }
-puts [format "views: %s clock pin slew at most %.1f ps (%s)" $view_corner $worst $worst_pin]
+puts [format "$view_folder: %s clock pin slew at most %.1f ps (%s)" $view_corner $worst $worst_pin]
