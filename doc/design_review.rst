@@ -202,7 +202,7 @@ the architecture gets the same review, and its findings are added here.
      - N is held at 16 while the goal stands. A larger tile grows the outline instead.
      - Candidate interval at saturation against the goal. ``INFO`` reports N.
      - block ``test=workload``
-     - open
+     - passes on the RTL (14.81 cycles at N = 16)
    * - DR-18
      - low
      - The layer-0 drain, recounted from the fit arithmetic, is six dependent multiplies (two
@@ -214,7 +214,7 @@ the architecture gets the same review, and its findings are added here.
        needed. The tile total stays at 327.
      - Tile latency figure, and the fit engine's measured cycle counts per step.
      - tile ``test=drop``
-     - open
+     - passes on the RTL (345 cycles, 323 with a free slot)
    * - DR-19
      - high
      - A tile with its result ready sends beat 0 into an empty cycle, and a frame from the east
