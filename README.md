@@ -18,26 +18,45 @@ The picture is the block placed on the earlier, smaller tile.
 ## Targets and results
 
 Figures come from the runs named in the last column, on the RTL of commit 4b7343f (the fit
-engine with the scattering noise at the layer's radius) and the flow of commit 2a65d00, unless
-the row says otherwise. The design is **not signed off**. The tile is routed only in part: its
-back end was in detailed routing when this was written. The block has run only as trials on
-the tile's global-route views. Every layout, timing and deck check of `signoff run` is therefore
-open and listed in `signoff/pending`, with the block's mutant shortfall.
+engine with the scattering noise at the layer's radius), unless the row says otherwise. The
+design is **not signed off**: no level has a complete `signoff run` yet, and every layout, timing
+and deck check stays open in `signoff/pending`, with the block's mutant shortfall.
+
+State of the back end (runs/tile_back.rst, third run; runs/block_clock_tree.rst, trial D):
+
+- The tile has routed to the end once: the router cleared all 20,447 first-pass violations in
+  nine passes (3 h 19 min on ten threads). The stage then stopped in its own band check, whose
+  procedure the script did not source, before the database was written. That is fixed, the
+  route now writes its database before any check, and the same route was started again. Fill,
+  extraction, views, GDS and sign-off of the routed tile are therefore still open.
+- Fill, the abstract, the view step and the GDS stream were tried on a copy of the tile's
+  global-route database: fill needed the SLVT fillers (fixed); sign-off's structure,
+  crossings, placement, grid and drc checks passed on that copy.
+- The block now builds on the tile's global-route views (same abstract as the routed tile,
+  Liberty with global-route parasitics) beside the tile's router, and is signed off on the
+  routed tile's views. Trial D routed with no violation, read +66.1 ps at SS and -7.0 ps hold
+  at FF after extraction, and passed sign-off's placement, grid, routing, antenna, lvs,
+  corners, parasitics, electrical, sdc, constrained and exceptions checks on a copy. It showed
+  three faults, now fixed: nets and cells of the placed clock buffers sharing names (Yosys
+  refused the netlist), three unlisted crossing signals, and FF hold (hold margin now 35 ps).
+  One clock pin's slew at TT (79 ps against 60) is not yet traced.
 
 Closed: specification and review table (DR-01 to DR-22), reference model with a statistical test
 from physics, RTL of both levels, both benches with directed runs for the review cases, unit
-benches of the fit engine, the collector and the register port, coverage at both levels (now in
-CI), four-state reset check, the tile through global route on the current RTL, the block's
-clock trunk and reset tree on trial. CI (`make test`: model, unit benches, lock, design, bench,
-coverage and mutants at both levels, the tile through global placement with the floorplan check
-and its bad cases, early sign-off of both levels) passed from a clean clone with an empty HOME in
-25 minutes at commit 2a65d00, with the mutant shortfalls then open through `signoff/pending`. The
-tile's bench has since gained a run for the corners of the fit arithmetic, and its mutants pass.
+benches of the fit engine, the collector and the register port, coverage at both levels (in CI),
+four-state reset check. CI (`make test`: model, unit benches, lock, design, bench, coverage and
+mutants at both levels, the tile through global placement with the floorplan check and its bad
+cases, early sign-off of both levels) passed from a clean clone with an empty HOME at commit
+fe369df, with the block's mutant shortfall open through `signoff/pending`.
 
-Open: the tile's detailed route, GDS and views; the block on the routed tile's views through
-GDS; the full sign-off of each level; IR drop; flat timing; the block's scan shift and clock
-tree checks on routed data; the block's mutant bar (24 of 30 against 26, a listed miss);
-RTL freeze, which waits for the full pass.
+Open: the tile's fill, extraction, GDS and views; the block's GDS on them; the full sign-off of
+each level; IR drop; flat timing; scan shift and clock tree checks on routed data; the block's
+mutant bar (24 of 30 against 26, a listed miss); RTL freeze, which waits for the full pass.
+
+A full rebuild (`make -j2 signoff`) on this machine takes about 50 minutes to the tile's global
+route, 3.3 hours of the tile's detailed route with the block built beside it, then the tile's
+views and both sign-off runs. The tile's router peaked at 39.8 GB in its last passes, so it
+needs the machine's memory to itself or swap.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
@@ -46,12 +65,12 @@ RTL freeze, which waits for the full pass.
 | block latency at the sustained rate | at most 448 cycles | 360 | `signoff --only bench`, kf_block, `test=sustained` |
 | coverage, lines and branches | at least 90% | tile 99.88% and 99.82%, block 99.91% and 99.86% | `signoff --only coverage` |
 | mutants caught | 26 of 30, 14 of 20 in control | tile 28 of 30, 20 of 20 in control; block 24 of 30 (miss, see `signoff/pending`), 16 of 20 in control | `signoff --only mutants`; `signoff/pending` |
-| clk_core 943 ps at SS, block | slack >= 0 | +28.6 ps after global route, hold -2.8 ps at FF, on the tile's global-route models (estimate) | runs/block_clock_tree.rst, trial C |
+| clk_core 943 ps at SS, block | slack >= 0 | +66.1 ps after extraction, hold -7.0 ps at FF, on the tile's global-route models (estimate; hold margin raised since) | runs/block_clock_tree.rst, trial D |
 | clk_core 943 ps at SS, tile | slack >= 0 | +22.0 ps at placement, +7.3 ps after the clock tree, +7.2 ps after global route | runs/tile_place_scatter.rst, runs/tile_back.rst |
 | hold at SS and FF, tile | slack >= 0 | +19.7 ps at SS, +4.5 ps at FF after global route | runs/tile_back.rst |
 | tile cells | about 24,000 planned | 43,586 synthesized, 42,817 placed, 48,772 after clock tree and repair | runs/tile_place_scatter.rst, runs/tile_back.rst |
-| top cells | about 14,000 planned | 8,495 after global route (block trial C) | runs/block_clock_tree.rst |
-| whole block | about 398,000 placed | about 789,000 (16 x 48,772 + 8,495) | from the two runs above |
+| top cells | about 14,000 planned | 9,225 after global route (block trial D) | runs/block_clock_tree.rst |
+| whole block | about 398,000 placed | about 790,000 (16 x 48,772 + 9,225) | from the two runs above |
 | tile utilization, aspect | 58%, 1:2 | 57.52% at placement, core 74.142 x 150.660 um (1:2.03) | runs/tile_place_scatter.rst, S3 |
 | block aspect, channels | about 2.5:1, at most 10 um | 2.27:1 (749.95 x 330.48 um), 9.67 um between tiles, 8.64 um middle channel | runs/block_clock_tree.rst, trial C |
 | SLVT share | at most 25% of cells | tile 1.5% after global route (742 cells), block top 11% (trial) | stage figures |
@@ -116,7 +135,7 @@ Python 3.11. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 |---|---|
 | `make test` | the CI checks (this is what `.ci/run` calls) |
 | `make` | both levels through placement |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command and the own checks |
+| `make -j2 signoff` | every level from a clean checkout to GDS, the sign-off command and the own checks; `-j2` builds the block beside the tile's router |
 | `python3 model/test_kf_model.py` | model self-test |
 | `python3 tests/gen_cases.py` | regenerate the bench vectors from the model |
 
