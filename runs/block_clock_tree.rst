@@ -147,3 +147,20 @@ of global route was 20 ps.
 
 Not run on any trial: GDS with the routed tile's layout, the deck to the end, drop, a complete
 sign-off.
+
+Block on the committed flow, first run
+--------------------------------------
+
+``make kf_block-final`` with the block built on the tile's global-route views by the committed
+rules (``make tile-views-grt``), five threads, beside the tile's second route at ten. The hold
+margin at global route was 35 ps.
+
+- After global route: setup -11.0 ps at SS, hold +37.1 ps at SS and +18.0 ps at FF, 10,899
+  cells in the top (1,674 more than trial D, nearly all hold buffers), 77.89% of the core.
+  The worst setup path is ``cand_last`` into the candidate FIFO through three hold buffers on
+  the port: the larger hold margin costs the input ports setup, in the estimate that trial D
+  read 64 ps slow against extraction.
+- Detailed route: 6,500 violations after the first pass (36 minutes), 499 after the second and
+  312 after the third, then a slow fall to 107 over ten passes, nearly all M6 shorts (76) and
+  non-rectangular shapes and spacing on M4 and M5. Trial D was at 100 at the same point and
+  cleared them in its stubborn-tiles passes.
