@@ -40,6 +40,9 @@ State of the back end (runs/tile_back.rst, third run; runs/block_clock_tree.rst,
   three faults, now fixed: nets and cells of the placed clock buffers sharing names (Yosys
   refused the netlist), three unlisted crossing signals, and FF hold (hold margin now 35 ps).
   One clock pin's slew at TT (79 ps against 60) is not yet traced.
+- The block on the committed flow (runs/block_clock_tree.rst, first run) reached global route
+  at -11.0 ps at SS (the estimate that trial D read 64 ps slow) and +18.0 ps hold at FF, and
+  was in detailed route at this writing, down to about 100 violations, mostly M6 shorts.
 
 Closed: specification and review table (DR-01 to DR-22), reference model with a statistical test
 from physics, RTL of both levels, both benches with directed runs for the review cases, unit
