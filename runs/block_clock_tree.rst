@@ -164,3 +164,17 @@ margin at global route was 35 ps.
   312 after the third, then a slow fall to 107 over ten passes, nearly all M6 shorts (76) and
   non-rectangular shapes and spacing on M4 and M5. Trial D was at 100 at the same point and
   cleared them in its stubborn-tiles passes.
+- The router ended after its passes with one violation: an M6 short between ``net3871`` (a hold
+  buffer into the scan input of ``u_fifo.stage_data[6]``) and an obstruction at (5.6, 98.5) um
+  near the west edge. Not traced yet. The stage goes on to fill as it now does.
+- After fill and the flow's extraction, on the tile's global-route views: setup +52.0 ps at SS,
+  hold +41.1 ps at SS and -0.1 ps at FF (``apb_pwdata[30]`` into ``u_bridge.request_data[30]``,
+  one endpoint), 905,085 cells with the tiles' contents counted as placed instances, 88.59% of
+  the core with the tiles' outlines.
+- Not run: GDS (it needs the routed tile's layout), sign-off, drop, flat timing.
+
+``kf_block_route.png`` beside this record is this block after fill: the sixteen tiles with
+their M6 bands open across both rows, the top's logic, SRAMs and pins at the west end, and the
+clock pin with its riser on the south edge. It was drawn by ``flow/kf_block/route_picture.tcl``
+and scaled to 800 pixels wide.
+

@@ -150,3 +150,13 @@ and fix of each change.
      - 0 (router)
      - 215,243.6 (top cells and tiles' outlines)
      - `block_clock_tree <block_clock_tree.rst>`__, trial D
+   * - BE
+     - kf_block
+     - filled and extracted by the committed flow, on the tile's global-route views (estimate)
+     - +52.0
+     - 0
+     - -0.1
+     - 0
+     - 1 (router, M6 short)
+     - not read
+     - `block_clock_tree <block_clock_tree.rst>`__, first run on the committed flow

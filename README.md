@@ -11,9 +11,10 @@ fit tiles, `kf_tile`, in two rows, with the candidate FIFO, dispatcher, collecto
 five SRAMs at its west end. Candidates travel to the tiles, and results back, along registered
 chains rather than broadcast buses.
 
-![kf_block placed](runs/kf_block_place.png)
+![kf_block routed](runs/kf_block_route.png)
 
-The picture is the block placed on the earlier, smaller tile.
+The picture is the block routed and filled by the committed flow on the tile's global-route
+views (runs/block_clock_tree.rst, first run on the committed flow, commit of this README).
 
 ## Targets and results
 
@@ -41,8 +42,12 @@ State of the back end (runs/tile_back.rst, third run; runs/block_clock_tree.rst,
   refused the netlist), three unlisted crossing signals, and FF hold (hold margin now 35 ps).
   One clock pin's slew at TT (79 ps against 60) is not yet traced.
 - The block on the committed flow (runs/block_clock_tree.rst, first run) reached global route
-  at -11.0 ps at SS (the estimate that trial D read 64 ps slow) and +18.0 ps hold at FF, and
-  was in detailed route at this writing, down to about 100 violations, mostly M6 shorts.
+  at -11.0 ps at SS (the estimate that trial D read 64 ps slow) and +18.0 ps hold at FF. The
+  router left one M6 short (untraced). After fill and the flow's own extraction, on the tile's
+  global-route views: setup +52.0 ps at SS, hold -0.1 ps at FF on one APB input. Its GDS waits
+  for the routed tile's layout.
+- The tile's second route had reached the same 17 violations at pass 6 as the first when this
+  was written; its fill, views and GDS were not reached in this session.
 
 Closed: specification and review table (DR-01 to DR-22), reference model with a statistical test
 from physics, RTL of both levels, both benches with directed runs for the review cases, unit
@@ -68,12 +73,12 @@ needs the machine's memory to itself or swap.
 | block latency at the sustained rate | at most 448 cycles | 360 | `signoff --only bench`, kf_block, `test=sustained` |
 | coverage, lines and branches | at least 90% | tile 99.88% and 99.82%, block 99.91% and 99.86% | `signoff --only coverage` |
 | mutants caught | 26 of 30, 14 of 20 in control | tile 28 of 30, 20 of 20 in control; block 24 of 30 (miss, see `signoff/pending`), 16 of 20 in control | `signoff --only mutants`; `signoff/pending` |
-| clk_core 943 ps at SS, block | slack >= 0 | +66.1 ps after extraction, hold -7.0 ps at FF, on the tile's global-route models (estimate; hold margin raised since) | runs/block_clock_tree.rst, trial D |
+| clk_core 943 ps at SS, block | slack >= 0 | +52.0 ps after fill and the flow's extraction, hold -0.1 ps at FF, on the tile's global-route models (estimate, not sign-off) | runs/block_clock_tree.rst, first run on the committed flow |
 | clk_core 943 ps at SS, tile | slack >= 0 | +22.0 ps at placement, +7.3 ps after the clock tree, +7.2 ps after global route | runs/tile_place_scatter.rst, runs/tile_back.rst |
 | hold at SS and FF, tile | slack >= 0 | +19.7 ps at SS, +4.5 ps at FF after global route | runs/tile_back.rst |
 | tile cells | about 24,000 planned | 43,586 synthesized, 42,817 placed, 48,772 after clock tree and repair | runs/tile_place_scatter.rst, runs/tile_back.rst |
-| top cells | about 14,000 planned | 9,225 after global route (block trial D) | runs/block_clock_tree.rst |
-| whole block | about 398,000 placed | about 790,000 (16 x 48,772 + 9,225) | from the two runs above |
+| top cells | about 14,000 planned | 10,899 after global route (hold margin 35 ps) | runs/block_clock_tree.rst, first run on the committed flow |
+| whole block | about 398,000 placed | about 791,000 (16 x 48,772 + 10,899) | from the two runs above |
 | tile utilization, aspect | 58%, 1:2 | 57.52% at placement, core 74.142 x 150.660 um (1:2.03) | runs/tile_place_scatter.rst, S3 |
 | block aspect, channels | about 2.5:1, at most 10 um | 2.27:1 (749.95 x 330.48 um), 9.67 um between tiles, 8.64 um middle channel | runs/block_clock_tree.rst, trial C |
 | SLVT share | at most 25% of cells | tile 1.5% after global route (742 cells), block top 11% (trial) | stage figures |
