@@ -14,7 +14,7 @@ chains rather than broadcast buses.
 ![kf_block routed](runs/kf_block_route.png)
 
 The picture is the block routed and filled by the committed flow on the tile's global-route
-views (runs/block_clock_tree.rst, first run on the committed flow, commit of this README).
+views (runs/block_clock_tree.rst, first run on the committed flow, flow of commit 802ec31).
 
 ## Targets and results
 
