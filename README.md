@@ -73,11 +73,11 @@ needs the machine's memory to itself or swap.
 | block latency at the sustained rate | at most 448 cycles | 360 | `signoff --only bench`, kf_block, `test=sustained` |
 | coverage, lines and branches | at least 90% | tile 99.88% and 99.82%, block 99.91% and 99.86% | `signoff --only coverage` |
 | mutants caught | 26 of 30, 14 of 20 in control | tile 28 of 30, 20 of 20 in control; block 24 of 30 (miss, see `signoff/pending`), 16 of 20 in control | `signoff --only mutants`; `signoff/pending` |
-| clk_core 943 ps at SS, block | slack >= 0 | +52.0 ps after fill and the flow's extraction, hold -0.1 ps at FF, on the tile's global-route models (estimate, not sign-off) | runs/block_clock_tree.rst, first run on the committed flow |
+| clk_core 943 ps at SS, block | slack >= 0 | +52.0 ps after fill and the flow's extraction, hold -0.1 ps at FF, on the tile's global-route models (estimate, not sign-off) | runs/block_clock_tree.rst, first run on the committed flow (flow 802ec31) |
 | clk_core 943 ps at SS, tile | slack >= 0 | +22.0 ps at placement, +7.3 ps after the clock tree, +7.2 ps after global route | runs/tile_place_scatter.rst, runs/tile_back.rst |
 | hold at SS and FF, tile | slack >= 0 | +19.7 ps at SS, +4.5 ps at FF after global route | runs/tile_back.rst |
 | tile cells | about 24,000 planned | 43,586 synthesized, 42,817 placed, 48,772 after clock tree and repair | runs/tile_place_scatter.rst, runs/tile_back.rst |
-| top cells | about 14,000 planned | 10,899 after global route (hold margin 35 ps) | runs/block_clock_tree.rst, first run on the committed flow |
+| top cells | about 14,000 planned | 10,899 after global route (hold margin 35 ps) | runs/block_clock_tree.rst, first run on the committed flow (flow 802ec31) |
 | whole block | about 398,000 placed | about 791,000 (16 x 48,772 + 10,899) | from the two runs above |
 | tile utilization, aspect | 58%, 1:2 | 57.52% at placement, core 74.142 x 150.660 um (1:2.03) | runs/tile_place_scatter.rst, S3 |
 | block aspect, channels | about 2.5:1, at most 10 um | 2.27:1 (749.95 x 330.48 um), 9.67 um between tiles, 8.64 um middle channel | runs/block_clock_tree.rst, trial C |
