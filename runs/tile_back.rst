@@ -330,3 +330,13 @@ the global-route database in a scratch folder while the router worked:
   one core; 64,009 markers lay in rules that stock blocks also break (the supply grid's stacked
   vias, ``V2.M3.AUX.2`` and ``V4.M5.AUX.2`` for the most part), and none elsewhere. Power and
   drop need extracted wires and could not run on it.
+
+The second route, with the fixed script, repeated the first pass for pass (20,447, 6,105,
+5,463, 373, 42, 17, 17, then 0) and this time kept its database (20:28)::
+
+  detail route: no violations
+  [INFO ANT-0002] Found 0 net violations.
+  route: no M6 shape in the band (50.848 to 101.920 um) among 3837
+
+Fill and extraction had started when this record was written; the routed tile's views, GDS
+and sign-off are not in it.

@@ -46,8 +46,9 @@ State of the back end (runs/tile_back.rst, third run; runs/block_clock_tree.rst,
   router left one M6 short (untraced). After fill and the flow's own extraction, on the tile's
   global-route views: setup +52.0 ps at SS, hold -0.1 ps at FF on one APB input. Its GDS waits
   for the routed tile's layout.
-- The tile's second route had reached the same 17 violations at pass 6 as the first when this
-  was written; its fill, views and GDS were not reached in this session.
+- The tile's second route repeated the first pass for pass, ended with no violation, passed
+  its band check (no M6 shape in the band among 3,837) and kept its database; fill and
+  extraction had started when this was written, and its views, GDS and sign-off are open.
 
 Closed: specification and review table (DR-01 to DR-22), reference model with a statistical test
 from physics, RTL of both levels, both benches with directed runs for the review cases, unit
