@@ -1,6 +1,10 @@
 TILE_LIB_FAST ?= $(TILE_DIR)/views_grt/kf_tile_FF.lib
 TILE_GDS      ?= $(TILE_DIR)/views/kf_tile.gds
 TILE_GDS_LEF  ?= $(TILE_DIR)/views/kf_tile.lef
+# The ECO, the block's last stage, times the block on the routed tile's views.
+TILE_FINAL_LEF  ?= $(TILE_DIR)/views/kf_tile.lef
+TILE_FINAL_SLOW ?= $(TILE_DIR)/views/kf_tile_SS.lib
+TILE_FINAL_FAST ?= $(TILE_DIR)/views/kf_tile_FF.lib
 BLOCK_GDS_EMPTY ?= fake.*
 BLOCK_PLATFORM = $(FLOW_HOME)/platforms/asap7
 BLOCK_CELL_LEFS = $(BLOCK_PLATFORM)/lef/asap7_tech_1x_201209.lef \
@@ -18,7 +22,8 @@ BACK_IN_route = $(BACK_COMMON) flow/kf_block/detail_route.tcl
 BACK_IN_final = $(BACK_COMMON) flow/kf_block/finish.tcl
 BACK_IN_gds   = $(BLOCK_CELL_LEFS) $(BLOCK_CELL_GDS) $(TILE_GDS_LEF) $(TILE_GDS) $(BLOCK_PLATFORM)/KLayout/asap7.lyt \
                 $(FLOW_HOME)/util/def2stream.py $(FLOW_HOME)/util/generate_klayout_tech.py
-BACK_IN_eco   = $(BACK_COMMON) flow/kf_block/eco.tcl
+BACK_IN_eco   = $(filter-out $(TILE_LEF) $(TILE_LIB_SLOW) $(TILE_LIB_FAST),$(BACK_COMMON)) \
+                $(TILE_FINAL_LEF) $(TILE_FINAL_SLOW) $(TILE_FINAL_FAST) flow/kf_block/eco.tcl
 BACK_IN_picture = flow/kf_block/route_picture.tcl
 
 
@@ -27,12 +32,15 @@ kf_block-cts: $(BLOCK_DIR)/4_cts.odb
 kf_block-grt: $(BLOCK_DIR)/5_1_grt.odb
 kf_block-route: $(BLOCK_DIR)/5_route.odb
 kf_block-final: $(BLOCK_DIR)/6_final.odb
-kf_block-gds: $(BLOCK_DIR)/6_final.gds
-kf_block-route-picture: $(BLOCK_DIR)/6_final.png
+kf_block-gds: $(BLOCK_DIR)/7_eco.gds
+kf_block-route-picture: $(BLOCK_DIR)/7_eco.png
 
 # STAMPS
 $(BLOCK_DIR)/back_%.inputs.sha: FORCE
 	$(call stamp,$(BACK_IN_$*),$(BACK_SETTINGS))
+# The routed tile's views are built by the tile's rules before the stages that read them.
+$(BLOCK_DIR)/back_eco.inputs.sha: $(TILE_FINAL_LEF) $(TILE_FINAL_SLOW) $(TILE_FINAL_FAST)
+$(BLOCK_DIR)/back_gds.inputs.sha: $(TILE_GDS) $(TILE_GDS_LEF)
 
 # CLOCK TREE AND ROUTING
 # Each stage reads the previous stage's database and writes its own.
@@ -49,27 +57,33 @@ $(eval $(call block_back_stage,6_final.odb,final,5_route.odb,flow/kf_block/finis
 $(BLOCK_DIR)/6_final.def $(BLOCK_DIR)/6_final.v: $(BLOCK_DIR)/6_final.odb ;
 
 # GDS
-# The technology file names its LEFs relative to the DEF's folder, or the stream loses its vias
+# From the ECO's database, the block's last. The technology file names its LEFs relative to the DEF's folder, or the stream loses its vias
 # with only a warning. The SRAMs have no layout and stay black boxes, hence the empty-cell pattern.
-$(BLOCK_DIR)/6_final.gds: $(BLOCK_DIR)/back_gds.inputs.sha $(BLOCK_DIR)/6_final.def
+# KLayout takes the format from the file's extension, so the stream is written under a .gds
+# name and renamed when whole.
+$(BLOCK_DIR)/7_eco.gds: $(BLOCK_DIR)/back_gds.inputs.sha $(BLOCK_DIR)/7_eco.def
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(BLOCK_PLATFORM)/KLayout/asap7.lyt \
 	  --output $(BLOCK_DIR)/klayout.lyt --lef-files $(BLOCK_CELL_LEFS) $(TILE_GDS_LEF) --reference-dir $(BLOCK_DIR)
-	GDS_ALLOW_EMPTY='$(BLOCK_GDS_EMPTY)' klayout -zz -rd design_name=kf_block -rd in_def=$(BLOCK_DIR)/6_final.def \
-	  -rd in_files="$(BLOCK_CELL_GDS) $(TILE_GDS)" -rd seal_file= -rd out_file=$@.new \
+	GDS_ALLOW_EMPTY='$(BLOCK_GDS_EMPTY)' klayout -zz -rd design_name=kf_block -rd in_def=$(BLOCK_DIR)/7_eco.def \
+	  -rd in_files="$(BLOCK_CELL_GDS) $(TILE_GDS)" -rd seal_file= -rd out_file=$(basename $@).partial.gds \
 	  -rd tech_file=$(BLOCK_DIR)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(BLOCK_DIR)/6_gds.log 2>&1 || { tail -20 $(BLOCK_DIR)/6_gds.log; exit 1; }
-	mv $@.new $@
+	mv $(basename $@).partial.gds $@
 
 # ROUTED PICTURE
-$(BLOCK_DIR)/6_final.png: $(BLOCK_DIR)/back_picture.inputs.sha $(BLOCK_DIR)/6_final.odb
+$(BLOCK_DIR)/7_eco.png: $(BLOCK_DIR)/back_picture.inputs.sha $(BLOCK_DIR)/7_eco.odb
 	rm -f $@
-	PICTURE_ODB=$(BLOCK_DIR)/6_final.odb PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -no_splash flow/kf_block/route_picture.tcl > $(BLOCK_DIR)/6_picture.log 2>&1
+	PICTURE_ODB=$(BLOCK_DIR)/7_eco.odb PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash flow/kf_block/route_picture.tcl > $(BLOCK_DIR)/7_picture.log 2>&1
 	test -s $@
 
 # ECO
-# A repair round on the routed block for what the final extraction still shows. Only new and
-# resized cells move, and only their nets are routed again.
+# A repair round on the routed block for what the final extraction shows on the routed tile's
+# views. Only new and resized cells move, and only their nets, and those that the detailed
+# route left in a violation, are routed again.
 kf_block-eco: $(BLOCK_DIR)/7_eco.odb
 $(BLOCK_DIR)/7_eco.odb: $(BLOCK_DIR)/6_final.odb $(BLOCK_DIR)/back_eco.inputs.sha
-	TILE_LIB_FAST=$(TILE_LIB_FAST) $(OPENROAD_BLOCK) -log $(BLOCK_DIR)/7_eco.log flow/kf_block/eco.tcl
+	BLOCK_DIR=$(BLOCK_DIR) TILE_LEF=$(TILE_FINAL_LEF) TILE_LIB_SLOW=$(TILE_FINAL_SLOW) TILE_LIB_FAST=$(TILE_FINAL_FAST) \
+	  BLOCK_THREADS=$(BLOCK_THREADS) openroad -no_init -no_splash -exit -threads $(BLOCK_THREADS) \
+	  -log $(BLOCK_DIR)/7_eco.log flow/kf_block/eco.tcl
+$(BLOCK_DIR)/7_eco.def $(BLOCK_DIR)/7_eco.v: $(BLOCK_DIR)/7_eco.odb ;

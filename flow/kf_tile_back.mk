@@ -14,18 +14,20 @@ TILE_IN_cts      = $(TILE_BACKEND) flow/kf_tile/cts.tcl flow/common/report.tcl
 TILE_IN_grt      = $(TILE_BACKEND) flow/kf_tile/global_route.tcl flow/common/report.tcl
 TILE_IN_route    = $(TILE_BACKEND) flow/kf_tile/detail_route.tcl flow/kf_tile/band_check.tcl
 TILE_IN_final    = $(TILE_BACKEND) flow/kf_tile/finish.tcl flow/kf_tile/band_check.tcl flow/common/report.tcl
+TILE_IN_eco      = $(TILE_BACKEND) flow/kf_tile/eco.tcl flow/kf_tile/band_check.tcl flow/common/report.tcl
 TILE_IN_gds      = $(TILE_CELL_LEFS) $(TILE_CELL_GDS) $(TILE_PLATFORM)/KLayout/asap7.lyt \
                    $(FLOW_HOME)/util/def2stream.py $(FLOW_HOME)/util/generate_klayout_tech.py
 TILE_IN_views    = $(TILE_BACKEND) flow/kf_tile/views.tcl
 TILE_IN_abstract = $(TILE_BACKEND) flow/kf_tile/abstract.tcl
 
-.PHONY: tile-cts tile-grt tile-route tile-final tile-gds tile-views tile-views-grt tile-route-picture
+.PHONY: tile-cts tile-grt tile-route tile-final tile-eco tile-gds tile-views tile-views-grt tile-route-picture
 tile-cts: $(TILE_BUILD)/4_cts.odb
 tile-grt: $(TILE_BUILD)/5_1_grt.odb
 tile-route: $(TILE_BUILD)/5_route.odb
 tile-final: $(TILE_BUILD)/6_final.odb
-tile-gds: $(TILE_BUILD)/6_final.gds
-tile-route-picture: $(TILE_BUILD)/6_final.png
+tile-eco: $(TILE_BUILD)/7_eco.odb
+tile-gds: $(TILE_BUILD)/7_eco.gds
+tile-route-picture: $(TILE_BUILD)/7_eco.png
 tile-views: $(foreach corner,$(TILE_CORNERS),$(TILE_VIEWS)/kf_tile_$(corner).lib) \
             $(TILE_VIEWS)/kf_tile.lef $(TILE_VIEWS)/kf_tile.gds
 
@@ -45,19 +47,26 @@ $(TILE_BUILD)/5_route.odb: $(TILE_BUILD)/route.inputs.sha $(TILE_BUILD)/5_1_grt.
 $(eval $(call tile_stage,6_final.odb,final,5_route.odb,flow/kf_tile/finish.tcl))
 $(TILE_BUILD)/6_final.def $(TILE_BUILD)/6_final.v $(TILE_BUILD)/6_final.spef: $(TILE_BUILD)/6_final.odb ;
 
+# ECO
+# The tile's last stage: a repair round on the routed tile from its extraction (eco.tcl). The
+# GDS, the views and the sign-off run take its database.
+$(eval $(call tile_stage,7_eco.odb,eco,6_final.odb,flow/kf_tile/eco.tcl))
+$(TILE_BUILD)/7_eco.def $(TILE_BUILD)/7_eco.v $(TILE_BUILD)/7_eco.spef: $(TILE_BUILD)/7_eco.odb ;
+
 # GDS
 # The technology file names its LEFs relative to the DEF's folder, or the stream loses its
-# vias with only a warning.
-$(TILE_BUILD)/6_final.gds: $(TILE_BUILD)/gds.inputs.sha $(TILE_BUILD)/6_final.def
+# vias with only a warning. KLayout takes the format from the file's extension, so the stream is
+# written under a .gds name and renamed when whole.
+$(TILE_BUILD)/7_eco.gds: $(TILE_BUILD)/gds.inputs.sha $(TILE_BUILD)/7_eco.def
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TILE_PLATFORM)/KLayout/asap7.lyt \
 	  --output $(TILE_BUILD)/klayout.lyt --lef-files $(TILE_CELL_LEFS) --reference-dir $(TILE_BUILD)
-	klayout -zz -rd design_name=kf_tile -rd in_def=$(TILE_BUILD)/6_final.def -rd in_files="$(TILE_CELL_GDS)" \
-	  -rd seal_file= -rd out_file=$@.new -rd tech_file=$(TILE_BUILD)/klayout.lyt -rd layer_map= \
+	klayout -zz -rd design_name=kf_tile -rd in_def=$(TILE_BUILD)/7_eco.def -rd in_files="$(TILE_CELL_GDS)" \
+	  -rd seal_file= -rd out_file=$(basename $@).partial.gds -rd tech_file=$(TILE_BUILD)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(TILE_BUILD)/logs/gds.log 2>&1 || { tail -20 $(TILE_BUILD)/logs/gds.log; exit 1; }
-	mv $@.new $@
+	mv $(basename $@).partial.gds $@
 
 # VIEWS
-$(TILE_VIEWS)/kf_tile_%.lib: $(TILE_BUILD)/views.inputs.sha $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.spef
+$(TILE_VIEWS)/kf_tile_%.lib: $(TILE_BUILD)/views.inputs.sha $(TILE_BUILD)/7_eco.odb $(TILE_BUILD)/7_eco.spef
 	TILE_VIEW_CORNER=$* $(TILE_OPENROAD) flow/kf_tile/views.tcl > $(TILE_BUILD)/logs/views_$*.log 2>&1 \
 	  || { tail -20 $(TILE_BUILD)/logs/views_$*.log; exit 1; }
 
@@ -71,16 +80,16 @@ $(TILE_VIEWS_GRT)/kf_tile.lef: $(TILE_BUILD)/abstract.inputs.sha $(TILE_BUILD)/5
 	ABSTRACT_STAGE=5_1_grt ABSTRACT_FOLDER=views_grt $(TILE_OPENROAD) flow/kf_tile/abstract.tcl > $(TILE_BUILD)/logs/abstract_grt.log 2>&1 \
 	  || { tail -20 $(TILE_BUILD)/logs/abstract_grt.log; exit 1; }
 
-$(TILE_VIEWS)/kf_tile.lef: $(TILE_BUILD)/abstract.inputs.sha $(TILE_BUILD)/6_final.odb
+$(TILE_VIEWS)/kf_tile.lef: $(TILE_BUILD)/abstract.inputs.sha $(TILE_BUILD)/7_eco.odb
 	$(TILE_OPENROAD) flow/kf_tile/abstract.tcl > $(TILE_BUILD)/logs/abstract.log 2>&1 \
 	  || { tail -20 $(TILE_BUILD)/logs/abstract.log; exit 1; }
 
-$(TILE_VIEWS)/kf_tile.gds: $(TILE_BUILD)/6_final.gds
+$(TILE_VIEWS)/kf_tile.gds: $(TILE_BUILD)/7_eco.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
 # PICTURE
-$(TILE_BUILD)/6_final.png: $(TILE_BUILD)/picture.inputs.sha $(TILE_BUILD)/6_final.odb
+$(TILE_BUILD)/7_eco.png: $(TILE_BUILD)/picture.inputs.sha $(TILE_BUILD)/7_eco.odb
 	rm -f $@
-	PICTURE_ODB=$(TILE_BUILD)/6_final.odb PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash flow/common/picture.tcl > $(TILE_BUILD)/logs/picture_final.log 2>&1
+	PICTURE_ODB=$(TILE_BUILD)/7_eco.odb PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash flow/common/picture.tcl > $(TILE_BUILD)/logs/picture_final.log 2>&1
 	test -s $@

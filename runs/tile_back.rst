@@ -338,5 +338,63 @@ The second route, with the fixed script, repeated the first pass for pass (20,44
   [INFO ANT-0002] Found 0 net violations.
   route: no M6 shape in the band (50.848 to 101.920 um) among 3837
 
-Fill and extraction had started when this record was written; the routed tile's views, GDS
-and sign-off are not in it.
+Fill, extraction, views and GDS of the second route
+---------------------------------------------------
+
+The finish stage filled and extracted the routed tile (48,444 nets, 473,881 resistor segments).
+The flow's own figures after extraction, both corners in one session with the SPEF read for
+each, equal sign-off's below to the tenth of a ps::
+
+  setup_wns_SS_ps 7.0      hold_wns_SS_ps 13.3
+  setup_wns_FF_ps 285.1    hold_wns_FF_ps 1.4
+
+The GDS step then stopped on ``RuntimeError: Cannot determine format from filename in
+Layout.write``: KLayout takes the format from the file's extension, and the rule wrote to
+``6_final.gds.new``. Both levels' rules now write ``*.partial.gds`` and rename it when whole.
+The views (one corner a session, no driving cell) and the abstract were written. The final
+abstract differs from the global-route one only in the height of its cover: every OBS rect
+now reaches 152.294 um where it reached 151.763 (the routed tile's top wires), inside the
+152.82 um outline. Of the block's wires, nine segments on M2 to M4 run over tiles 0 and 7 at
+152.397 to 152.412 um in the tile's frame, 0.09 um or more above the new cover, which leaves
+the minimum spacing; all other block wires inside a tile's outline are pin access on the
+tile's south edge.
+
+Sign-off of the second route (before its ECO)
+----------------------------------------------
+
+``signoff run signoff/kf_tile.toml -j 9 --record`` on ``6_final`` (32 minutes). Every check
+passed its own items, and failed only on the pending rows that the earlier runs had left
+(``nothing fails under the pending row ...: remove the row``), except one:
+
+::
+
+  OPEN  electrical   6 of 13 items passed
+        fail slew/func/SS: 13 pins over; worst u_header0.q[1]$_DFF_P_/D 0.357 ns (at most 0.32)
+        fail port_buffers: 2 ports meet logic with no buffer or pad between: scan_out[0], scan_out[1]
+
+Figures of that run: setup +7.0 ps at SS, hold +13.3 ps at SS, +4.8 ps at TT and +1.4 ps at
+FF (the same in shift mode); port skew 12.0 ps at SS against 47.2 ps; clock pin slew at most
+36.1 ps at TT; static drop 0.372% on VDD and 0.338% on VSS against 1%, at 10.2 mW on the
+workload at TT; lvs clean (48,446 nets, no open, no short); drc on 36 of 128 windows: no
+marker outside the 13 rules that stock blocks break too (67,546 markers there); gate-level
+bench passes on both netlists from three random starts and all ones; mutants 28 of 30.
+
+Causes:
+
+- The slews are on three nets that each feed a bit of the load registers (``u_header0``,
+  ``u_header1``, ``u_constants`` and the six ``u_stub`` registers, bits 1, 13 and 16): wires
+  that detailed routing made longer than global route had estimated. The flow repairs slew
+  at global route only.
+- Scan stitching joins each chain's last flop's QN to ``scan_out``; that QN also drives logic,
+  and nothing puts a buffer at the port afterwards.
+- Hold at FF, +1.4 ps, passes, but hold inside a hardened block reads 4 to 6 ps worse when the
+  block is timed flat, with the block's tree driving the tile's clock pin, than on the tile
+  alone.
+
+Fix: a scripted ECO stage on the routed, filled tile (``flow/kf_tile/eco.tcl``, ``7_eco``),
+which the GDS, the views and sign-off now take: it reads the tile's extraction, puts a BUFx2
+between each scan output's net and its port, runs ``repair_design`` and ``repair_timing -hold
+-hold_margin 10`` (scan enable's case lifted), legalizes only new and resized cells, destroys
+the wires of the nets that touch them and routes incrementally, then fills and extracts again.
+The block gets the same kind of stage (``flow/kf_block/eco.tcl``), on the routed tile's views,
+which also reroutes the nets that its detailed route left in a violation.

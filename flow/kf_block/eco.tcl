@@ -10,6 +10,9 @@ set_wire_rc -clock -layer M6
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use $dont_use
 
+# The ECO is the block's last stage: it times the routed block on the routed tile's views
+# (the make rule names them), where the earlier stages used the tile's global-route views.
+
 # PARASITICS
 # The routed block's own extraction, one file for both corners.
 foreach corner {SS FF} {
@@ -37,7 +40,7 @@ remove_fillers
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 10
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [$inst getMaster]} {
@@ -47,13 +50,27 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name 1] eq "PLACED"} {
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq "PLACED"} {
     $inst setPlacementStatus PLACED
   }
 }
 
-# The wires of every net that touches a new or resized cell are routed again.
+# The wires of every net that touches a new or resized cell are routed again, and so are those
+# of the nets that the detailed route left in a violation.
 set changed 0
+set handle [open $reports/route_drc.rpt]
+set left [regexp -all -inline -line {net:(\S+)} [read $handle]]
+close $handle
+foreach {match name} $left {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr changed
+    puts "eco: rerouting $name, left in a violation by the detailed route"
+  }
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [$inst getMaster]} continue
@@ -75,8 +92,12 @@ detailed_route \
 set handle [open $reports/eco_drc.rpt]
 set violations [regexp -all -line {^\s*violation type:} [read $handle]]
 close $handle
+# As after the first detailed route, violations are reported and the block goes on to sign-off,
+# whose routing and drc checks then fail on them.
 if {$violations > 0} {
-  error "eco: $violations routing violations left, see $reports/eco_drc.rpt"
+  puts "eco: WARNING $violations routing violations left, see $reports/eco_drc.rpt"
+} else {
+  puts "eco: no routing violations"
 }
 
 # FILL
@@ -88,3 +109,30 @@ check_macros eco {R0 MX MY}
 
 write_db $::env(BLOCK_DIR)/7_eco.odb
 write_def $::env(BLOCK_DIR)/7_eco.def
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog $::env(BLOCK_DIR)/7_eco.v -remove_cells $physical
+
+# EXTRACTION AND TIMING
+# As in the finish stage: the database is written first, because extraction drops the
+# router's patches.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $::env(BLOCK_DIR)/7_eco.spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $::env(BLOCK_DIR)/7_eco.spef
+}
+read_sdc_strict constraints/kf_block_func.sdc
+set_propagated_clock [all_clocks]
+source flow/kf_block/check_constraints.tcl
+source flow/common/report.tcl
+report_stage eco $reports {SS FF}
+foreach corner {SS FF} {
+  report_clock_latency -scenes $corner > $reports/eco_latency_$corner.rpt
+}

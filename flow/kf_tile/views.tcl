@@ -9,11 +9,11 @@ set view_corner $::env(TILE_VIEW_CORNER)
 set corners [list $view_corner $view_corner]
 source flow/common/libraries.tcl
 
-# The routed tile gives the views that the block is signed off with, from its extracted
+# The routed tile after its ECO gives the views that the block is signed off with, from its extracted
 # parasitics. The global-route database gives early views that the block is built on while
 # the tile routes, with global-route parasitics; its abstract is the same.
-set view_stage [expr {[info exists ::env(TILE_VIEW_STAGE)] ? $::env(TILE_VIEW_STAGE) : "6_final"}]
-set view_folder [expr {$view_stage eq "6_final" ? "views" : "views_grt"}]
+set view_stage [expr {[info exists ::env(TILE_VIEW_STAGE)] ? $::env(TILE_VIEW_STAGE) : "7_eco"}]
+set view_folder [expr {$view_stage eq "5_1_grt" ? "views_grt" : "views"}]
 read_db $build/$view_stage.odb
 
 # write_timing_model counts a port's driving cell into every arc of the model, and the block
@@ -25,8 +25,8 @@ set ::clock_tree_built 1
 foreach sdc $sdc_func {
   read_sdc_strict $sdc
 }
-if {$view_stage eq "6_final"} {
-  read_spef $build/6_final.spef
+if {$view_stage ne "5_1_grt"} {
+  read_spef $build/$view_stage.spef
 } else {
   source $platform_dir/setRC.tcl
   set_wire_rc -clock -layer $clock_rc_layer
