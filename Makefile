@@ -37,7 +37,7 @@ test: ci
 # FULL SIGN-OFF
 # Every level from the committed files to GDS, the sign-off command on each, then the
 # project's own checks. Each run keeps going past a failure so that every miss is reported.
-signoff: tile-gds tile-views kf_block-gds
+signoff: tile-gds tile-views kf_block-eco kf_block-gds
 	status=0; \
 	signoff run signoff/kf_tile.toml --out build/signoff/kf_tile || status=1; \
 	signoff run signoff/kf_block.toml --out build/signoff/kf_block || status=1; \

@@ -482,12 +482,20 @@ Hand-off views
 ~~~~~~~~~~~~~~
 
 The block is built on the tile's views from global route (``make tile-views-grt``): the
-abstract, which equals the routed tile's line for line since pins and obstructions are fixed
-at the floorplan, and Liberty at SS and FF with global-route parasitics. The block can so be
-placed and routed while the tile routes. It is signed off, and its flat timing read, on the
-routed tile's views: GDS, abstract, and Liberty at SS, TT and FF from the extracted tile, each
-corner written in a session of its own and without the ports' driving cell. The block's hold
-margin at global route (35 ps) covers the difference between the two sets of views.
+abstract, whose pins are fixed at the floorplan, and Liberty at SS and FF with global-route
+parasitics. The block can so be placed and routed while the tile routes. The routed tile's
+abstract has the same pins and band; only its cover reaches 0.53 um higher (152.294 against
+151.763 um, inside the 152.82 um outline), where the routed tile has wires. The block is
+signed off, and its flat timing read, on the routed tile's views: GDS, abstract, and Liberty at
+SS, TT and FF from the extracted tile after its ECO, each corner written in a session of its
+own and without the ports' driving cell. The block's hold margin at global route (35 ps)
+covers the difference between the two sets of views, and the block's ECO stage repairs what is
+left on the routed tile's views.
+
+Both levels end in a scripted ECO stage on the routed, filled database (``7_eco``), which the
+GDS, the views and the sign-off take: it reads the level's own extraction, repairs slew and
+hold (the tile to a 10 ps hold margin, for the 4 to 6 ps by which hold inside a hardened block
+reads worse in flat timing), legalizes only new and resized cells and routes only their nets.
 
 Vt rules
 --------
@@ -496,3 +504,13 @@ Vt rules
 - SLVT is at most 25% of the cells at each level. We read the share on the synthesized netlist
   and again after repair, because timing repair can swap cells to SLVT.
 - RVT and LVT are free.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 4b7343f, the RTL with which both levels were taken to GDS and
+through their sign-off runs. The benches pass at both levels, coverage is 99.88% of lines and 99.82% of branches in
+the tile and 99.91% and 99.86% in the block, and the tile's bench catches 28 of 30 mutants. The
+block's bench catches 24 of 30 against the specification's 26, a miss that stands in
+``signoff/pending`` with each survivor. From here an RTL change needs a reason from a report,
+a review or a failing test, and that reason is recorded with the change.

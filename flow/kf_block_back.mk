@@ -22,6 +22,7 @@ BACK_IN_route = $(BACK_COMMON) flow/kf_block/detail_route.tcl
 BACK_IN_final = $(BACK_COMMON) flow/kf_block/finish.tcl
 BACK_IN_gds   = $(BLOCK_CELL_LEFS) $(BLOCK_CELL_GDS) $(TILE_GDS_LEF) $(TILE_GDS) $(BLOCK_PLATFORM)/KLayout/asap7.lyt \
                 $(FLOW_HOME)/util/def2stream.py $(FLOW_HOME)/util/generate_klayout_tech.py
+BACK_IN_rebind = flow/kf_block/rebind.tcl $(TILE_FINAL_LEF) $(BLOCK_CELL_LEFS)
 BACK_IN_eco   = $(filter-out $(TILE_LEF) $(TILE_LIB_SLOW) $(TILE_LIB_FAST),$(BACK_COMMON)) \
                 $(TILE_FINAL_LEF) $(TILE_FINAL_SLOW) $(TILE_FINAL_FAST) flow/kf_block/eco.tcl
 BACK_IN_picture = flow/kf_block/route_picture.tcl
@@ -40,6 +41,7 @@ $(BLOCK_DIR)/back_%.inputs.sha: FORCE
 	$(call stamp,$(BACK_IN_$*),$(BACK_SETTINGS))
 # The routed tile's views are built by the tile's rules before the stages that read them.
 $(BLOCK_DIR)/back_eco.inputs.sha: $(TILE_FINAL_LEF) $(TILE_FINAL_SLOW) $(TILE_FINAL_FAST)
+$(BLOCK_DIR)/back_rebind.inputs.sha: $(TILE_FINAL_LEF)
 $(BLOCK_DIR)/back_gds.inputs.sha: $(TILE_GDS) $(TILE_GDS_LEF)
 
 # CLOCK TREE AND ROUTING
@@ -82,8 +84,13 @@ $(BLOCK_DIR)/7_eco.png: $(BLOCK_DIR)/back_picture.inputs.sha $(BLOCK_DIR)/7_eco.
 # views. Only new and resized cells move, and only their nets, and those that the detailed
 # route left in a violation, are routed again.
 kf_block-eco: $(BLOCK_DIR)/7_eco.odb
-$(BLOCK_DIR)/7_eco.odb: $(BLOCK_DIR)/6_final.odb $(BLOCK_DIR)/back_eco.inputs.sha
+$(BLOCK_DIR)/7_1_eco.odb: $(BLOCK_DIR)/6_final.odb $(BLOCK_DIR)/back_eco.inputs.sha
 	BLOCK_DIR=$(BLOCK_DIR) TILE_LEF=$(TILE_FINAL_LEF) TILE_LIB_SLOW=$(TILE_FINAL_SLOW) TILE_LIB_FAST=$(TILE_FINAL_FAST) \
 	  BLOCK_THREADS=$(BLOCK_THREADS) openroad -no_init -no_splash -exit -threads $(BLOCK_THREADS) \
 	  -log $(BLOCK_DIR)/7_eco.log flow/kf_block/eco.tcl
-$(BLOCK_DIR)/7_eco.def $(BLOCK_DIR)/7_eco.v: $(BLOCK_DIR)/7_eco.odb ;
+$(BLOCK_DIR)/7_eco.def $(BLOCK_DIR)/7_eco.v $(BLOCK_DIR)/7_eco.spef: $(BLOCK_DIR)/7_1_eco.odb ;
+
+# The block's last database: the ECO's DEF read back on the routed tile's abstract.
+$(BLOCK_DIR)/7_eco.odb: $(BLOCK_DIR)/7_eco.def $(BLOCK_DIR)/back_rebind.inputs.sha
+	BLOCK_DIR=$(BLOCK_DIR) TILE_LEF=$(TILE_FINAL_LEF) openroad -no_init -no_splash -exit -threads 1 \
+	  -log $(BLOCK_DIR)/7_rebind.log flow/kf_block/rebind.tcl

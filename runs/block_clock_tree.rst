@@ -178,3 +178,36 @@ their M6 bands open across both rows, the top's logic, SRAMs and pins at the wes
 clock pin with its riser on the south edge. It was drawn by ``flow/kf_block/route_picture.tcl``
 and scaled to 800 pixels wide.
 
+
+Block ECO, first run
+--------------------
+
+``make kf_block-gds kf_block-route-picture`` with the ECO stage (``flow/kf_block/eco.tcl``),
+five threads, on the routed tile's views as they were before the tile's own ECO (the views of
+``6_final``, 20:53). The first attempt stopped at once on a fault of the script
+(``key "1" not known in dictionary``, a ``dict get`` where ``lindex`` was meant), which had never
+run before; the rerun is this record.
+
+- On the routed tile's views, after the block's own extraction: setup +52.0 ps at SS, hold
+  +3.6 ps at FF (the tile's routed models hold better at FF than its global-route ones, which
+  read -0.1 ps).
+- Repair: 6 slew buffers, 8 hold buffers to a 10 ps margin; 14 cells legalized (largest move
+  4.5 um); the wires of 15 nets destroyed, ``net3871`` among them for its short.
+- Detailed route in the router's incremental mode, where the first pass keeps every net that
+  still has its wires: the first pass still visits the whole block (45 minutes on five
+  threads), and left 132 violations, the second 102, the fourth 1; 64 passes in all, 1 h 48
+  min. The one left is the same ``net3871`` short as before::
+
+    violation type: Short
+      srcs: obstruction:  net:net3871
+      bbox = (5.6050, 98.4960) - (5.6750, 98.5280) on Layer M6
+
+  Cause, read from the routed DEF: the net joins a FIFO flop's scan input at y = 98.4 um and two
+  hold buffers at 107.7 and 114.2 um, all at x = 3 to 6 um, by the west edge and under the
+  lower tile row's M6 band, which the block keeps free across its whole width. The router
+  runs the 12 um vertical leg on M7, which inside the band needs an M6 landing pad under each
+  via: the pad at y = 98.512 um is the short. The pad at the top end (y = 110.608 um) lies just
+  above the band. Global route gives the leg to M7 without seeing that its vias must land on
+  M6 there. Not mended in this run.
+- After fill and extraction: setup +52.6 ps at SS, hold +38.0 ps at SS and +10.1 ps at FF.
+- GDS streamed with the tile's pre-ECO layout, and a trial sign-off run started on it (below).

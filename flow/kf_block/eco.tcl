@@ -107,7 +107,9 @@ check_placement -verbose
 check_supplies eco
 check_macros eco {R0 MX MY}
 
-write_db $::env(BLOCK_DIR)/7_eco.odb
+# The ECO's own database; the block's last one is read back from the DEF on the routed tile's
+# abstract (rebind.tcl).
+write_db $::env(BLOCK_DIR)/7_1_eco.odb
 write_def $::env(BLOCK_DIR)/7_eco.def
 set physical {}
 foreach lib [[ord::get_db] getLibs] {
