@@ -398,3 +398,38 @@ between each scan output's net and its port, runs ``repair_design`` and ``repair
 the wires of the nets that touch them and routes incrementally, then fills and extracts again.
 The block gets the same kind of stage (``flow/kf_block/eco.tcl``), on the routed tile's views,
 which also reroutes the nets that its detailed route left in a violation.
+
+ECO on the routed tile
+----------------------
+
+``make tile-eco`` (``flow/kf_tile/eco.tcl``, eight threads, beside the block's own ECO at
+five), then ``make tile-views tile-gds tile-route-picture``.
+
+- Scan outputs: ``scan_out[0]`` and ``[1]`` each got a BUFx2 between the last flop's QN net
+  (``_00525_``, ``_00557_``) and the port.
+- ``repair_design`` found 3 slew violations on the extracted tile and inserted 1 buffer.
+- ``repair_timing -hold -hold_margin 10`` (scan enable's case lifted): 1,322 endpoints below
+  the margin, 1,323 hold buffers, +1.4% area, worst hold on the repaired view from 1.4 to
+  10.0 ps.
+- 1,326 new or resized cells legalized among the locked ones; the wires of 1,325 nets
+  destroyed.
+- Detailed route in the router's incremental mode: 2,781 violations after the first pass,
+  1,048, 1,005, 33, 7, 5, 5, then 0 after the eighth pass; the passes took 35, 43, 26, 29,
+  3, 1, 1 and 22 minutes, 2 h 40 min in all, with the block's ECO and sign-off trial beside it.
+  The first pass visits the whole tile even though it only routes the nets without wires.
+- After fill and extraction (``7_eco``): setup +7.2 ps at SS, hold +23.0 ps at SS and +9.1 ps
+  at FF, no M6 shape in the band among 4,003.
+
+Still over the slew limit after the ECO (the flow's own report at SS)::
+
+  u_header0.q[1]$_DFF_P_/D              320.00  357.44  -37.44 (VIOLATED)
+  u_header1.q[1]$_DFF_P_/D              320.00  353.52  -33.52 (VIOLATED)
+  u_constants.q[1]$_DFF_P_/D            320.00  349.12  -29.12 (VIOLATED)
+  u_fit.u_rz.u2_a_select[0]$_DFF_P_/D   320.00  324.27   -4.27 (VIOLATED)
+
+The first three share one net, ``net7196``: a BUFx5 at (3, 115) um by the west edge drives
+four load-register D pins at (37, 70), (48, 85), (60, 73) and (74, 115) um through 37.5 fF of
+wire, three of them under the M6 band, where the net must stay on M2 to M5. The slew comes from
+the wire's resistance, not the driver's strength, and ``repair_design`` did not split the net.
+The mend is a buffer at the loads' centroid under the band (``insert_buffer -load_pins``), one
+more ECO round; not run in this session.
