@@ -138,7 +138,7 @@ the architecture gets the same review, and its findings are added here.
      - Trial clock tree of kf_block on the placed tile's abstract, latency at SS, before the
        tile is frozen. The project's latency script at both levels.
      - block clock tree trial at SS; flat latency script
-     - open
+     - open: on the rising edge the block's latest register arrives at 543.2 ps at SS against 595 (clock check on the block's final database and sign-off's extraction, tile's final models), and the tile's insertion is 287.4 ps against 350; on the falling edge one register behind a slow leaf reaches 598.1 ps (kf_block:clocks)
    * - DR-12
      - medium
      - An SRAM under a reserved M6 band at the west end can be fed only along M5 and drops
@@ -147,7 +147,7 @@ the architecture gets the same review, and its findings are added here.
      - CI floorplan check of the macro boxes against the band coordinates. Static IR drop of
        kf_block with each SRAM at 2 mW.
      - CI floorplan check; signoff ir on kf_block
-     - open
+     - fails: the block drops 2.72% on VDD at the SRAM u_collector.u_beat0.u_macro, which lies outside the bands but is fed by two thin M5 straps a supply (block sign-off run; estimate, typical-only SRAM model); open in signoff/pending
    * - DR-13
      - medium
      - Top flops balanced to the tiles through buffers alone track the corners differently from
@@ -159,7 +159,7 @@ the architecture gets the same review, and its findings are added here.
      - Hold at FF and SS on the block, and the flat timing against the tile models on the
        dispatcher-to-tile and tile-to-collector paths.
      - signoff timing of kf_block, hold at FF and SS; flat comparison script
-     - open
+     - open: hold passes in the block's sign-off run (+38.3 ps at SS, +10.1 ps at FF) and flat hold on the hops stays positive (+20.3 ps tile to top, +156.4 ps tile to tile at SS), but flat timing and the tile models differ by up to 68.6 ps against the 10 ps allowed (flat_timing)
    * - DR-14
      - medium
      - Cells under the tile's M6 band are fed along stock M5 straps over about 44 um. At 6.5
@@ -169,7 +169,7 @@ the architecture gets the same review, and its findings are added here.
        inside 1%.
      - Static IR drop of kf_tile with the workload's activity, and where its worst point lies.
      - signoff ir on kf_tile
-     - open
+     - passes: 0.373% on VDD and 0.336% on VSS at 10.22 mW, worst at the clock root by the band (tile sign-off run after its ECO)
    * - DR-15
      - low
      - Skew. A tile at its 80 ps limit leaves 20 ps of the block's 100 ps for 16 taps on two
@@ -177,7 +177,7 @@ the architecture gets the same review, and its findings are added here.
      - Budgets of 50 ps inside the tile and 50 ps for the trunks and the top.
      - The project's skew script at both levels, at SS and FF.
      - skew script, kf_tile and kf_block, SS and FF
-     - open
+     - open: the tile passes (79.5 ps at SS, 51.6 ps at FF against 80); the block reads 115.3 ps at SS and 114.7 ps at FF against 100, its SRAMs' clock pins earliest (clock_tree_block)
    * - DR-16
      - medium
      - The chain flops clocked straight from a trunk tap arrive with the tiles' clock pins,
@@ -193,7 +193,7 @@ the architecture gets the same review, and its findings are added here.
      - Flat latency and skew of the whole block at SS and FF, hold on the hops into and out
        of the tiles.
      - flat latency and skew scripts; signoff timing of kf_block, hold at FF
-     - open
+     - open: hold on the hops into and out of the tiles passes in sign-off and in flat timing; the block's skew over all registers and SRAMs is 115.3 ps at SS against 100 (clock_tree_block)
    * - DR-17
      - medium
      - The first synthesis gives a tile above its estimate, and N is set to 12 as the plan

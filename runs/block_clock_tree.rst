@@ -211,3 +211,74 @@ run before; the rerun is this record.
   M6 there. Not mended in this run.
 - After fill and extraction: setup +52.6 ps at SS, hold +38.0 ps at SS and +10.1 ps at FF.
 - GDS streamed with the tile's pre-ECO layout, and a trial sign-off run started on it (below).
+
+Trial sign-off of the block ECO on the tile's pre-ECO views (``signoff run -j 6`` into a
+scratch folder, stopped in its deck once the tile's ECO had finished): every check that ran
+passed its own items but four.
+
+- clocks: ``slew/func/TT: 78.895 ps (at most 60), u_regs.frame_errors[18]$_SDFF_PP0_/CLK; 1 of
+  1201 pins over``. Traced: the pin's leaf net ``clknet_4_5__leaf_clktap_upper_net`` runs from
+  a BUFx12f at (25.4, 179.8) um to six registers spread from y = 76.7 to 179.8 um; the tree
+  builder clustered registers of the control region across more than 100 um.
+- macros: ``lef/kf_tile: 10 differences from the LEF that the layout was made with``: the
+  database carried the global-route abstract. Fixed by ``rebind.tcl`` (above); ``signoff run
+  --only macros,routing,placement,grid`` on the read-back copy passed macros.
+- routing: the ``net3871`` short.
+- ir: ``drop/VDD: 2.7183 % (at most 1), 19 mV at u_collector.u_beat0.u_macro (6.34, 301.2)``,
+  2.49% on VSS. Read from sign-off's node voltages: the five SRAMs' pins up to 2.72%, the top's
+  other cells up to 1.52% at the north-west corner of the control region, the tiles' supply
+  pins 0.70%. The SRAM (fakeregfile_64x64, 8.4 x 28 um, at the west edge, outside the bands)
+  takes its supply from two 0.12 um M5 straps and one M7 strap a supply; the M5 straps of the
+  block grid are the platform's narrow ones, which the macro grid reuses (``pdn.tcl``). A grid
+  of its own over the SRAMs and a denser top grid at the west end need a new floorplan and
+  route, not in this session. Every SRAM figure rests on a typical-only model: estimates.
+
+The project's block scan check (``checks/scan_shift.py``) passed on this block with the tile's
+netlist from before its ECO, and again with the final tile: nine chains, eight of 11,991 flops
+through four tiles and the top's share, one of 81 ``clk_apb`` flops, 96,009 scan flops, a
+12,055-bit pattern over 24,110 cycles. Each run took 50 to 60 minutes on two threads, nearly
+all of it Verilator's build of the flat netlist.
+
+Block sign-off on the final tile views
+--------------------------------------
+
+After the tile's ECO: ``make -o build/kf_block/7_1_eco.odb -o build/kf_block/7_eco.def
+kf_block-eco kf_block-gds kf_block-route-picture`` read the ECO's DEF back on the tile's final
+abstract (``7_eco.odb``, 911,834 instances, 16 tiles) and streamed the GDS with the tile's final
+layout, without running the block's ECO again on the new views (``-o``). Then ``signoff run
+signoff/kf_block.toml -j 12 --record -D tile_report=...`` with the tile's report from its first
+complete run after its ECO (same GDS, netlists and RTL; the tile's run was repeated beside it
+after the open-items list was rewritten).
+
+- Timing on the tile's final views: setup +52.2 ps at SS (``cand_last`` into
+  ``u_fifo.beat_index[1]``), +185.1 ps at TT, +257.4 ps at FF; hold +38.3 ps at SS, +28.1 ps at
+  TT, +10.1 ps at FF (``u_fifo.count[1]`` into ``u_dispatcher.u_variances.q[49]``); shift
+  the same for hold. slack, electrical, corners, parasitics, sdc, constrained and exceptions
+  pass.
+- structure, equiv, rtl, crossings, placement, grid, macros, lvs, power, gatesim, bench and
+  coverage pass. Each tile counts in the power with the 10.22 mW of its own run.
+- Open, as listed in ``signoff/pending``: the clock pin slew at TT, the ``net3871`` short, the
+  static drop (the same figures as the trial), the mutant bar, and levels while the tile's run
+  is open.
+
+The project's checks on the final databases (sign-off's extraction of both levels, the tile's
+final models):
+
+- ``checks/clock_tree.tcl``: insertion 543.2 ps at SS and 395.7 ps at FF, within 595; skew
+  115.3 ps at SS and 114.7 ps at FF against 100, with the 5% early derate on the earliest
+  arrival and the late one on the latest. Earliest is an SRAM's read clock
+  (``u_fifo.u_odd.u_macro/rclk``, 428.0 ps at SS); latest the registers of tile 5 (295.7 ps to
+  its clock pin and 247.5 ps of the model's internal latency). On the falling edge the
+  register behind the slow leaf, ``u_regs.frame_errors[18]``, reads 598.1 ps.
+- ``checks/flat_timing.tcl`` at SS: ``FLAT_TIMING FAIL SS: 8080 slacks on 4304 tile pins
+  compared, largest difference 68.6 ps (limit 10)``. Flat is worse than the models by 29.5 ps
+  on average in setup and 28.8 ps in hold, on nearly every pin and both ways, which is the
+  size of the 5% early and late derates on the tile's own clock tree (about 250 ps at SS):
+  flat timing derates that tree after the tile's clock pin, the model carries it inside its
+  arcs without them. Worst flat slacks: tile to tile +495.1 ps setup and +156.4 ps hold, tile to
+  top +173.3 and +20.3 ps, top to tile +121.0 ps setup; top to tile hold is -326.4 ps flat and
+  -307.6 ps on the models at the chains' first scan inputs (``scan_in[0]`` of tiles 0 to 7),
+  which the check times in function mode from the block's ``scan_in`` ports. Without the scan
+  pins, top to tile hold is +158.5 ps. The FF corner ran after this record was written.
+- SLVT: 913 of 10,892 top cells (8.4%). Outline: 750.0 x 330.5 um, 2.27:1, widest channel
+  9.67 um, all 1,208 top flops and 5 SRAMs west of the tiles.

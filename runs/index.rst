@@ -160,3 +160,46 @@ and fix of each change.
      - 1 (router, M6 short)
      - not read
      - `block_clock_tree <block_clock_tree.rst>`__, first run on the committed flow
+   * - TE
+     - kf_tile
+     - routed, filled, extracted, GDS; complete sign-off run (before its ECO): every check's
+       own items pass but electrical (13 slews, 2 scan outputs without a buffer)
+     - +7.0
+     - 0
+     - +1.4
+     - 0
+     - 0 (router); deck: none outside the stock rules on 36 of 128 windows
+     - 7,027.9
+     - `tile_back <tile_back.rst>`__, sign-off of the second route
+   * - TF
+     - kf_tile
+     - ECO (scan-output buffers, 1,323 hold buffers), routed, filled, extracted, GDS, views;
+       complete sign-off run: open on electrical (4 slews), all else passes
+     - +7.2
+     - 0
+     - +9.1
+     - 0
+     - 0 (router); deck: none outside the stock rules on 36 of 128 windows
+     - 7,124.6
+     - `tile_back <tile_back.rst>`__, ECO on the routed tile
+   * - BF
+     - kf_block
+     - ECO on the tile's pre-ECO views, filled, extracted, GDS; trial sign-off without the deck
+     - +52.6
+     - 0
+     - +10.1
+     - 0
+     - 1 (router, M6 short in the band)
+     - not read
+     - `block_clock_tree <block_clock_tree.rst>`__, block ECO
+   * - BG
+     - kf_block
+     - ECO database read back on the tile's final abstract, GDS with the final tile; complete
+       sign-off run on the tile's final views
+     - +52.2
+     - 0
+     - +10.1
+     - 0
+     - 1 (M6 short); deck: running at this landing
+     - not read
+     - `block_clock_tree <block_clock_tree.rst>`__, block sign-off on the final tile views

@@ -433,3 +433,32 @@ wire, three of them under the M6 band, where the net must stay on M2 to M5. The 
 the wire's resistance, not the driver's strength, and ``repair_design`` did not split the net.
 The mend is a buffer at the loads' centroid under the band (``insert_buffer -load_pins``), one
 more ECO round; not run in this session.
+
+Sign-off of the tile after its ECO
+-----------------------------------
+
+``signoff run signoff/kf_tile.toml --record`` on ``7_eco`` (flow 9a4777b). Figures:
+
+- Setup +7.2 ps at SS (``u_fit.u_rphi.u_pht0.q[6]`` to ``u_mac1.sum_vector[16]``), +254.1 ps
+  at TT, +286.0 ps at FF; hold +23.0 ps at SS, +14.9 ps at TT, +9.1 ps at FF; output hold
+  +27.6 ps at TT. Shift mode the same for hold.
+- Port skew 11.5 ps against 47.2 ps; clock pin slew at most 36.3 ps at TT.
+- 50,098 placed cells, 7,124.6 um2 of cells, 64.2% of the core.
+- Power 10.22 mW on the workload at TT (2.91 mW of it in the clock); static drop 0.373% on
+  VDD and 0.336% on VSS.
+- lvs: no open among 49,772 nets, no short, every port labelled. drc: no marker outside the
+  13 rules that stock blocks break (67,622 markers there), on 36 of 128 windows.
+- Equivalence with the synthesized netlist and with the RTL proved on all 132 outputs and
+  5,926 (5,747) registers, with scan_en at 0; gate-level bench passes on both netlists from
+  three random starts and all ones; mutants 28 of 30, control 20 of 20.
+- electrical: the 4 slews above, the only miss (``signoff/pending``).
+
+The project's clock check on this database and sign-off's extraction: insertion 287.4 ps and
+skew 79.5 ps at SS, 177.9 ps and 51.6 ps at FF. On the database before the ECO it read 80.1 ps
+at SS, over the 80 ps limit; the ECO's buffers moved no clock pin, so the difference is the
+rerouted wires. The check's skew spans the earliest arrival with the 5% early derate to the
+latest with the 5% late derate, so it has no margin left at SS.
+
+The run's first pass was judged against the open-items list of the unrouted levels and ended
+``SIGNOFF FAIL`` on rows under which nothing failed any more; it was run again once the list
+was rewritten.
