@@ -279,6 +279,10 @@ final models):
   top +173.3 and +20.3 ps, top to tile +121.0 ps setup; top to tile hold is -326.4 ps flat and
   -307.6 ps on the models at the chains' first scan inputs (``scan_in[0]`` of tiles 0 to 7),
   which the check times in function mode from the block's ``scan_in`` ports. Without the scan
-  pins, top to tile hold is +158.5 ps. The FF corner ran after this record was written.
+  pins, top to tile hold is +158.5 ps. At FF: ``FLAT_TIMING FAIL FF: 8080 slacks on 4304 tile
+  pins compared, largest difference 48.3 ps (limit 10)``; flat worse by 15.5 ps on average in
+  setup and 16.1 ps in hold (the tile's tree is shorter at FF, about 150 ps); worst flat hold
+  +62.3 ps tile to tile, +26.3 ps tile to top, +33.3 ps top to tile without the scan pins,
+  -280.4 ps at the scan inputs.
 - SLVT: 913 of 10,892 top cells (8.4%). Outline: 750.0 x 330.5 um, 2.27:1, widest channel
   9.67 um, all 1,208 top flops and 5 SRAMs west of the tiles.

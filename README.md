@@ -88,7 +88,7 @@ so it needs the machine's memory to itself or swap.
 | block clock latency, skew | at most 595 ps, 100 ps | insertion 543.2 ps at SS (within 595), 395.7 ps at FF; skew 115.3 ps at SS and 114.7 ps at FF with derates at both ends (miss: an SRAM clock pin earliest, tile 5's registers latest) | `make check-clock-block` (BG) |
 | static IR drop | 1% per level (2% in all) | tile 0.373% (VDD) and 0.336% (VSS) at 10.22 mW; block 2.72% (VDD) and 2.49% (VSS) at the SRAM `u_collector.u_beat0.u_macro`, 1.52% at the other top cells of the north-west corner, 0.70% at the tiles' supply pins (miss; estimates, the SRAMs' power resting on typical-only Liberty) | `signoff run` ir, both levels |
 | DRC, LVS | no error beyond a stock block's | tile: deck clean outside the stock rules on 36 of 128 windows, lvs clean; block: lvs clean (metal traced to every pin; the SRAMs are black boxes, the tiles traced to their pins), the deck still running at this landing | `signoff run` drc and lvs, both levels |
-| flat timing against the tile models | within 10 ps on tile-to-tile and tile-to-top paths | miss: flat is 29.5 ps worse than the models on average, up to 68.6 ps, the tile's internal clock tree carrying OCV only in flat; flat slacks positive on all tile pins but the chains' first scan inputs timed in function mode (-326.4 ps hold); worst else +121.0 ps setup, +20.3 ps hold at SS | `make check-flat` (BG) |
+| flat timing against the tile models | within 10 ps on tile-to-tile and tile-to-top paths | miss: flat is 29.5 ps worse than the models on average, up to 68.6 ps, the tile's internal clock tree carrying OCV only in flat; flat slacks positive on all tile pins but the chains' first scan inputs timed in function mode (-326.4 ps hold); worst else +121.0 ps setup, +20.3 ps hold at SS; at FF up to 48.3 ps apart, worst else hold +26.3 ps | `make check-flat` (BG) |
 
 N is 16. The locked 24-cycle interval is 384 / N, so only N = 16 meets it. The tile is now about
 twice its planned cell count, mostly from the third multiplier per plane and the four-entry
