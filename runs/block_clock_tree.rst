@@ -260,6 +260,20 @@ after the open-items list was rewritten).
 - Open, as listed in ``signoff/pending``: the clock pin slew at TT, the ``net3871`` short, the
   static drop (the same figures as the trial), the mutant bar, and levels while the tile's run
   is open.
+- power 204.4 mW at TT on the workload, 200.0 mW of it the tiles' and SRAMs' (estimate: the
+  SRAMs' Liberty is typical only).
+- drc, 2 h 11 min on twelve cores for 510 of the die's 2,550 windows::
+
+    fail rule/M4.W.3: 2 of 'M4 vertical width may not be an even integer multiple of its
+      minimum width' at (526.75, 325.07) in kf_block, (526.52, 325.07) in kf_block; stock
+      blocks have none
+
+  Both markers sit at the line ends of one 0.18 um M4 jog between two VIA34 on the reset
+  tree's net ``rsttree_upper_1_net`` in the north channel, read from the routed DEF. 771,119
+  markers lie in the 18 rules that stock blocks break too. Not mended: it needs another ECO
+  route of the block. The item was added to ``signoff/pending`` after the run.
+- Verdict: ``SIGNOFF FAIL kf_block (not signed off): 23 passed; failed: drc; open: mutants,
+  routing, ir, clocks, levels``.
 
 The project's checks on the final databases (sign-off's extraction of both levels, the tile's
 final models):

@@ -195,11 +195,12 @@ and fix of each change.
    * - BG
      - kf_block
      - ECO database read back on the tile's final abstract, GDS with the final tile; complete
-       sign-off run on the tile's final views
+       sign-off run on the tile's final views: SIGNOFF FAIL on drc, open on clocks, routing,
+       ir, mutants and levels
      - +52.2
      - 0
      - +10.1
      - 0
-     - 1 (M6 short); deck: running at this landing
-     - not read
+     - 1 (M6 short); deck: 2 markers of M4.W.3 on 510 of 2,550 windows
+     - 1,281.8 (top cells), 187,958.7 of tiles and SRAMs
      - `block_clock_tree <block_clock_tree.rst>`__, block sign-off on the final tile views

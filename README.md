@@ -37,8 +37,10 @@ off**: every miss stands in `signoff/pending` with its figure. The figures below
   synthesized netlist and the RTL, crossings, placement, grid, macros, lvs, power and the gate-level bench pass. Open: one
   register clock pin's slew at TT (78.9 ps against 60), one M6 short in the band at the west
   end, static drop at the SRAMs (2.72% against 1%), the mutant bar, and levels while the tile's
-  run is open. The deck (drc, on 510 windows, most of the run) was still running when this
-  landed, so the block's verdict is not in yet.
+  run is open. The run ended `SIGNOFF FAIL kf_block (not signed off): 23 passed; failed: drc;
+  open: mutants, routing, ir, clocks, levels`: the deck (510 of 2,550 windows, 2 h 11 min) found
+  2 markers of M4.W.3 on one jog of the reset tree in the north channel, a rule that stock
+  blocks do not break. That item is now in `signoff/pending` too; the run was not repeated.
 - The block's ECO read the tile's views from before the tile's own ECO, because the tile's
   route took 2 h 40 min and a second block ECO would not have finished in the session; the
   block was then read back on the tile's final abstract, streamed with the tile's final GDS and
@@ -57,16 +59,16 @@ benches of the fit engine, the collector and the register port, coverage at both
 four-state reset check, both levels to GDS, a complete sign-off run of each.
 
 Open: everything in `signoff/pending`: the tile's four slews; the block's clock pin slew at TT,
-its M6 short in the band at the west end, its static drop at the SRAMs, its clock skew
-(115.3 ps against 100) and the flat timing's agreement with the tile models; the block's mutant
-bar (24 of 30 against 26). The slews, the short and the skew each need one more ECO round;
-the drop needs a new power grid at the west end, and the flat agreement models that carry the
-tile's clock tree with its derates.
+its M6 short in the band at the west end, two M4.W.3 markers on a reset-tree jog, its static
+drop at the SRAMs, its clock skew (115.3 ps against 100) and the flat timing's agreement with
+the tile models; the block's mutant bar (24 of 30 against 26). The slews, the short, the M4 jog
+and the skew each need one more ECO round; the drop needs a new power grid at the west end,
+and the flat agreement models that carry the tile's clock tree with its derates.
 
 A full rebuild (`make -j2 signoff`) on this machine takes about 50 minutes to the tile's global
 route, 3.3 hours of the tile's detailed route with the block built beside it, then the tile's
-ECO (2.7 hours), the block's ECO (1.8 hours), the views and both sign-off runs (the block's
-about 1.5 hours, most of it the deck). The tile's router peaked at 39.8 GB in its first route,
+ECO (2.7 hours), the block's ECO (1.8 hours), the views and both sign-off runs (the tile's
+about 20 minutes on twelve cores, the block's 2.2 hours, most of it the deck). The tile's router peaked at 39.8 GB in its first route,
 so it needs the machine's memory to itself or swap.
 
 | target (specification) | limit | measured | run |
@@ -87,7 +89,7 @@ so it needs the machine's memory to itself or swap.
 | tile clock insertion, skew | at most 350 ps, 80 ps | 287.4 ps and 79.5 ps at SS, 177.9 ps and 51.6 ps at FF (skew with 5% derates at both ends); port skew 11.5 ps | `make check-clock-tile` on sign-off's extraction (TF); `signoff run` clocks |
 | block clock latency, skew | at most 595 ps, 100 ps | insertion 543.2 ps at SS (within 595), 395.7 ps at FF; skew 115.3 ps at SS and 114.7 ps at FF with derates at both ends (miss: an SRAM clock pin earliest, tile 5's registers latest) | `make check-clock-block` (BG) |
 | static IR drop | 1% per level (2% in all) | tile 0.373% (VDD) and 0.336% (VSS) at 10.22 mW; block 2.72% (VDD) and 2.49% (VSS) at the SRAM `u_collector.u_beat0.u_macro`, 1.52% at the other top cells of the north-west corner, 0.70% at the tiles' supply pins (miss; estimates, the SRAMs' power resting on typical-only Liberty) | `signoff run` ir, both levels |
-| DRC, LVS | no error beyond a stock block's | tile: deck clean outside the stock rules on 36 of 128 windows, lvs clean; block: lvs clean (metal traced to every pin; the SRAMs are black boxes, the tiles traced to their pins), the deck still running at this landing | `signoff run` drc and lvs, both levels |
+| DRC, LVS | no error beyond a stock block's | tile: deck clean outside the stock rules on 36 of 128 windows, lvs clean; block: lvs clean (metal traced to every pin; the SRAMs are black boxes, the tiles traced to their pins); the deck found 2 markers of M4.W.3 (miss) and none else outside the stock rules, on 510 of 2,550 windows | `signoff run` drc and lvs, both levels |
 | flat timing against the tile models | within 10 ps on tile-to-tile and tile-to-top paths | miss: flat is 29.5 ps worse than the models on average, up to 68.6 ps, the tile's internal clock tree carrying OCV only in flat; flat slacks positive on all tile pins but the chains' first scan inputs timed in function mode (-326.4 ps hold); worst else +121.0 ps setup, +20.3 ps hold at SS; at FF up to 48.3 ps apart, worst else hold +26.3 ps | `make check-flat` (BG) |
 
 N is 16. The locked 24-cycle interval is 384 / N, so only N = 16 meets it. The tile is now about
