@@ -54,22 +54,29 @@ check-scan-block:
 
 # CLOCK TREE
 # One corner a session.
+# Each corner runs even when the other fails, and the target fails if either does.
 check-clock-tile:
+	status=0; \
 	CHECK_CORNER=SS CHECK_ODB=$(CHECK_TILE_CTS) \
-	  CHECK_SPEF=$(call check_final_spef,$(CHECK_TILE_CTS),kf_tile,SS) $(CHECK_OPENROAD) checks/clock_tree.tcl
+	  CHECK_SPEF=$(call check_final_spef,$(CHECK_TILE_CTS),kf_tile,SS) $(CHECK_OPENROAD) checks/clock_tree.tcl || status=1; \
 	CHECK_CORNER=FF CHECK_ODB=$(CHECK_TILE_CTS) \
-	  CHECK_SPEF=$(call check_final_spef,$(CHECK_TILE_CTS),kf_tile,FF) $(CHECK_OPENROAD) checks/clock_tree.tcl
+	  CHECK_SPEF=$(call check_final_spef,$(CHECK_TILE_CTS),kf_tile,FF) $(CHECK_OPENROAD) checks/clock_tree.tcl || status=1; \
+	exit $$status
 
 check-clock-block:
+	status=0; \
 	CHECK_CORNER=SS CHECK_ODB=$(CHECK_BLOCK_CTS) CHECK_TILE_LIB=$(CHECK_TILE_LIB_SS) \
-	  CHECK_SPEF=$(call check_final_spef,$(CHECK_BLOCK_CTS),kf_block,SS) $(CHECK_OPENROAD) checks/clock_tree.tcl
+	  CHECK_SPEF=$(call check_final_spef,$(CHECK_BLOCK_CTS),kf_block,SS) $(CHECK_OPENROAD) checks/clock_tree.tcl || status=1; \
 	CHECK_CORNER=FF CHECK_ODB=$(CHECK_BLOCK_CTS) CHECK_TILE_LIB=$(CHECK_TILE_LIB_FF) \
-	  CHECK_SPEF=$(call check_final_spef,$(CHECK_BLOCK_CTS),kf_block,FF) $(CHECK_OPENROAD) checks/clock_tree.tcl
+	  CHECK_SPEF=$(call check_final_spef,$(CHECK_BLOCK_CTS),kf_block,FF) $(CHECK_OPENROAD) checks/clock_tree.tcl || status=1; \
+	exit $$status
 
 # FLAT TIMING
 check-flat:
-	CHECK_TILE_LIB=$(CHECK_TILE_LIB_SS) CHECK_WORK=$(CHECK_DIR)/flat tclsh checks/flat_timing.tcl SS
-	CHECK_TILE_LIB=$(CHECK_TILE_LIB_FF) CHECK_WORK=$(CHECK_DIR)/flat tclsh checks/flat_timing.tcl FF
+	status=0; \
+	CHECK_TILE_LIB=$(CHECK_TILE_LIB_SS) CHECK_WORK=$(CHECK_DIR)/flat tclsh checks/flat_timing.tcl SS || status=1; \
+	CHECK_TILE_LIB=$(CHECK_TILE_LIB_FF) CHECK_WORK=$(CHECK_DIR)/flat tclsh checks/flat_timing.tcl FF || status=1; \
+	exit $$status
 
 # SELF-TEST
 # Every check must refuse its broken input.
