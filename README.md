@@ -23,7 +23,9 @@ after its ECO is in runs/kf_tile_route.png.
 Both levels are routed, filled, extracted and streamed to GDS, each ending in a scripted ECO
 stage on its routed database, and each has had a complete `signoff run`. **Neither is signed
 off**: every miss stands in `signoff/pending` with its figure. The figures below come from the runs named in the table, on the RTL of commit
-4b7343f and the flow of commit 9a4777b unless the row says otherwise.
+4b7343f and the flow of commit 9a4777b unless the row says otherwise. CI passed from a clean
+clone with an empty HOME at 9a4777b and again at 31c0abc (18 minutes); the commits after it
+change the README and the own checks' make targets, which CI does not run.
 
 - **RTL freeze** is declared at 4b7343f (doc/plan.rst, "RTL freeze"). From here an RTL change
   needs a reason from a report, a review or a failing test, recorded with the change.
@@ -68,8 +70,9 @@ and the flat agreement models that carry the tile's clock tree with its derates.
 A full rebuild (`make -j2 signoff`) on this machine takes about 50 minutes to the tile's global
 route, 3.3 hours of the tile's detailed route with the block built beside it, then the tile's
 ECO (2.7 hours), the block's ECO (1.8 hours), the views and both sign-off runs (the tile's
-about 20 minutes on twelve cores, the block's 2.2 hours, most of it the deck). The tile's router peaked at 39.8 GB in its first route,
-so it needs the machine's memory to itself or swap.
+about 20 minutes on twelve cores, the block's 2.2 hours, most of it the deck). The tile's
+router peaked at 39.8 GB in its first route, so it needs the machine's memory to itself or
+swap.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
@@ -111,6 +114,13 @@ smoother gain that the scattering fix needs (DR-21), and the design stays at 16 
   needs its vertical legs kept below M6, which the flow does not yet ask of the router.
 - The block's sign-off run read the tile's report from a copy of the tile's first complete
   run after its ECO (same GDS, netlist and RTL), since the tile's run was repeated beside it.
+- The flat-timing check times the chains' scan inputs in function mode from the block's
+  `scan_in` ports (-326.4 ps hold at SS), paths that sign-off does not count there; its
+  agreement limit also meets the tiles' derated clock trees, which the models do not carry.
+- The block's clock check counts the SRAMs' clock pins with the registers; they are the
+  earliest sinks (428.0 ps at SS), about 115 ps before the tiles' registers.
+- The block's sign-off verdict is FAIL, not OPEN: its M4.W.3 markers were found by that run
+  and listed after it, and the run was not repeated.
 - Two tile mutants survive, within the bar. One inverts the case that sets the refit's first
   layer and changes only the latency, which the ports cannot tell from the specification.
 - One reorder-buffer write per macro per cycle is not visible at the ports, and no committed
