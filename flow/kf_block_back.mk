@@ -25,6 +25,7 @@ BACK_IN_gds   = $(BLOCK_CELL_LEFS) $(BLOCK_CELL_GDS) $(TILE_GDS_LEF) $(TILE_GDS)
 BACK_IN_rebind = flow/kf_block/rebind.tcl $(TILE_FINAL_LEF) $(BLOCK_CELL_LEFS)
 BACK_IN_eco   = $(filter-out $(TILE_LEF) $(TILE_LIB_SLOW) $(TILE_LIB_FAST),$(BACK_COMMON)) \
                 $(TILE_FINAL_LEF) $(TILE_FINAL_SLOW) $(TILE_FINAL_FAST) flow/kf_block/eco.tcl
+BACK_IN_eco2  = $(filter-out flow/kf_block/eco.tcl,$(BACK_IN_eco)) flow/kf_block/eco2.tcl
 BACK_IN_picture = flow/kf_block/route_picture.tcl
 
 
@@ -33,14 +34,15 @@ kf_block-cts: $(BLOCK_DIR)/4_cts.odb
 kf_block-grt: $(BLOCK_DIR)/5_1_grt.odb
 kf_block-route: $(BLOCK_DIR)/5_route.odb
 kf_block-final: $(BLOCK_DIR)/6_final.odb
-kf_block-gds: $(BLOCK_DIR)/7_eco.gds
-kf_block-route-picture: $(BLOCK_DIR)/7_eco.png
+kf_block-gds: $(BLOCK_DIR)/8_eco.gds
+kf_block-route-picture: $(BLOCK_DIR)/8_eco.png
 
 # STAMPS
 $(BLOCK_DIR)/back_%.inputs.sha: FORCE
 	$(call stamp,$(BACK_IN_$*),$(BACK_SETTINGS))
 # The routed tile's views are built by the tile's rules before the stages that read them.
 $(BLOCK_DIR)/back_eco.inputs.sha: $(TILE_FINAL_LEF) $(TILE_FINAL_SLOW) $(TILE_FINAL_FAST)
+$(BLOCK_DIR)/back_eco2.inputs.sha: $(TILE_FINAL_LEF) $(TILE_FINAL_SLOW) $(TILE_FINAL_FAST)
 $(BLOCK_DIR)/back_rebind.inputs.sha: $(TILE_FINAL_LEF)
 $(BLOCK_DIR)/back_gds.inputs.sha: $(TILE_GDS) $(TILE_GDS_LEF)
 
@@ -59,23 +61,23 @@ $(eval $(call block_back_stage,6_final.odb,final,5_route.odb,flow/kf_block/finis
 $(BLOCK_DIR)/6_final.def $(BLOCK_DIR)/6_final.v: $(BLOCK_DIR)/6_final.odb ;
 
 # GDS
-# From the ECO's database, the block's last. The technology file names its LEFs relative to the DEF's folder, or the stream loses its vias
+# From the second ECO's database, the block's last. The technology file names its LEFs relative to the DEF's folder, or the stream loses its vias
 # with only a warning. The SRAMs have no layout and stay black boxes, hence the empty-cell pattern.
 # KLayout takes the format from the file's extension, so the stream is written under a .gds
 # name and renamed when whole.
-$(BLOCK_DIR)/7_eco.gds: $(BLOCK_DIR)/back_gds.inputs.sha $(BLOCK_DIR)/7_eco.def
+$(BLOCK_DIR)/8_eco.gds: $(BLOCK_DIR)/back_gds.inputs.sha $(BLOCK_DIR)/8_eco.def
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(BLOCK_PLATFORM)/KLayout/asap7.lyt \
 	  --output $(BLOCK_DIR)/klayout.lyt --lef-files $(BLOCK_CELL_LEFS) $(TILE_GDS_LEF) --reference-dir $(BLOCK_DIR)
-	GDS_ALLOW_EMPTY='$(BLOCK_GDS_EMPTY)' klayout -zz -rd design_name=kf_block -rd in_def=$(BLOCK_DIR)/7_eco.def \
+	GDS_ALLOW_EMPTY='$(BLOCK_GDS_EMPTY)' klayout -zz -rd design_name=kf_block -rd in_def=$(BLOCK_DIR)/8_eco.def \
 	  -rd in_files="$(BLOCK_CELL_GDS) $(TILE_GDS)" -rd seal_file= -rd out_file=$(basename $@).partial.gds \
 	  -rd tech_file=$(BLOCK_DIR)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(BLOCK_DIR)/6_gds.log 2>&1 || { tail -20 $(BLOCK_DIR)/6_gds.log; exit 1; }
 	mv $(basename $@).partial.gds $@
 
 # ROUTED PICTURE
-$(BLOCK_DIR)/7_eco.png: $(BLOCK_DIR)/back_picture.inputs.sha $(BLOCK_DIR)/7_eco.odb
+$(BLOCK_DIR)/8_eco.png: $(BLOCK_DIR)/back_picture.inputs.sha $(BLOCK_DIR)/8_eco.odb
 	rm -f $@
-	PICTURE_ODB=$(BLOCK_DIR)/7_eco.odb PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	PICTURE_ODB=$(BLOCK_DIR)/8_eco.odb PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash flow/kf_block/route_picture.tcl > $(BLOCK_DIR)/7_picture.log 2>&1
 	test -s $@
 
@@ -83,14 +85,24 @@ $(BLOCK_DIR)/7_eco.png: $(BLOCK_DIR)/back_picture.inputs.sha $(BLOCK_DIR)/7_eco.
 # A repair round on the routed block for what the final extraction shows on the routed tile's
 # views. Only new and resized cells move, and only their nets, and those that the detailed
 # route left in a violation, are routed again.
-kf_block-eco: $(BLOCK_DIR)/7_eco.odb
+kf_block-eco: $(BLOCK_DIR)/8_eco.odb
 $(BLOCK_DIR)/7_1_eco.odb: $(BLOCK_DIR)/6_final.odb $(BLOCK_DIR)/back_eco.inputs.sha
 	BLOCK_DIR=$(BLOCK_DIR) TILE_LEF=$(TILE_FINAL_LEF) TILE_LIB_SLOW=$(TILE_FINAL_SLOW) TILE_LIB_FAST=$(TILE_FINAL_FAST) \
 	  BLOCK_THREADS=$(BLOCK_THREADS) openroad -no_init -no_splash -exit -threads $(BLOCK_THREADS) \
 	  -log $(BLOCK_DIR)/7_eco.log flow/kf_block/eco.tcl
 $(BLOCK_DIR)/7_eco.def $(BLOCK_DIR)/7_eco.v $(BLOCK_DIR)/7_eco.spef: $(BLOCK_DIR)/7_1_eco.odb ;
 
-# The block's last database: the ECO's DEF read back on the routed tile's abstract.
-$(BLOCK_DIR)/7_eco.odb: $(BLOCK_DIR)/7_eco.def $(BLOCK_DIR)/back_rebind.inputs.sha
-	BLOCK_DIR=$(BLOCK_DIR) TILE_LEF=$(TILE_FINAL_LEF) openroad -no_init -no_splash -exit -threads 1 \
-	  -log $(BLOCK_DIR)/7_rebind.log flow/kf_block/rebind.tcl
+# A second round for the misses that sign-off read on the first one (eco2.tcl). Its detailed
+# route visits the whole block once, so it gets more threads; the count is in its stamp.
+BLOCK_ECO2_THREADS ?= 7
+$(BLOCK_DIR)/back_eco2.inputs.sha: private BLOCK_THREADS = $(BLOCK_ECO2_THREADS)
+$(BLOCK_DIR)/8_1_eco.odb: $(BLOCK_DIR)/7_1_eco.odb $(BLOCK_DIR)/back_eco2.inputs.sha
+	BLOCK_DIR=$(BLOCK_DIR) TILE_LEF=$(TILE_FINAL_LEF) TILE_LIB_SLOW=$(TILE_FINAL_SLOW) TILE_LIB_FAST=$(TILE_FINAL_FAST) \
+	  BLOCK_THREADS=$(BLOCK_ECO2_THREADS) openroad -no_init -no_splash -exit -threads $(BLOCK_ECO2_THREADS) \
+	  -log $(BLOCK_DIR)/8_eco.log flow/kf_block/eco2.tcl
+$(BLOCK_DIR)/8_eco.def $(BLOCK_DIR)/8_eco.v $(BLOCK_DIR)/8_eco.spef: $(BLOCK_DIR)/8_1_eco.odb ;
+
+# The block's last database: the second ECO's DEF read back on the routed tile's abstract.
+$(BLOCK_DIR)/8_eco.odb: $(BLOCK_DIR)/8_eco.def $(BLOCK_DIR)/back_rebind.inputs.sha
+	BLOCK_DIR=$(BLOCK_DIR) TILE_LEF=$(TILE_FINAL_LEF) REBIND_STAGE=8_eco openroad -no_init -no_splash -exit -threads 1 \
+	  -log $(BLOCK_DIR)/8_rebind.log flow/kf_block/rebind.tcl

@@ -11,8 +11,8 @@ tile_report = "build/signoff/kf_tile/report.json"
 
 [files]
 synth = "$block_build/1_synth.v"
-odb = "$block_build/7_eco.odb"
-gds = "$block_build/7_eco.gds"
+odb = "$block_build/8_eco.odb"
+gds = "$block_build/8_eco.gds"
 
 [[mode]]
 name = "func"

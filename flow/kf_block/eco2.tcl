@@ -1,0 +1,269 @@
+source flow/kf_block/corners.tcl
+source flow/common/strict_log.tcl
+source flow/common/checks.tcl
+read_db $::env(BLOCK_DIR)/7_1_eco.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_thread_count $::env(BLOCK_THREADS)
+set reports $::env(BLOCK_DIR)/reports
+source flow/kf_block/parasitics.tcl
+set_wire_rc -clock -layer M6
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_dont_use $dont_use
+
+# SECOND ECO
+# A round on the first ECO's routed, extracted block for three misses that sign-off read there:
+# - a register clock pin over the 60 ps clock slew limit at TT (78.9 ps): the tree builder hung
+#   it on a leaf whose other five registers sit 100 um away. Each register clock pin whose slew
+#   at SS, on the first ECO's extraction, is above eco2_clock_slew gets a clock buffer of its
+#   own, halfway between the leaf driver and the pin. SS slews are above TT's, so the SS figure
+#   stands for the TT limit with room to spare.
+# - a short of a hold buffer's net (net3871) against the M6 band's obstruction by the west edge:
+#   global route gave its vertical legs to M7, whose vias need an M6 pad inside the band. Each
+#   net that the first ECO's DRC report shows against an M6 obstruction keeps its route guides,
+#   with M5 and M7 moved to M3 and M6 to M4, and its wires are routed again.
+# - two markers of the deck's M4.W.3 (an even multiple of the minimum width) on a 0.18 um M4
+#   jog of the reset tree's rsttree_upper_1_net between two VIA34 in the north channel. The
+#   router does not know the rule; the net is routed again.
+# Hold is then repaired to the first ECO's 10 ps margin, and only new cells move.
+set eco2_clock_slew 50
+set eco2_clock_buffer BUFx8_ASAP7_75t_L
+set eco2_reroute_nets {rsttree_upper_1_net}
+set eco2_hold_margin 10
+
+foreach corner {SS FF} {
+  read_spef -corner $corner $::env(BLOCK_DIR)/7_eco.spef
+}
+set ::clock_tree_built 1
+read_sdc_strict constraints/kf_block_func.sdc
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk_core] -max 189 [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+report_worst_slack -max
+report_worst_slack -min
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getMaster] [$inst getPlacementStatus]]
+}
+
+# The register clock pins to split off, by leaf net.
+set by_net [dict create]
+foreach pin [get_pins -hierarchical */CLK] {
+  set slew [get_property $pin slew_max]
+  if {$slew <= $eco2_clock_slew} continue
+  set net [get_full_name [get_nets -of_objects $pin]]
+  dict lappend by_net $net $pin
+  puts [format "eco2: clock pin %s %.1f ps at SS on %s" [get_full_name $pin] $slew $net]
+}
+if {[dict size $by_net] == 0} {
+  puts "eco2: ERROR no register clock pin above $eco2_clock_slew ps"
+  exit 1
+}
+
+# The first ECO's routing violations. Their nets are routed again, and a net short against an
+# M6 obstruction is kept below M6.
+set handle [open $reports/eco_drc.rpt]
+set drc [read $handle]
+close $handle
+set band_nets {}
+foreach {match type nets layer} [regexp -all -inline {violation type: (\S+)\s+srcs:([^\n]*)\n\s+bbox = [^\n]* on Layer (\S+)} $drc] {
+  foreach {m name} [regexp -all -inline {net:(\S+)} $nets] {
+    lappend eco2_reroute_nets $name
+    if {$layer eq "M6" && [string match "*obstruction*" $nets]} { lappend band_nets $name }
+  }
+}
+set eco2_reroute_nets [lsort -unique $eco2_reroute_nets]
+set band_nets [lsort -unique $band_nets]
+
+# EDITS
+remove_fillers
+global_route -start_incremental
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set index 0
+dict for {net_name pins} $by_net {
+  set dbnet [$block findNet $net_name]
+  set driver NULL
+  foreach iterm [$dbnet getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq "NULL"} {
+    puts "eco2: ERROR clock net $net_name has no driving cell"
+    exit 1
+  }
+  set sx 0
+  set sy 0
+  foreach pin $pins {
+    lassign [inst_centre [[sta::sta_to_db_pin $pin] getInst]] x y
+    incr sx $x
+    incr sy $y
+  }
+  set n [llength $pins]
+  lassign [inst_centre $driver] dx dy
+  set x [expr {($dx + $sx / $n) / 2}]
+  set y [expr {($dy + $sy / $n) / 2}]
+  set name "eco2_clock_buffer_$index"
+  insert_buffer -load_pins $pins -buffer_cell $eco2_clock_buffer -buffer_name $name \
+    -net_name "eco2_clock_net_$index" -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  puts [format "eco2: %s at (%.2f, %.2f) um drives %d clock pins of %s (driver %s)" $name \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $n $net_name [$driver getName]]
+  incr index
+}
+report_worst_slack -min
+repair_timing -hold -hold_margin $eco2_hold_margin
+report_worst_slack -min
+
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [$inst getMaster]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq "PLACED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Incremental global route takes up only the nets that the edits connect anew, so the named
+# nets keep their guides and only their wires are destroyed.
+set changed 0
+foreach name $eco2_reroute_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    puts "eco2: ERROR net $name not found"
+    exit 1
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr changed
+    puts "eco2: rerouting $name"
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [$inst getMaster]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr changed
+    }
+  }
+}
+puts "eco2: $changed nets rerouted"
+global_route -end_incremental
+
+# BAND NETS
+# Wire guides on M5 and M7 go to M3, on M6 to M4, and every via guide above M4 becomes one
+# from M3 to M4, in the same gcells.
+set tech [ord::get_db_tech]
+set lower {M5 M3 M6 M4 M7 M3}
+foreach name $band_nets {
+  set net [$block findNet $name]
+  set guides {}
+  foreach guide [$net getGuides] {
+    set layer [[$guide getLayer] getName]
+    set via [[$guide getViaLayer] getName]
+    if {$layer eq $via} {
+      if {[dict exists $lower $layer]} { set layer [dict get $lower $layer] }
+      set via $layer
+    } elseif {$via in {M5 M6 M7}} {
+      if {$layer ne "M4"} continue
+      set layer M3
+      set via M4
+    }
+    set box [$guide getBox]
+    lappend guides [list $layer $via [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isConnectedToTerm]]
+  }
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  foreach entry [lsort -unique $guides] {
+    lassign $entry layer via x0 y0 x1 y1 terminal
+    set guide [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] [odb::new_Rect $x0 $y0 $x1 $y1] 0]
+    $guide setIsConnectedToTerm $terminal
+  }
+  puts "eco2: $name kept below M6, [llength [lsort -unique $guides]] guides"
+}
+foreach name $eco2_reroute_nets {
+  set layers {}
+  foreach guide [[$block findNet $name] getGuides] {
+    lappend layers [[$guide getLayer] getName]
+  }
+  puts "eco2: $name global route on [lsort -unique $layers]"
+}
+foreach name $band_nets {
+  foreach guide [[$block findNet $name] getGuides] {
+    if {[[$guide getLayer] getName] in {M6 M7}} {
+      puts "eco2: ERROR $name is still given [[$guide getLayer] getName] by global route"
+      exit 1
+    }
+  }
+}
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route -output_drc $reports/eco2_drc.rpt -droute_end_iter 64 -verbose 1
+set handle [open $reports/eco2_drc.rpt]
+set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+close $handle
+if {$violations > 0} {
+  puts "eco2: WARNING $violations routing violations left, see $reports/eco2_drc.rpt"
+} else {
+  puts "eco2: no routing violations"
+}
+
+# FILL
+filler_placement {FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_SL}
+global_connect
+check_placement -verbose
+check_supplies eco2
+check_macros eco2 {R0 MX MY}
+
+# The ECO's own database; the block's last one is read back from the DEF on the routed tile's
+# abstract (rebind.tcl).
+write_db $::env(BLOCK_DIR)/8_1_eco.odb
+write_def $::env(BLOCK_DIR)/8_eco.def
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog $::env(BLOCK_DIR)/8_eco.v -remove_cells $physical
+
+# EXTRACTION AND TIMING
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $::env(BLOCK_DIR)/8_eco.spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $::env(BLOCK_DIR)/8_eco.spef
+}
+read_sdc_strict constraints/kf_block_func.sdc
+set_propagated_clock [all_clocks]
+source flow/kf_block/check_constraints.tcl
+source flow/common/report.tcl
+report_stage eco2 $reports {SS FF}
+foreach corner {SS FF} {
+  report_clock_latency -scenes $corner > $reports/eco2_latency_$corner.rpt
+}
+set over 0
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[get_property $pin slew_max] > $eco2_clock_slew} {
+    puts [format "eco2: clock pin still over %s ps at SS: %s %.1f ps" $eco2_clock_slew [get_full_name $pin] [get_property $pin slew_max]]
+    incr over
+  }
+}
+puts "eco2: $over register clock pins over $eco2_clock_slew ps at SS after extraction"

@@ -1,0 +1,187 @@
+source flow/kf_tile/settings.tcl
+source flow/kf_tile/settings_backend.tcl
+source flow/common/strict_log.tcl
+source flow/common/checks.tcl
+source flow/kf_tile/band_check.tcl
+set_thread_count $threads
+source flow/common/libraries.tcl
+
+# SECOND ECO
+# A slew round on the first ECO's routed, extracted tile. Sign-off read four D pins over the
+# cells' 320 ps transition limit there: three on one input's net, whose port buffer by the west
+# edge drives four load registers up to 70 um away, and one on an AND2 that drives two select
+# registers 45 um above and below it. Both are wire resistance, which the first ECO's
+# repair_design, working from estimated parasitics, did not see.
+#
+# Every input pin whose slew, on the first ECO's extraction at any corner, lies within
+# eco_slew_guard of the limit is taken from its net and given a buffer of its own, placed
+# halfway between the net's driver and the centroid of those pins. The wire before the buffer
+# and the one after it are each about half as long, so each has about a quarter of the old
+# wire delay. Only the new buffers move; only their nets are routed again.
+set eco_slew_limit 320
+set eco_slew_guard 20
+set eco_buffer_cell BUFx4_ASAP7_75t_L
+
+read_db $build/7_eco.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach corner [dict keys $corners] {
+  read_spef -corner $corner $build/7_eco.spef
+}
+set ::clock_tree_built 1
+foreach sdc $sdc_func {
+  read_sdc_strict $sdc
+}
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_rc_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$clock_max_layer
+set_dont_use $dont_use
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -violators
+
+# The pins to split off, by net.
+set threshold [expr {$eco_slew_limit - $eco_slew_guard}]
+set by_net [dict create]
+foreach pin [get_pins -hierarchical * -filter "direction==input"] {
+  set slew [get_property $pin slew_max]
+  if {$slew <= $threshold} continue
+  set net [get_full_name [get_nets -of_objects $pin]]
+  dict lappend by_net $net $pin
+  puts [format "eco2: %s %.1f ps on %s" [get_full_name $pin] $slew $net]
+}
+if {[dict size $by_net] == 0} {
+  puts "eco2: ERROR no pin above $threshold ps, nothing to mend"
+  exit 1
+}
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getMaster] [$inst getPlacementStatus]]
+}
+remove_fillers
+dict for {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set index 0
+dict for {net_name pins} $by_net {
+  set dbnet [$block findNet $net_name]
+  set driver NULL
+  foreach iterm [$dbnet getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq "NULL"} {
+    puts "eco2: ERROR net $net_name has no driving cell"
+    exit 1
+  }
+  set sx 0
+  set sy 0
+  foreach pin $pins {
+    lassign [inst_centre [[sta::sta_to_db_pin $pin] getInst]] x y
+    incr sx $x
+    incr sy $y
+  }
+  set n [llength $pins]
+  lassign [inst_centre $driver] dx dy
+  set x [expr {($dx + $sx / $n) / 2}]
+  set y [expr {($dy + $sy / $n) / 2}]
+  set buffer_name "eco2_slew_buffer_$index"
+  insert_buffer -load_pins $pins -buffer_cell $eco_buffer_cell -buffer_name $buffer_name \
+    -net_name "eco2_slew_net_$index" -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  puts [format "eco2: %s at (%.2f, %.2f) um drives %d pins of %s (driver %s)" $buffer_name \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $n $net_name [$driver getName]]
+  incr index
+}
+
+# Every instance that was there before and keeps its master is held in place, so only the new
+# buffers move when the rows are legalized.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [$inst getMaster]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq "PLACED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+set changed 0
+set new_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [$inst getMaster]} continue
+  incr new_cells
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr changed
+    }
+  }
+}
+puts "eco2: $new_cells new cells, $changed nets rerouted"
+global_route -end_incremental
+detailed_route -output_drc $build/reports/eco2_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+set handle [open $build/reports/eco2_drc.rpt]
+set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+close $handle
+if {$violations > 0} {
+  puts "eco2: WARNING $violations routing violations left, see $build/reports/eco2_drc.rpt"
+} else {
+  puts "eco2: no routing violations"
+}
+
+# FILL AND CHECKS
+filler_placement [concat $fillers {FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}]
+check_placement -verbose
+global_connect
+check_supplies eco2
+check_macros eco2 {R0}
+check_band eco2
+
+write_db $build/8_eco.odb
+write_def $build/8_eco.def
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog $build/8_eco.v -remove_cells $physical
+
+# EXTRACTION
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/8_eco.spef
+foreach corner [dict keys $corners] {
+  read_spef -corner $corner $build/8_eco.spef
+}
+
+# REPORTS
+source flow/common/report.tcl
+report_stage eco2 $build/reports [dict keys $corners]
+report_check_types -max_slew -violators
+set over 0
+foreach pin [get_pins -hierarchical * -filter "direction==input"] {
+  if {[get_property $pin slew_max] > $eco_slew_limit} {
+    puts [format "eco2: still over the limit: %s %.1f ps" [get_full_name $pin] [get_property $pin slew_max]]
+    incr over
+  }
+}
+puts "eco2: $over input pins over $eco_slew_limit ps after extraction"
