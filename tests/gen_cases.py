@@ -450,6 +450,31 @@ def fit_with_cleared_gain_bit(cand, threshold, variances, name, entry, plane, bi
         return model.fit(cand, threshold, variances)
 
 
+def fit_with_odd_determinant(cand, threshold, variances, plane):
+    """The fit with the lowest bit of every smoother determinant of one plane set."""
+    plain = {name: getattr(model, name) for name in ("recip", "measurement_variance", "smoother_gain")}
+    at = {"plane": None, "gain": False}
+
+    def measurement_variance(which, code):
+        at["plane"] = which
+        return plain["measurement_variance"](which, code)
+
+    def smoother_gain(step):
+        at["gain"] = True
+        try:
+            return plain["smoother_gain"](step)
+        finally:
+            at["gain"] = False
+
+    def recip(d, floor):
+        if at["gain"] and at["plane"] == plane:
+            d |= 1
+        return plain["recip"](d, floor)
+
+    with replaced(recip=recip, measurement_variance=measurement_variance, smoother_gain=smoother_gain):
+        return model.fit(cand, threshold, variances)
+
+
 def faulty_fit(event, cand, threshold, variances, variant="cleared"):
     kind, *where = event
     if kind == "sum":
@@ -835,6 +860,53 @@ def make_corners(rng, const_words):
     return cases, pool, case_events
 
 
+def odd_determinant_levels(cand, variances, plane):
+    """Thresholds at and one below the worst stub chi-square, with and without the fault, at which
+    an odd determinant changes the result."""
+    _, trace = model.fit(cand, 0xFFFF, variances)
+    _, faulty = fit_with_odd_determinant(cand, 0xFFFF, variances, plane)
+    levels = set()
+    for worst in (trace["worst_chi"], faulty["worst_chi"]):
+        levels |= {worst, max(worst - 1, 0)}
+    return [level for level in sorted(levels) if model.fit(cand, level, variances)[0]
+            != fit_with_odd_determinant(cand, level, variances, plane)[0]]
+
+
+def make_odd_determinant(rng, plane):
+    """Six stubs whose result turns on the lowest bit of the plane's smoother determinants, as
+    (candidate, variances, thresholds).
+
+    The gains depend on radii, codes and variances alone, so a layout is drawn until the fault moves
+    one of them, and then measurements until it moves the stub chi-square that decides the refit.
+    A gain moves for about one layout in 50 in r-phi and one in 4000 in r-z.
+    """
+    field = "phi" if plane == "rphi" else "z"
+    gain_names = ("C00", "C01", "C10", "C11")
+    while True:
+        radii = sorted(rng.sample(range(205, 4001), 6))
+        slots = sorted(rng.sample(range(8), 6))
+        stubs = [model.Stub(valid=1, slot=slots[k], r=radii[k], phi=0, z=0, code=rng.randint(0, 7))
+                 for k in range(model.LAYERS)]
+        cand = model.Candidate(curv=0, phi0=0, tanl=0, z0=0, eta=0, track_id=rng.getrandbits(16), stubs=stubs)
+        variances = [min(1023, int(2 ** rng.uniform(0, 10))) for _ in range(model.LAYERS)]
+        plain = model.fit(cand, 0xFFFF, variances)[1]["gains"]
+        faulty = fit_with_odd_determinant(cand, 0xFFFF, variances, plane)[1]["gains"]
+        if all([plain[k][plane][name] for name in gain_names] == [faulty[k][plane][name] for name in gain_names]
+               for k in range(model.LAYERS - 1)):
+            continue
+
+        for _ in range(300):
+            trial = on_track(rng, copy_candidate(cand))
+            for k in rng.sample(range(model.LAYERS), rng.randint(1, 2)):
+                stub = trial.stubs[k]
+                sigma = math.sqrt(model.measurement_variance(plane, stub.code))
+                shift = rng.uniform(2, 40) * sigma * rng.choice([-1, 1])
+                setattr(stub, field, model.clamp18(getattr(stub, field) + shift))
+            levels = odd_determinant_levels(trial, variances, plane)
+            if levels:
+                return trial, variances, levels
+
+
 def spans(numbers):
     numbers = sorted(numbers)
     parts = []
@@ -1067,12 +1139,18 @@ def pack_corners(corners, sectors):
     return placed, cells
 
 
-def block_corners(name, seed, corners, sectors, copies):
+def block_corners(name, seed, corners, sectors, copies, extra=(), extra_sectors=()):
     """The tile's corner cases through the block at their own thresholds. The bench sends each one
-    copies times in a row, so that as many tiles fit it."""
+    copies times in a row, so that as many tiles fit it. The extra cases are packed after them,
+    into sectors of their own."""
     rng = random.Random(seed)
     const_words = model.random_const_words(rng)
     placed, cells = pack_corners(corners, sectors)
+    extra_placed, extra_cells = pack_corners(extra, extra_sectors)
+    if len(extra_placed) != len(extra):
+        raise SystemExit(f"{name}: {len(extra) - len(extra_placed)} extra cases find no room")
+    placed += extra_placed
+    cells.update(extra_cells)
     used = set()
     for (eta, curvature), cell in cells.items():
         for slot, value in cell.items():
@@ -1111,7 +1189,7 @@ def block_corners(name, seed, corners, sectors, copies):
     write_hex(f"block_{name}_const.hex", const, 16)
     refits = sum((beat0 >> 6) & 1 for beat0 in expect[0::2])
     write_meta(name, [len(frames), 0, refits, copies] + thresholds)
-    print(f"block_{name}: {len(placed)} of {len(corners)} corner cases, {len(frames)} results, "
+    print(f"block_{name}: {len(placed)} of {len(corners) + len(extra)} corner cases, {len(frames)} results, "
           f"{len(used)} constants words, {len(set(thresholds))} thresholds")
 
 
@@ -1120,9 +1198,15 @@ def main():
     corners = tile_cases()
     block_cases()
 
+    # The lowest bit of a determinant moves a gain by one unit at most, which the tile's corner
+    # search does not look for, so an r-z case is searched for on its own.
+    rng = random.Random(211)
+    odd = [make_odd_determinant(rng, "rz")]
+
     # Each constants word costs three register writes, so the run takes the cases that fit four
-    # eta sectors, smoother sums first as the tile run orders them.
-    block_corners("corners", 210, corners, range(4), 16)
+    # eta sectors, smoother sums first as the tile run orders them. Those fill the variance slots,
+    # so the odd determinant case takes a fifth sector.
+    block_corners("corners", 210, corners, range(4), 16, odd, [4])
 
 
 if __name__ == "__main__":
