@@ -492,10 +492,15 @@ own and without the ports' driving cell. The block's hold margin at global route
 covers the difference between the two sets of views, and the block's ECO stage repairs what is
 left on the routed tile's views.
 
-Both levels end in a scripted ECO stage on the routed, filled database (``7_eco``), which the
-GDS, the views and the sign-off take: it reads the level's own extraction, repairs slew and
-hold (the tile to a 10 ps hold margin, for the 4 to 6 ps by which hold inside a hardened block
-reads worse in flat timing), legalizes only new and resized cells and routes only their nets.
+Both levels end in two scripted ECO stages on the routed, filled database (``7_eco``, then
+``8_eco``), and the GDS, the views and the sign-off take the second. The first reads the
+level's own extraction, repairs slew and hold (the tile to a 10 ps hold margin, for the 4 to
+6 ps by which hold inside a hardened block reads worse in flat timing), legalizes only new and
+resized cells and routes only their nets. The second mends what sign-off read on the first:
+in the tile, input pins within 20 ps of the 320 ps slew limit get a buffer halfway along their
+wire; in the block, a register clock pin far from its leaf driver gets a clock buffer of its
+own, a net shorted against the band is kept below M6 by its route guides, and a reset-tree net
+that broke a deck rule is routed again.
 
 Vt rules
 --------
@@ -511,6 +516,7 @@ RTL freeze
 The RTL is frozen at commit 4b7343f, the RTL with which both levels were taken to GDS and
 through their sign-off runs. The benches pass at both levels, coverage is 99.88% of lines and 99.82% of branches in
 the tile and 99.91% and 99.86% in the block, and the tile's bench catches 28 of 30 mutants. The
-block's bench catches 24 of 30 against the specification's 26, a miss that stands in
-``signoff/pending`` with each survivor. From here an RTL change needs a reason from a report,
+block's bench catches 24 of 30 against the specification's 26 (25 with the corners case added
+after the freeze, a test change only), a miss that stands in ``signoff/pending`` with each
+survivor. From here an RTL change needs a reason from a report,
 a review or a failing test, and that reason is recorded with the change.

@@ -204,3 +204,14 @@ and fix of each change.
      - 1 (M6 short); deck: 2 markers of M4.W.3 on 510 of 2,550 windows
      - 1,281.8 (top cells), 187,958.7 of tiles and SRAMs
      - `block_clock_tree <block_clock_tree.rst>`__, block sign-off on the final tile views
+   * - TG
+     - kf_tile
+     - second ECO (three slew buffers), routed, filled, extracted, GDS, views; complete sign-off
+       run: SIGNOFF PASS
+     - +6.7
+     - 0
+     - +9.0
+     - 0
+     - 0 (router); deck: none outside the stock rules
+     - 7,124.9
+     - `tile_back <tile_back.rst>`__, sign-off of the tile after its second ECO

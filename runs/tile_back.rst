@@ -462,3 +462,56 @@ latest with the 5% late derate, so it has no margin left at SS.
 The run's first pass was judged against the open-items list of the unrouted levels and ended
 ``SIGNOFF FAIL`` on rows under which nothing failed any more; it was run again once the list
 was rewritten.
+
+Second ECO: slews on the first ECO's extraction
+-----------------------------------------------
+
+``make tile-eco`` now ends in ``8_eco`` (``flow/kf_tile/eco2.tcl``, eight threads, beside the
+block's second ECO at seven), then ``make tile-views tile-gds tile-route-picture``. The stage
+reads ``7_eco`` and its extraction and takes every input pin whose slew at any corner lies
+within 20 ps of the 320 ps limit off its net, behind a BUFx4 placed halfway between the net's
+driver and the centroid of those pins. Only the new buffers move; only their nets are routed.
+
+The pins it found, at SS::
+
+  eco2: g_stub[0].u_stub.q[51]$_DFF_P_/D 307.8 ps on net7253     (six u_stub registers and
+  eco2: u_constants.q[54]$_DFF_P_/D 306.7 ps on net7253           u_constants, 306.7 to 308.1)
+  eco2: u_constants.q[1]$_DFF_P_/D 349.1 ps on net7196
+  eco2: u_header0.q[1]$_DFF_P_/D 357.4 ps on net7196
+  eco2: u_header1.q[1]$_DFF_P_/D 353.5 ps on net7196
+  eco2: u_fit.u_rz.u2_a_select[0]$_DFF_P_/D 324.3 ps on _06212_
+  eco2: eco2_slew_buffer_0 at (45.94, 103.47) um drives 7 pins of net7253 (driver place7253)
+  eco2: eco2_slew_buffer_1 at (25.80, 95.58) um drives 3 pins of net7196 (driver place7196)
+  eco2: eco2_slew_buffer_2 at (41.54, 91.94) um drives 1 pins of _06212_ (driver _42693_)
+
+The detailed route again visited the whole tile for three buffers: 522 violations after the
+first pass, then 370, 371, 3, 2, 2 and 0 after the seventh; the passes took 38, 37, 18, 17, 2,
+2 and 13 minutes, 2 h 7 min in all, with the block's second ECO and then its sign-off beside
+it. After fill and extraction the flow reads no input pin over 320 ps, setup +6.7 ps at SS
+(+7.2 before), hold +23.0 ps at SS and +9.0 ps at FF (+9.1), and no M6 shape in the band among
+4,076. The abstract is unchanged byte for byte; the Liberty views move by about 0.2 ps on the
+two inputs whose nets got a buffer.
+
+Sign-off of the tile after its second ECO
+------------------------------------------
+
+``signoff run signoff/kf_tile.toml -j 5 --record`` on ``8_eco`` (flow 1408b1b), beside the
+block's sign-off run::
+
+  SIGNOFF PASS kf_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+- electrical: no pin over the limits; the worst D-pin slew is 291.0 ps at SS
+  (``u_fit.u_rphi.u1_a_select[12]``), 274.6 ps at TT and FF.
+- Setup +6.7 ps at SS, +254.2 ps at TT, +381.3 ps at FF; hold +23.0 ps at SS, +15.2 ps at TT,
+  +9.0 ps at FF (``u_fit.u_rz.u_predicted`` entry 0 into entry 1, a shift path); output hold
+  +12.6 ps at FF. Port skew 11.3 ps at SS against 47.2; clock pin slew 36.3 ps at TT.
+- Power 10.22 mW on the workload at TT; static drop 0.373% on VDD and 0.336% on VSS.
+- lvs: no open among 49,775 nets, no short. drc: nothing outside the rules that stock blocks
+  break. Mutants 28 of 30, control 20 of 20.
+
+The project's clock check on this database and sign-off's extraction now fails by 0.6 ps at
+SS (``CLOCK_TREE FAIL kf_tile: SS insertion 287.2 ps (limit 350), skew 80.6 ps (limit 80)``;
+FF passes at 52.3 ps). It read 79.5 ps on ``7_eco``. The second ECO placed no clock cell; its
+router visits the whole tile and may rewire nets it was not asked to touch, and we did not
+trace which clock wires changed. The row ``clock_tree_tile`` stands in ``signoff/pending``.
+SLVT: 743 of 50,101 cells (1.5%).
