@@ -177,7 +177,7 @@ the architecture gets the same review, and its findings are added here.
      - Budgets of 50 ps inside the tile and 50 ps for the trunks and the top.
      - The project's skew script at both levels, at SS and FF.
      - skew script, kf_tile and kf_block, SS and FF
-     - open: the tile passes (79.5 ps at SS, 51.6 ps at FF against 80); the block reads 115.3 ps at SS and 114.7 ps at FF against 100, its SRAMs' clock pins earliest (clock_tree_block)
+     - open: the tile reads 80.6 ps at SS (0.6 ps over) and 52.3 ps at FF against 80 after its second ECO (clock_tree_tile); the block reads 142.0 ps at SS and 105.3 ps at FF against 100, its SRAMs' clock pins earliest and at SS the register behind the second ECO's clock buffer latest (clock_tree_block)
    * - DR-16
      - medium
      - The chain flops clocked straight from a trunk tap arrive with the tiles' clock pins,

@@ -300,3 +300,73 @@ final models):
   -280.4 ps at the scan inputs.
 - SLVT: 913 of 10,892 top cells (8.4%). Outline: 750.0 x 330.5 um, 2.27:1, widest channel
   9.67 um, all 1,208 top flops and 5 SRAMs west of the tiles.
+
+Second block ECO
+----------------
+
+``flow/kf_block/eco2.tcl`` (``8_1_eco``, seven threads) on the first ECO's database and
+extraction, with the tile's views from its first ECO, then the rebind (``8_eco.odb``), GDS and
+picture (``make -o`` on the first ECO's database and the tile's views, whose files were about
+to be rewritten by the tile's second ECO). It mends the three misses that sign-off read on the
+first ECO:
+
+- Clock pin slew: every register clock pin over 50 ps at SS gets a clock buffer (BUFx8) of its
+  own halfway between its leaf driver and the pin. One pin qualified::
+
+    eco2: clock pin u_regs.frame_errors[18]$_SDFF_PP0_/CLK 82.8 ps at SS on clknet_4_5__leaf_clktap_upper_net
+    eco2: eco2_clock_buffer_0 at (27.07, 128.38) um drives 1 clock pins of clknet_4_5__leaf_clktap_upper_net
+
+  Hold repair to 10 ps found nothing to do (``RSZ-0033``). After extraction no register clock
+  pin is over 50 ps at SS.
+- The band short (``net3871``). The first attempts closed M6 and M7 to the global router
+  around the marker, first by a region adjustment and then by a temporary M7 obstruction, and
+  a check in the script stopped both runs: ``eco2: ERROR net3871 is still given M6 by global
+  route``. A probe showed why: ``global_route -end_incremental`` reported ``rerouting 0
+  nets``. Incremental global route takes up only nets whose connections change, so a net whose
+  wire is destroyed keeps its old guides, and the router follows them again; taking a pin off
+  and putting it back did not mark it either. The net's guides ran two vertical legs on M7
+  (98.0 to 108.3 um and 107.7 to 114.6 um by the west edge) inside the band, which spans 59.58
+  to 110.52 um on M6. The stage now rewrites the guides of each net that the first ECO's DRC
+  report shows against an M6 obstruction: wire guides on M5 and M7 go to M3, on M6 to M4, and
+  via guides above M4 become M3 to M4, in the same gcells. ``net3871`` then routed on M1 to M4.
+- The M4.W.3 jog: ``rsttree_upper_1_net``'s wires are destroyed and detailed route redoes the
+  net on its guides (M1 to M4). It now runs on M2 and M3 from 485 to 571 um with no M4 at all
+  near the old jog.
+
+Detailed route: 264 violations after the first pass, then 75, 72, 5, 5 and 0 after the sixth;
+the passes took 36, 33, 2, 10, 0 and 3 minutes, 1 h 24 min in all. After fill and extraction
+the flow reads setup +31.4 ps at SS (``u_dispatcher.step[2]`` into the constants SRAM, an
+estimate on the SRAM's typical view), hold +36.2 ps at SS and +14.4 ps at FF. The rebind read
+911,829 instances and 16 tiles.
+
+Block sign-off after the second ECO
+-----------------------------------
+
+``signoff run signoff/kf_block.toml -j 10 --record -D tile_views=... -D tile_lef=... -D
+tile_report=...`` on ``8_eco`` (flow 1408b1b), with a copy of the tile's views and of its
+sign-off report from its first ECO, the tile that the block's GDS holds (the tile's own run on
+its second ECO replaced both beside it)::
+
+  SIGNOFF OPEN kf_block (not signed off): 26 passed; open: mutants, ir, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+- clocks passes: the worst register clock pin slew at TT is 31.6 ps, on the register that the
+  ECO gave its own buffer (78.9 ps before). routing passes: no short. drc: no marker outside
+  the 18 rules that stock blocks break too (772,781 markers there), on 510 of 2,550 windows;
+  the M4.W.3 markers are gone.
+- Setup +31.4 ps at SS (``u_dispatcher.step[2]`` into the constants SRAM's address, an
+  estimate on the SRAM's typical view), +196.1 ps at TT, +267.1 ps at FF; hold +36.2 ps at SS,
+  +31.2 ps at TT, +14.4 ps at FF (``u_collector.u_out.q[6]`` into ``u_collector.refit``).
+  Setup at SS was +52.2 ps before. The flow's own reports of the two ECOs show the launching
+  register's clock 26 ps later, all of it in the lower trunk's chain of seven delay buffers,
+  five of which are 3 to 7 ps slower with less load. The ECO touched none of those nets, so
+  the detailed route's passes over the whole block must have rewired them; we did not trace
+  to which layers.
+- Power 204.4 mW at TT (estimate); static drop 2.72% on VDD and 2.49% on VSS at
+  ``u_collector.u_beat0.u_macro``, as before. Mutants 25 of 30 with the new corners case.
+- levels: the tile's report is the copy from its first ECO, ``OPEN``.
+
+The project's clock check on this database now reads a skew of 142.0 ps at SS (115.3 before)
+and 105.3 ps at FF (114.7): the register behind the new buffer arrives last at SS (574.8 ps),
+and the earliest is still an SRAM clock pin (432.8 ps). Flat timing was not run again. The
+block's GDS was then streamed again with the tile of the second ECO (same abstract); that
+database has not been through a sign-off run.

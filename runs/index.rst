@@ -215,3 +215,15 @@ and fix of each change.
      - 0 (router); deck: none outside the stock rules
      - 7,124.9
      - `tile_back <tile_back.rst>`__, sign-off of the tile after its second ECO
+   * - BH
+     - kf_block
+     - second ECO (clock buffer for one register, band net below M6, reset-tree net rerouted),
+       on the tile's views of its first ECO; complete sign-off run: SIGNOFF OPEN on mutants, ir
+       and levels
+     - +31.4
+     - 0
+     - +14.4
+     - 0
+     - 0 (router); deck: none outside the stock rules on 510 of 2,550 windows
+     - 1,282.0 (top cells), 187,958.7 of tiles and SRAMs
+     - `block_clock_tree <block_clock_tree.rst>`__, block sign-off after the second ECO

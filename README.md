@@ -13,87 +13,91 @@ chains rather than broadcast buses.
 
 ![kf_block routed](runs/kf_block_route.png)
 
-The picture is the block after its ECO (runs/block_clock_tree.rst, block ECO, flow of commit
-9a4777b): the sixteen tiles with their M6 bands open across both rows, the top's logic, SRAMs
-and pins at the west end, and the clock pin with its riser on the south edge. The routed tile
-after its ECO is in runs/kf_tile_route.png.
+The picture is the block after its second ECO (runs/block_clock_tree.rst, second block ECO,
+flow of commit 1408b1b): the sixteen tiles with their M6 bands open across both rows, the top's
+logic, SRAMs and pins at the west end, and the clock pin with its riser on the south edge. The
+routed tile after its second ECO is in runs/kf_tile_route.png.
 
 ## State
 
-Both levels are routed, filled, extracted and streamed to GDS, each ending in a scripted ECO
-stage on its routed database, and each has had a complete `signoff run`. **Neither is signed
-off**: every miss stands in `signoff/pending` with its figure. The figures below come from the runs named in the table, on the RTL of commit
-4b7343f and the flow of commit 9a4777b unless the row says otherwise. CI passed from a clean
-clone with an empty HOME at 9a4777b and again at 31c0abc (18 minutes); the commits after it
-change the README and the own checks' make targets, which CI does not run.
+Both levels are routed, filled, extracted and streamed to GDS, each ending in two scripted ECO
+stages on its routed database, and each has had a complete `signoff run` on its last database.
+**kf_tile is signed off** (`SIGNOFF PASS`). **kf_block is not**: every miss stands in
+`signoff/pending` with its figure. The figures below come from the runs named in the table, on
+the RTL of commit 4b7343f and the flow of commit 1408b1b unless the row says otherwise. CI
+passed from a clean clone with an empty HOME at 5faf2e7 (21 minutes); the commits after it
+change the documents and the wording of `signoff/pending`.
 
 - **RTL freeze** is declared at 4b7343f (doc/plan.rst, "RTL freeze"). From here an RTL change
-  needs a reason from a report, a review or a failing test, recorded with the change.
-- **kf_tile** (runs/tile_back.rst): `SIGNOFF OPEN kf_tile (not signed off): 26 passed; open:
-  electrical`. Every other check passes; in electrical four D
-  pins are over the 320 ps slew limit (worst 357.4 ps at SS, one long net under the band).
-  Setup +7.2 ps at SS, hold +9.1 ps at FF, static drop 0.373%, lvs clean, the deck finds
-  nothing outside the rules that stock blocks break.
-- **kf_block** (runs/block_clock_tree.rst): timing passes at every corner on the tile's final
-  views (setup +52.2 ps at SS, hold +10.1 ps at FF), and structure, equivalence with the
-  synthesized netlist and the RTL, crossings, placement, grid, macros, lvs, power and the gate-level bench pass. Open: one
-  register clock pin's slew at TT (78.9 ps against 60), one M6 short in the band at the west
-  end, static drop at the SRAMs (2.72% against 1%), the mutant bar, and levels while the tile's
-  run is open. The run ended `SIGNOFF FAIL kf_block (not signed off): 23 passed; failed: drc;
-  open: mutants, routing, ir, clocks, levels`: the deck (510 of 2,550 windows, 2 h 11 min) found
-  2 markers of M4.W.3 on one jog of the reset tree in the north channel, a rule that stock
-  blocks do not break. That item is now in `signoff/pending` too; the run was not repeated.
-- The block's ECO read the tile's views from before the tile's own ECO, because the tile's
-  route took 2 h 40 min and a second block ECO would not have finished in the session; the
-  block was then read back on the tile's final abstract, streamed with the tile's final GDS and
-  signed off on its final views. `make` runs the block's ECO on the final views, so a rebuild
-  does not reproduce this block database exactly.
-- The project's own checks on the final databases: scan shift passes at both levels (2 chains of
-  2,963 flops in the tile; 9 chains, 96,009 scan flops, through the tiles in the block), SLVT
-  share and outlines pass, the tile's clock tree passes (skew 79.5 ps against 80 at SS); the
-  block's clock tree fails on skew (115.3 ps against 100) and flat timing fails on its
-  agreement with the tile models (up to 68.6 ps against 10). Both stand in `signoff/pending`
-  with their causes.
+  needs a reason from a report, a review or a failing test, recorded with the change. None was
+  made; the block's corners run gained one generated case (a test change).
+- **kf_tile** (runs/tile_back.rst, run TG): `SIGNOFF PASS kf_tile: 27 passed`. The second ECO
+  put three buffers on the long input nets whose D pins were over the 320 ps slew limit; the
+  worst D pin is now 291.0 ps. Setup +6.7 ps at SS, hold +9.0 ps at FF, static drop 0.373%,
+  lvs clean, the deck finds nothing outside the rules that stock blocks break.
+- **kf_block** (runs/block_clock_tree.rst, run BH): `SIGNOFF OPEN kf_block (not signed off): 26 passed;
+  open: mutants, ir, levels`. The second ECO mended the clock pin slew (78.9 ps at TT, now
+  31.6), the M6 short in the band and the two M4.W.3 markers; clocks, routing and drc pass.
+  Timing passes at every corner (setup +31.4 ps at SS, hold +14.4 ps at FF). Open: static drop
+  at the SRAMs (2.72% against 1%, estimate), the mutant bar (25 of 30 against 26), and levels,
+  because the run read the tile's report from its first ECO.
+- The block's second ECO and its sign-off used the tile's views and GDS from its first ECO
+  (`7_eco`, kept as a copy), because the tile's second ECO routed for 2 h 7 min beside it. The
+  two tiles differ by the three slew buffers: the abstract is the same byte for byte and the
+  Liberty moves by about 0.2 ps on two inputs. The GDS that the block's run judged therefore
+  holds the tile of `7_eco`, and levels stays open until the block is run again with the
+  signed-off tile. The block has since been streamed again with that tile (same database),
+  and no sign-off run has read that GDS yet. `make` builds the block's ECOs on the tile's last views, so a rebuild does not
+  reproduce this block database exactly.
+- The project's own checks: scan shift passes at both levels (run on the first ECO's
+  databases; the second ECOs change no chain's connections), SLVT share and outlines pass; the tile's clock
+  tree now misses by 0.6 ps (80.6 ps of skew against 80 at SS, 79.5 ps before the second
+  ECO); the block's clock tree fails on skew (142.0 ps at SS against 100, 115.3 before the
+  second ECO, whose clock buffer made one register the latest sink) and flat timing fails its
+  agreement with the tile models (up to 68.6 ps against 10, not run again). Each miss stands in `signoff/pending` with its
+  cause.
 
 Closed: specification and review table (DR-01 to DR-22), reference model with a statistical test
 from physics, RTL of both levels, both benches with directed runs for the review cases, unit
 benches of the fit engine, the collector and the register port, coverage at both levels (in CI),
-four-state reset check, both levels to GDS, a complete sign-off run of each.
+four-state reset check, both levels to GDS, the tile's sign-off, a complete sign-off run of the
+block.
 
-Open: everything in `signoff/pending`: the tile's four slews; the block's clock pin slew at TT,
-its M6 short in the band at the west end, two M4.W.3 markers on a reset-tree jog, its static
-drop at the SRAMs, its clock skew (115.3 ps against 100) and the flat timing's agreement with
-the tile models; the block's mutant bar (24 of 30 against 26). The slews, the short, the M4 jog
-and the skew each need one more ECO round; the drop needs a new power grid at the west end,
-and the flat agreement models that carry the tile's clock tree with its derates.
+Open: everything in `signoff/pending`: the block's static drop at the SRAMs, which needs a new
+power grid at the west end and so a new floorplan and route; its mutant bar (25 of 30 against
+26, where two of the five survivors change no output); levels, until the block is streamed with
+the signed-off tile and run again (the GDS in the build folder already is, but that database
+has had no sign-off run); the block's clock skew (142.0 ps against 100) and the tile's (80.6 ps
+against 80); and the flat timing's agreement with the tile models, which needs models that carry
+the tile's clock tree with its derates.
 
 A full rebuild (`make -j2 signoff`) on this machine takes about 50 minutes to the tile's global
 route, 3.3 hours of the tile's detailed route with the block built beside it, then the tile's
-ECO (2.7 hours), the block's ECO (1.8 hours), the views and both sign-off runs (the tile's
-about 20 minutes on twelve cores, the block's 2.2 hours, most of it the deck). The tile's
-router peaked at 39.8 GB in its first route, so it needs the machine's memory to itself or
-swap.
+two ECOs (2.7 and 2.1 hours), the block's two ECOs (1.8 and 1.5 hours), the views and both
+sign-off runs (the tile's about 45 minutes on five cores, the block's 2.3 hours on ten, most of
+it the deck). The tile's router peaked at 39.8 GB in its first route, so it needs the machine's
+memory to itself or swap.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
 | tile bench latency, first beat in to last result beat out | at most 384 cycles | 345 (323 with a free result slot) | `signoff --only bench`, kf_tile, RTL 4b7343f |
 | block candidate interval at saturation | at most 24 cycles | 14.81 | `signoff --only bench`, kf_block, `test=workload` |
 | block latency at the sustained rate | at most 448 cycles | 360 | `signoff --only bench`, kf_block, `test=sustained` |
-| coverage, lines and branches | at least 90% | tile 99.88% and 99.82%, block 99.91% and 99.86% | `signoff run`, both levels (runs/index.rst, TF and BG) |
-| mutants caught | 26 of 30, 14 of 20 in control | tile 28 of 30, 20 of 20 in control; block 24 of 30 (miss, see `signoff/pending`), 16 of 20 in control | `signoff run`, both levels |
-| clk_core 943 ps, tile | slack >= 0 at every corner | setup +7.2 ps at SS, hold +23.0 ps at SS, +14.9 ps at TT, +9.1 ps at FF | `signoff run` kf_tile (TF), flow 9a4777b |
-| clk_core 943 ps, block | slack >= 0 at every corner | setup +52.2 ps at SS (`cand_last` into the candidate FIFO), +185.1 ps at TT, +257.4 ps at FF; hold +38.3 ps at SS, +28.1 ps at TT, +10.1 ps at FF (func and shift), on the tile's final views | `signoff run` kf_block (BG) |
-| tile cells | about 24,000 planned | 43,586 synthesized, 50,098 placed after the ECO (2.1 times the plan) | `signoff run` kf_tile (TF) |
-| top cells | about 14,000 planned | 10,892 after the ECO, besides 16 tiles and 5 SRAMs | `make check-slvt-block` on the BG database |
-| whole block | about 398,000 placed | about 812,000 (16 x 50,098 + 10,892); the tiles are twice their planned size | from the two rows above |
-| tile utilization, aspect | 58%, 1:2 | 57.5% at placement (64.2% after the ECO's hold buffers), core 74.142 x 150.660 um (1:2.03) | `make check-tile-outline`; `signoff run` kf_tile (TF) |
-| block aspect, channels | about 2.5:1, at most 10 um | 2.27:1 (749.95 x 330.48 um), 9.67 um between tiles, 8.64 um middle channel | `make check-block-outline` (BG database) |
-| SLVT share | at most 25% of cells | tile 1.5% (743 of 50,098), block top 8.4% (913 of 10,892) | `make check-slvt-tile check-slvt-block` |
-| tile clock insertion, skew | at most 350 ps, 80 ps | 287.4 ps and 79.5 ps at SS, 177.9 ps and 51.6 ps at FF (skew with 5% derates at both ends); port skew 11.5 ps | `make check-clock-tile` on sign-off's extraction (TF); `signoff run` clocks |
-| block clock latency, skew | at most 595 ps, 100 ps | insertion 543.2 ps at SS (within 595), 395.7 ps at FF; skew 115.3 ps at SS and 114.7 ps at FF with derates at both ends (miss: an SRAM clock pin earliest, tile 5's registers latest) | `make check-clock-block` (BG) |
+| coverage, lines and branches | at least 90% | tile 99.88% and 99.82%, block 99.91% and 99.86% | `signoff run`, both levels (runs/index.rst, TG and BH) |
+| mutants caught | 26 of 30, 14 of 20 in control | tile 28 of 30, 20 of 20 in control; block 25 of 30 (miss, see `signoff/pending`), 16 of 20 in control | `signoff run`, both levels (TG, BH) |
+| clk_core 943 ps, tile | slack >= 0 at every corner | setup +6.7 ps at SS, hold +23.0 ps at SS, +15.2 ps at TT, +9.0 ps at FF | `signoff run` kf_tile (TG), flow 1408b1b |
+| clk_core 943 ps, block | slack >= 0 at every corner | setup +31.4 ps at SS (`u_dispatcher.step[2]` into the constants SRAM, estimate), +196.1 ps at TT, +267.1 ps at FF; hold +36.2 ps at SS, +31.2 ps at TT, +14.4 ps at FF (func and shift), on the tile views of its first ECO | `signoff run` kf_block (BH), flow 1408b1b |
+| tile cells | about 24,000 planned | 43,586 synthesized, 50,101 placed after the second ECO (2.1 times the plan) | `signoff run` kf_tile (TG); `make check-slvt-tile` |
+| top cells | about 14,000 planned | 10,893 after the second ECO, besides 16 tiles and 5 SRAMs | `make check-slvt-block` on the BH database |
+| whole block | about 398,000 placed | about 812,000 (16 x 50,101 + 10,893); the tiles are twice their planned size | from the two rows above |
+| tile utilization, aspect | 58%, 1:2 | 57.5% at placement (64.2% after the first ECO's hold buffers), core 74.142 x 150.660 um (1:2.03) | `make check-tile-outline`; `signoff run` kf_tile (TG) |
+| block aspect, channels | about 2.5:1, at most 10 um | 2.27:1 (749.95 x 330.48 um), 9.67 um between tiles, 8.64 um middle channel | `make check-block-outline` (BG database; the ECOs move no macro) |
+| SLVT share | at most 25% of cells | tile 1.5% (743 of 50,101), block top 8.4% (913 of 10,893) | `make check-slvt-tile check-slvt-block` |
+| tile clock insertion, skew | at most 350 ps, 80 ps | 287.2 ps and 80.6 ps at SS (miss by 0.6 ps), 177.9 ps and 52.3 ps at FF (skew with 5% derates at both ends); port skew 11.3 ps | `make check-clock-tile` on sign-off's extraction (TG); `signoff run` clocks |
+| block clock latency, skew | at most 595 ps, 100 ps | insertion 574.8 ps at SS (within 595), 395.7 ps at FF; skew 142.0 ps at SS and 105.3 ps at FF with derates at both ends (miss: an SRAM clock pin earliest, the register behind the second ECO's clock buffer latest at SS) | `make check-clock-block` (BH) |
 | static IR drop | 1% per level (2% in all) | tile 0.373% (VDD) and 0.336% (VSS) at 10.22 mW; block 2.72% (VDD) and 2.49% (VSS) at the SRAM `u_collector.u_beat0.u_macro`, 1.52% at the other top cells of the north-west corner, 0.70% at the tiles' supply pins (miss; estimates, the SRAMs' power resting on typical-only Liberty) | `signoff run` ir, both levels |
-| DRC, LVS | no error beyond a stock block's | tile: deck clean outside the stock rules on 36 of 128 windows, lvs clean; block: lvs clean (metal traced to every pin; the SRAMs are black boxes, the tiles traced to their pins); the deck found 2 markers of M4.W.3 (miss) and none else outside the stock rules, on 510 of 2,550 windows | `signoff run` drc and lvs, both levels |
-| flat timing against the tile models | within 10 ps on tile-to-tile and tile-to-top paths | miss: flat is 29.5 ps worse than the models on average, up to 68.6 ps, the tile's internal clock tree carrying OCV only in flat; flat slacks positive on all tile pins but the chains' first scan inputs timed in function mode (-326.4 ps hold); worst else +121.0 ps setup, +20.3 ps hold at SS; at FF up to 48.3 ps apart, worst else hold +26.3 ps | `make check-flat` (BG) |
+| DRC, LVS | no error beyond a stock block's | tile: deck clean outside the stock rules on 36 of 128 windows, lvs clean; block: lvs clean (metal traced to every pin; the SRAMs are black boxes, the tiles traced to their pins); the deck finds nothing outside the stock rules on 510 of 2,550 windows (the 2 M4.W.3 markers of run BG are gone) | `signoff run` drc and lvs, both levels (TG, BH) |
+| flat timing against the tile models | within 10 ps on tile-to-tile and tile-to-top paths | miss: flat is 29.5 ps worse than the models on average, up to 68.6 ps, the tile's internal clock tree carrying OCV only in flat; flat slacks positive on all tile pins but the chains' first scan inputs timed in function mode (-326.4 ps hold); worst else +121.0 ps setup, +20.3 ps hold at SS; at FF up to 48.3 ps apart, worst else hold +26.3 ps | `make check-flat` (BG; not run again) |
 
 N is 16. The locked 24-cycle interval is 384 / N, so only N = 16 meets it. The tile is now about
 twice its planned cell count, mostly from the third multiplier per plane and the four-entry
@@ -101,26 +105,38 @@ smoother gain that the scattering fix needs (DR-21), and the design stays at 16 
 
 ## Known weaknesses
 
-- The tile's clock skew, read with the 5% derates at both ends, is 79.5 ps at SS against the
-  80 ps limit: no margin. On the tile before its ECO the same check read 80.1 ps.
-- The tile's hold at FF is +9.1 ps after its ECO, below the 10 ps margin that the repair aimed
+- The tile's clock skew, read with the 5% derates at both ends, is 80.6 ps at SS against the
+  80 ps limit (the project's check fails by 0.6 ps). It read 80.1 ps before the first ECO and
+  79.5 ps after it; neither ECO places clock cells, so the wires are what moves it.
+- The tile's hold at FF is +9.0 ps, below the 10 ps margin that the first ECO's repair aimed
   at on its own estimate; flat timing inside a hardened block reads 4 to 6 ps worse.
-- The block's ECO was timed on the tile's views from before the tile's ECO (see State); its
-  sign-off on the final views is what the table gives.
-- Each ECO's detailed route visits the whole level in its first pass, even when only a few
-  nets lack wires: 45 minutes for 15 nets on the block, 35 for 1,325 on the tile.
-- The block's ECO reroutes the nets that the first route left in a violation, but the one
-  such net came back with the same M6 pad in the band: a net whose pins all lie under a band
-  needs its vertical legs kept below M6, which the flow does not yet ask of the router.
-- The block's sign-off run read the tile's report from a copy of the tile's first complete
-  run after its ECO (same GDS, netlist and RTL), since the tile's run was repeated beside it.
+- The block's first ECO was timed on the tile's views from before the tile's first ECO, and its
+  second ECO and last sign-off on the views of the tile's first ECO (see State).
+- Each ECO's detailed route visits the whole level in two or more passes, however few nets lack
+  wires: the tile's second ECO took 2 h 7 min for three buffers, the block's 1 h 24 min for
+  three nets, and both left a few hundred violations after the first pass that later passes
+  cleared.
+- Those passes also rewire nets that the ECO did not touch. After the block's second ECO the
+  lower clock trunk's delay chain is 26 ps slower at SS (setup at SS fell from +52.2 to +31.4
+  ps), and the tile's skew moved from 79.5 to 80.6 ps. Holding the untouched nets' wires as
+  special wires while the changed nets are routed would keep them.
+- The block's second ECO mended the far register's clock slew with a clock buffer of its own,
+  which makes that register the latest sink at SS (574.8 ps); moving it to the nearest leaf
+  of its tree would have kept the skew.
+- Incremental global route takes up only nets whose connections change. The first block ECO's
+  rerouting of the nets that the route left in a violation therefore kept their old guides,
+  which is why the band net came back with the same short; the second ECO moves that net's
+  guides below M6 itself.
+- The rerouted reset-tree net, `rsttree_upper_1_net`, now runs about 86 um on M2 instead of
+  M4, the router's choice; sign-off's slack and routing checks pass with it.
+- The block's sign-off run read the tile's report from a copy of the tile's run on its first
+  ECO (same GDS, netlist and RTL as the tile inside the block), since the tile's own run on its
+  second ECO replaced it beside it.
 - The flat-timing check times the chains' scan inputs in function mode from the block's
   `scan_in` ports (-326.4 ps hold at SS), paths that sign-off does not count there; its
   agreement limit also meets the tiles' derated clock trees, which the models do not carry.
 - The block's clock check counts the SRAMs' clock pins with the registers; they are the
   earliest sinks (428.0 ps at SS), about 115 ps before the tiles' registers.
-- The block's sign-off verdict is FAIL, not OPEN: its M4.W.3 markers were found by that run
-  and listed after it, and the run was not repeated.
 - Two tile mutants survive, within the bar. One inverts the case that sets the refit's first
   layer and changes only the latency, which the ports cannot tell from the specification.
 - One reorder-buffer write per macro per cycle is not visible at the ports, and no committed
@@ -133,12 +149,13 @@ smoother gain that the scattering fix needs (DR-21), and the design stays at 16 
   common release from reset gives and no logic checks.
 - The multiplier takes a product's upper bits from the unshifted sum, which is right only
   because every raw product in the schedule has a shift of 0.
-- Six block mutants survive (24 of 30 against a bar of 26) after three rounds of directed
-  runs: a covariance sign bit that no drawn candidate makes negative, the clock gate's
-  scan-only SE pin, two multiplier internals that no corner case reaches, the APB request-word
-  enable (visible only if PADDR moved during an access), and a determinant's low bit stuck at 1,
-  which changes no result for any reachable determinant. Each is in `signoff/pending`.
-- The block bench's runs take about 71 s together, over the 40 s that keeps the mutant and
+- Five block mutants survive (25 of 30 against a bar of 26) after four rounds of directed
+  runs: two multiplier internals that change no output (SAT checks of standalone copies of
+  `kf_mac` and `kf_mac_add` show both equivalent; the tool's proof does not finish on the block),
+  a covariance sign bit that no candidate can make negative, the clock gate's scan-only SE pin,
+  and the APB request-word enable, visible only with `clk_core` slower than about 3.3 ns. Each
+  is in `signoff/pending`.
+- The block bench's runs take about 80 s together, over the 40 s that keeps the mutant and
   gate-level runs short.
 - A missing stub's scattering is placed at the last radius before it, which overestimates its
   noise at later layers on purpose.
@@ -172,7 +189,7 @@ Python 3.11. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 | `make test` | the CI checks (this is what `.ci/run` calls) |
 | `make` | both levels through placement |
 | `make -j2 signoff` | every level from a clean checkout to GDS, the sign-off command and the own checks; `-j2` builds the block beside the tile's router |
-| `make tile-eco`, `make kf_block-eco` | each level's last stage: the ECO on the routed database (the block's read back on the tile's final abstract) |
+| `make tile-eco`, `make kf_block-eco` | each level's last stages: the two ECOs on the routed database (the block's read back on the tile's final abstract) |
 | `make checks` | the project's own checks on the latest databases: SLVT share, outlines, scan shift, clock trees, flat timing |
 | `python3 model/test_kf_model.py` | model self-test |
 | `python3 tests/gen_cases.py` | regenerate the bench vectors from the model |
