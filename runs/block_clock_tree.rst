@@ -367,6 +367,11 @@ its second ECO replaced both beside it)::
 
 The project's clock check on this database now reads a skew of 142.0 ps at SS (115.3 before)
 and 105.3 ps at FF (114.7): the register behind the new buffer arrives last at SS (574.8 ps),
-and the earliest is still an SRAM clock pin (432.8 ps). Flat timing was not run again. The
+and the earliest is still an SRAM clock pin (432.8 ps). Flat timing at SS on both levels'
+last databases (the block's, and the signed-off tile's netlist and extraction) reads as on
+``7_eco``: ``FLAT_TIMING FAIL SS: 8080 slacks on 4304 tile pins compared, largest difference
+68.6 ps (limit 10)``; worst flat hold tile to top +18.2 ps, setup top to tile +118.6 ps, and
+-326.3 ps at the chains' first scan inputs timed in function mode. Its FF run had not ended
+at this record. The
 block's GDS was then streamed again with the tile of the second ECO (same abstract); that
 database has not been through a sign-off run.
