@@ -371,7 +371,8 @@ and the earliest is still an SRAM clock pin (432.8 ps). Flat timing at SS on bot
 last databases (the block's, and the signed-off tile's netlist and extraction) reads as on
 ``7_eco``: ``FLAT_TIMING FAIL SS: 8080 slacks on 4304 tile pins compared, largest difference
 68.6 ps (limit 10)``; worst flat hold tile to top +18.2 ps, setup top to tile +118.6 ps, and
--326.3 ps at the chains' first scan inputs timed in function mode. Its FF run had not ended
-at this record. The
+-326.3 ps at the chains' first scan inputs timed in function mode. At FF: ``FLAT_TIMING FAIL
+FF: 8080 slacks on 4304 tile pins compared, largest difference 48.2 ps (limit 10)``, worst
+flat hold tile to top +20.9 ps, -280.3 ps at the scan inputs. The
 block's GDS was then streamed again with the tile of the second ECO (same abstract); that
 database has not been through a sign-off run.
