@@ -481,6 +481,8 @@ def faulty_fit(event, cand, threshold, variances, variant="cleared"):
         return fit_with_single_clamp(cand, threshold, variances, *where)
     if kind == "width":
         return fit_with_wrong_reciprocal(cand, threshold, variances, *where, variant)
+    if kind == "odd":
+        return fit_with_odd_determinant(cand, threshold, variances, *where)
     return fit_with_cleared_gain_bit(cand, threshold, variances, *where)
 
 
@@ -507,6 +509,16 @@ def shows(event, cand, variances):
     return True
 
 
+def worst_levels(event, cand, variances):
+    """The worst stub chi-square and one below it, with and without the fault."""
+    _, trace = model.fit(cand, 0xFFFF, variances)
+    _, faulty = faulty_fit(event, cand, 0xFFFF, variances)
+    levels = set()
+    for worst in (trace["worst_chi"], faulty["worst_chi"]):
+        levels |= {worst, max(worst - 1, 0)}
+    return levels
+
+
 def tipping_threshold(event, cand, variances):
     """Some other threshold at which the fault changes the result, or None.
 
@@ -515,11 +527,7 @@ def tipping_threshold(event, cand, variances):
     """
     if sum(s.valid for s in cand.stubs) < 5:
         return None
-    _, trace = model.fit(cand, 0xFFFF, variances)
-    _, faulty = faulty_fit(event, cand, 0xFFFF, variances)
-    levels = {0xFFFF}
-    for worst in (trace["worst_chi"], faulty["worst_chi"]):
-        levels |= {worst, max(worst - 1, 0)}
+    levels = {0xFFFF} | worst_levels(event, cand, variances)
     for level in sorted(levels, reverse=True):
         if model.fit(cand, level, variances)[0] != faulty_fit(event, cand, level, variances)[0]:
             return level
@@ -861,15 +869,10 @@ def make_corners(rng, const_words):
 
 
 def odd_determinant_levels(cand, variances, plane):
-    """Thresholds at and one below the worst stub chi-square, with and without the fault, at which
-    an odd determinant changes the result."""
-    _, trace = model.fit(cand, 0xFFFF, variances)
-    _, faulty = fit_with_odd_determinant(cand, 0xFFFF, variances, plane)
-    levels = set()
-    for worst in (trace["worst_chi"], faulty["worst_chi"]):
-        levels |= {worst, max(worst - 1, 0)}
-    return [level for level in sorted(levels) if model.fit(cand, level, variances)[0]
-            != fit_with_odd_determinant(cand, level, variances, plane)[0]]
+    """The worst-level thresholds at which an odd determinant changes the result."""
+    event = ("odd", plane)
+    return [level for level in sorted(worst_levels(event, cand, variances))
+            if model.fit(cand, level, variances)[0] != faulty_fit(event, cand, level, variances)[0]]
 
 
 def make_odd_determinant(rng, plane):
@@ -890,7 +893,7 @@ def make_odd_determinant(rng, plane):
         cand = model.Candidate(curv=0, phi0=0, tanl=0, z0=0, eta=0, track_id=rng.getrandbits(16), stubs=stubs)
         variances = [min(1023, int(2 ** rng.uniform(0, 10))) for _ in range(model.LAYERS)]
         plain = model.fit(cand, 0xFFFF, variances)[1]["gains"]
-        faulty = fit_with_odd_determinant(cand, 0xFFFF, variances, plane)[1]["gains"]
+        faulty = faulty_fit(("odd", plane), cand, 0xFFFF, variances)[1]["gains"]
         if all([plain[k][plane][name] for name in gain_names] == [faulty[k][plane][name] for name in gain_names]
                for k in range(model.LAYERS - 1)):
             continue
