@@ -215,6 +215,18 @@ and fix of each change.
      - 0 (router); deck: none outside the stock rules
      - 7,124.9
      - `tile_back <tile_back.rst>`__, sign-off of the tile after its second ECO
+   * - BH0
+     - kf_block
+     - second ECO, two attempts stopped by the script's own check before detailed route: the band
+       net still had M6 and M7 guides after a region adjustment and then a temporary M7
+       obstruction (incremental global route had not rerouted it)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+     - `block_clock_tree <block_clock_tree.rst>`__, second block ECO
    * - BH
      - kf_block
      - second ECO (clock buffer for one register, band net below M6, reset-tree net rerouted),

@@ -95,7 +95,7 @@ memory to itself or swap.
 | SLVT share | at most 25% of cells | tile 1.5% (743 of 50,101), block top 8.4% (913 of 10,893) | `make check-slvt-tile check-slvt-block` |
 | tile clock insertion, skew | at most 350 ps, 80 ps | 287.2 ps and 80.6 ps at SS (miss by 0.6 ps), 177.9 ps and 52.3 ps at FF (skew with 5% derates at both ends); port skew 11.3 ps | `make check-clock-tile` on sign-off's extraction (TG); `signoff run` clocks |
 | block clock latency, skew | at most 595 ps, 100 ps | insertion 574.8 ps at SS (within 595), 395.7 ps at FF; skew 142.0 ps at SS and 105.3 ps at FF with derates at both ends (miss: an SRAM clock pin earliest, the register behind the second ECO's clock buffer latest at SS) | `make check-clock-block` (BH) |
-| static IR drop | 1% per level (2% in all) | tile 0.373% (VDD) and 0.336% (VSS) at 10.22 mW; block 2.72% (VDD) and 2.49% (VSS) at the SRAM `u_collector.u_beat0.u_macro`, 1.52% at the other top cells of the north-west corner, 0.70% at the tiles' supply pins (miss; estimates, the SRAMs' power resting on typical-only Liberty) | `signoff run` ir, both levels |
+| static IR drop | 1% per level (2% in all) | tile 0.373% (VDD) and 0.336% (VSS) at 10.22 mW; block 2.72% (VDD) and 2.49% (VSS) at the SRAM `u_collector.u_beat0.u_macro`, 1.52% at the other top cells of the north-west corner, 0.70% at the tiles' supply pins (miss; estimates, the SRAMs' power resting on typical-only Liberty; the SRAM figures read again in BH, the others from BG) | `signoff run` ir, both levels (TG, BH), flow 1408b1b |
 | DRC, LVS | no error beyond a stock block's | tile: deck clean outside the stock rules on 36 of 128 windows, lvs clean; block: lvs clean (metal traced to every pin; the SRAMs are black boxes, the tiles traced to their pins); the deck finds nothing outside the stock rules on 510 of 2,550 windows (the 2 M4.W.3 markers of run BG are gone) | `signoff run` drc and lvs, both levels (TG, BH) |
 | flat timing against the tile models | within 10 ps on tile-to-tile and tile-to-top paths | miss: up to 68.6 ps apart at SS, flat worse than the models (29.5 ps on average on 7_eco), the tile's internal clock tree carrying OCV only in flat; flat slacks positive on all tile pins but the chains' first scan inputs timed in function mode (-326.3 ps hold); worst else +118.6 ps setup, +18.2 ps hold at SS; at FF up to 48.2 ps apart, worst else hold +20.9 ps | `make check-flat` on BH and TG |
 
