@@ -25,8 +25,8 @@ stages on its routed database, and each has had a complete `signoff run` on its 
 **kf_tile is signed off** (`SIGNOFF PASS`). **kf_block is not**: every miss stands in
 `signoff/pending` with its figure. The figures below come from the runs named in the table, on
 the RTL of commit 4b7343f and the flow of commit 1408b1b unless the row says otherwise. CI
-passed from a clean clone with an empty HOME at 5faf2e7 (21 minutes) and at 751fc15 (17
-minutes); the commits after it change the documents and the wording of `signoff/pending`.
+passed from a clean clone with an empty HOME at 5faf2e7 (21 minutes) and at a2957e5 (16
+minutes); the commit after it changes only this sentence.
 
 - **RTL freeze** is declared at 4b7343f (doc/plan.rst, "RTL freeze"). From here an RTL change
   needs a reason from a report, a review or a failing test, recorded with the change. None was
