@@ -7,11 +7,16 @@ fit, rejects the worst stub once and refits. We build it in ASAP7 at 1.06 GHz (`
 
 The block holds N identical fit tiles, ``kf_tile``, hardened once and placed in two rows of
 N/2, and a control region at its west end with the candidate FIFO, the dispatcher, the
-collector, the registers and five SRAMs. N is 16. The requirements accept 12 to 16, but the
-specification's interval of 24 cycles a candidate is 384 / N only at 16 (384 / 12 = 32), so the
-larger tile grows the outline rather than cutting N (DR-17). The first synthesis gave 32,332
-cells a tile (34,897 placed) and 5,066 at the top, so the placed block comes to about 564,000
-cells against the plan's 398,000.
+collector, the registers and five SRAMs. N is 16. The specification's dispatcher feeds two
+rows of eight tiles in an outline of about 2.5:1, and its throughput of one candidate per
+384 / N cycles gives 24 cycles at 16 (32 at 12). Twelve tiles in two rows of six would give an
+outline of about 1.8:1. The larger tile therefore grows the outline rather than cutting N
+(DR-17).
+
+The planned size is about 50,000 placed cells a tile and about 11,000 at the top, about 810,000
+in the block, from the routed levels (runs TG and BH). The first plan's 24,000 and 14,000
+(398,000 in the block) came before the third multiplier per plane and the four-entry history
+were counted.
 
 What the ports and registers do is specified in `Interface <interface.rst>`__. The fit, bit by
 bit, is in `Fit arithmetic <fit.rst>`__. This plan gives the structure, the budgets and the
@@ -388,8 +393,11 @@ Power grid and IR drop
   straps. The control region uses the tile's scheme (M2, M5, M6 outside the bands, M7), so its
   cells under the bands are fed along M5 as well, and its SRAMs get M5 straps over their M4
   supply pins.
-- The 2% static drop per rail is split as 1% (6.3 mV at 0.63 V) inside the tile, from its M6
-  pins, and 1% in the block, from its M9 pins to the tiles' pins and to its own cells.
+- The 2% static drop per rail is split as 0.5% inside the tile, from its M6 pins, and 1.5% in
+  the block, from its M9 pins to the tiles' pins and to its own cells and SRAMs. The tile reads
+  0.37%, and the block needs the larger share for its SRAMs at the west edge.
+- The block's die is at most 255,000 um2 and the tile's at most 11,700 um2 (its 58% outline at
+  1:2), which bounds the channels at 10 um and the west end at about 75 um.
 - Each SRAM is budgeted at 2 mW (3.2 mA). A tile draws an estimated 6.5 to 10 mW, and the top
   logic, scaled from the tiles by cell count, about 4 to 6 mW, so the block draws about 120 to
   180 mW (0.19 to 0.28 A).

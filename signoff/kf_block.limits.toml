@@ -3,7 +3,7 @@ kit = "asap7"
 cells = 28000
 
 [limits]
-ir_drop_pct = 1.0
+ir_drop_pct = 1.5
 
 [routing]
 top_layer = "M7"
@@ -74,3 +74,7 @@ max = 24
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 448
+
+[[goal]]
+figure = "die_area_um2"
+max = 255000

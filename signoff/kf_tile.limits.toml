@@ -3,7 +3,7 @@ kit = "asap7"
 cells = 48000
 
 [limits]
-ir_drop_pct = 1.0
+ir_drop_pct = 0.5
 
 [routing]
 top_layer = "M6"
@@ -24,3 +24,7 @@ uncertainty_ns = [0.008, 0.028]
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 384
+
+[[goal]]
+figure = "die_area_um2"
+max = 11700
