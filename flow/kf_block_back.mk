@@ -24,7 +24,7 @@ BACK_IN_gds   = $(BLOCK_CELL_LEFS) $(BLOCK_CELL_GDS) $(TILE_GDS_LEF) $(TILE_GDS)
                 $(FLOW_HOME)/util/def2stream.py $(FLOW_HOME)/util/generate_klayout_tech.py
 BACK_IN_rebind = flow/kf_block/rebind.tcl $(TILE_FINAL_LEF) $(BLOCK_CELL_LEFS)
 BACK_IN_eco   = $(filter-out $(TILE_LEF) $(TILE_LIB_SLOW) $(TILE_LIB_FAST),$(BACK_COMMON)) \
-                $(TILE_FINAL_LEF) $(TILE_FINAL_SLOW) $(TILE_FINAL_FAST) flow/kf_block/eco.tcl
+                $(TILE_FINAL_LEF) $(TILE_FINAL_SLOW) $(TILE_FINAL_FAST) flow/kf_block/eco.tcl flow/common/wire_types.tcl
 BACK_IN_eco2  = $(filter-out flow/kf_block/eco.tcl,$(BACK_IN_eco)) flow/kf_block/eco2.tcl
 BACK_IN_picture = flow/kf_block/route_picture.tcl
 
@@ -54,9 +54,17 @@ $(BLOCK_DIR)/$(1): $(BLOCK_DIR)/$(3) $(BLOCK_DIR)/back_$(2).inputs.sha
 	TILE_LIB_FAST=$(TILE_LIB_FAST) $(OPENROAD_BLOCK) -log $(BLOCK_DIR)/$(basename $(1)).log $(4)
 endef
 
+# Detailed routing is most of the block's run and has the machine to itself after the tile's
+# ECOs, so it gets more threads; the count is in its stamp.
+BLOCK_ROUTE_THREADS ?= 7
+$(BLOCK_DIR)/back_route.inputs.sha: private BLOCK_THREADS = $(BLOCK_ROUTE_THREADS)
+$(BLOCK_DIR)/5_route.odb: $(BLOCK_DIR)/5_1_grt.odb $(BLOCK_DIR)/back_route.inputs.sha
+	TILE_LIB_FAST=$(TILE_LIB_FAST) BLOCK_DIR=$(BLOCK_DIR) TILE_LEF=$(TILE_LEF) TILE_LIB_SLOW="$(TILE_LIB_SLOW)" \
+	  BLOCK_THREADS=$(BLOCK_ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(BLOCK_ROUTE_THREADS) \
+	  -log $(BLOCK_DIR)/5_route.log flow/kf_block/detail_route.tcl
+
 $(eval $(call block_back_stage,4_cts.odb,cts,3_place.odb,flow/kf_block/cts.tcl))
 $(eval $(call block_back_stage,5_1_grt.odb,grt,4_cts.odb,flow/kf_block/global_route.tcl))
-$(eval $(call block_back_stage,5_route.odb,route,5_1_grt.odb,flow/kf_block/detail_route.tcl))
 $(eval $(call block_back_stage,6_final.odb,final,5_route.odb,flow/kf_block/finish.tcl))
 $(BLOCK_DIR)/6_final.def $(BLOCK_DIR)/6_final.v: $(BLOCK_DIR)/6_final.odb ;
 

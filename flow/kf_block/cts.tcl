@@ -262,7 +262,12 @@ foreach row {lower upper} {
     set cell [get_cells -quiet -of_objects $pin]
     if {[llength $cell] != 1 || [get_property $cell ref_name] eq "kf_tile"} continue
     set inst [dict get $inst_by_name [get_full_name $cell]]
-    if {[[$inst getBBox] xMin] < $rows_x0} {
+    # A chain flop that placement put in the other row's half joins the group of its own half.
+    # In the last build one such register hung on the upper trunk's leaf 100 um away, and its
+    # clock pin slew broke the limit.
+    set box [$inst getBBox]
+    set in_half [expr {$row eq "lower" ? [$box yMin] < $middle_y : [$box yMin] >= $middle_y}]
+    if {[$box xMin] < $rows_x0 && $in_half} {
       dict set group_of [get_full_name $cell] $row
     }
   }
@@ -459,9 +464,15 @@ foreach name {clktrunk_root clktrunk_split_lower clktrunk_lower clktrunk_lower_0
 # Each group is delayed by a chain of clock buffers after its tap until its mean arrival at SS
 # meets the tiles' registers. The chain is spread from the tap toward the group, so that it
 # carries wire as the tile's own tree does.
+# The SRAMs' chain runs 350 um from the middle channel to the west edge. On the last routed
+# block their clock pins came about 65 ps earlier than this estimate, against 9 ps for the tiles'
+# pins, and set the block's skew (earliest at 428 ps at SS). Their chain therefore aims that much
+# later than the tiles' registers.
+set sram_lead 60.0
 proc group_gap {group} {
   set found [arrivals SS]
   set target [expr {[mean [dict get $found tiles]] + [dict get $::tile_tree_delay SS]}]
+  if {$group eq "srams"} { set target [expr {$target + $::sram_lead}] }
   return [expr {$target - [mean [dict get $found $group]]}]
 }
 
