@@ -1,6 +1,7 @@
 source flow/kf_block/corners.tcl
 source flow/common/strict_log.tcl
 source flow/common/checks.tcl
+source flow/common/wire_types.tcl
 read_db $::env(BLOCK_DIR)/6_final.odb
 set block [ord::get_db_block]
 set_thread_count $::env(BLOCK_THREADS)
@@ -87,8 +88,7 @@ foreach inst [$block getInsts] {
 puts "eco: $changed nets rerouted"
 global_route -end_incremental
 set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route \
-  -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+route_cleared_nets eco -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
 set handle [open $reports/eco_drc.rpt]
 set violations [regexp -all -line {^\s*violation type:} [read $handle]]
 close $handle

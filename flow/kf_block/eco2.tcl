@@ -1,6 +1,7 @@
 source flow/kf_block/corners.tcl
 source flow/common/strict_log.tcl
 source flow/common/checks.tcl
+source flow/common/wire_types.tcl
 read_db $::env(BLOCK_DIR)/7_1_eco.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -12,23 +13,20 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use $dont_use
 
 # SECOND ECO
-# A round on the first ECO's routed, extracted block for three misses that sign-off read there:
-# - a register clock pin over the 60 ps clock slew limit at TT (78.9 ps): the tree builder hung
-#   it on a leaf whose other five registers sit 100 um away. Each register clock pin whose slew
-#   at SS, on the first ECO's extraction, is above eco2_clock_slew gets a clock buffer of its
-#   own, halfway between the leaf driver and the pin. SS slews are above TT's, so the SS figure
-#   stands for the TT limit with room to spare.
-# - a short of a hold buffer's net (net3871) against the M6 band's obstruction by the west edge:
-#   global route gave its vertical legs to M7, whose vias need an M6 pad inside the band. Each
-#   net that the first ECO's DRC report shows against an M6 obstruction keeps its route guides,
-#   with M5 and M7 moved to M3 and M6 to M4, and its wires are routed again.
-# - two markers of the deck's M4.W.3 (an even multiple of the minimum width) on a 0.18 um M4
-#   jog of the reset tree's rsttree_upper_1_net between two VIA34 in the north channel. The
-#   router does not know the rule; the net is routed again.
+# A round on the first ECO's routed, extracted block for what sign-off reads there and the first
+# ECO does not mend:
+# - a register clock pin whose slew at SS is above eco2_clock_slew gets a clock buffer of its
+#   own, halfway between its leaf driver and the pin. The tree builder once hung such a register
+#   on a leaf 100 um away, which broke the 60 ps limit at TT. SS slews are above TT's, so the SS
+#   figure stands for the TT limit with room to spare.
+# - every net that the first ECO's detailed route left in a violation is routed again. A net
+#   short against an M6 obstruction (a band) keeps its route guides with M5 and M7 moved to M3
+#   and M6 to M4: global route gives vertical legs to M7 without seeing that their vias need an
+#   M6 pad inside the band.
 # Hold is then repaired to the first ECO's 10 ps margin, and only new cells move.
 set eco2_clock_slew 50
 set eco2_clock_buffer BUFx8_ASAP7_75t_L
-set eco2_reroute_nets {rsttree_upper_1_net}
+set eco2_reroute_nets {}
 set eco2_hold_margin 10
 
 foreach corner {SS FF} {
@@ -58,10 +56,7 @@ foreach pin [get_pins -hierarchical */CLK] {
   dict lappend by_net $net $pin
   puts [format "eco2: clock pin %s %.1f ps at SS on %s" [get_full_name $pin] $slew $net]
 }
-if {[dict size $by_net] == 0} {
-  puts "eco2: ERROR no register clock pin above $eco2_clock_slew ps"
-  exit 1
-}
+puts "eco2: [dict size $by_net] clock nets with a register clock pin above $eco2_clock_slew ps"
 
 # The first ECO's routing violations. Their nets are routed again, and a net short against an
 # M6 obstruction is kept below M6.
@@ -213,7 +208,7 @@ foreach name $band_nets {
   }
 }
 set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -output_drc $reports/eco2_drc.rpt -droute_end_iter 64 -verbose 1
+route_cleared_nets eco2 -output_drc $reports/eco2_drc.rpt -droute_end_iter 64 -verbose 1
 set handle [open $reports/eco2_drc.rpt]
 set violations [regexp -all -line {^\s*violation type:} [read $handle]]
 close $handle

@@ -1,0 +1,204 @@
+# The detailed router neither rips up nor rewrites a net whose wire is FIXED. An ECO therefore
+# marks every wire that it keeps FIXED before detailed_route, so that only the nets it cleared
+# are routed, and marks them ROUTED again afterwards. A wire is encoded anew with the same
+# points, vias and terminals, and the raw encoding is compared afterwards: only the wire-type
+# bits of its path opcodes may differ.
+
+# RAW ENCODING
+# Path, short, junction and virtual-wire opcodes carry the wire type in their top three bits.
+set wire_path_opcodes {0 1 2 13}
+set wire_type_bits {FIXED 0x40 ROUTED 0x60}
+
+proc wire_raw {wire} {
+  set raw {}
+  set count [$wire length]
+  for {set index 0} {$index < $count} {incr index} {
+    lappend raw [$wire getOpcode $index] [$wire getData $index]
+  }
+  return $raw
+}
+
+proc wire_signature {wire} {
+  set signature {}
+  foreach {opcode data} [wire_raw $wire] {
+    if {($opcode & 0x1f) in $::wire_path_opcodes} { set opcode [expr {$opcode & 0x1f}] }
+    lappend signature $opcode $data
+  }
+  return $signature
+}
+
+# DECODE AND ENCODE
+proc layer_rules {block} {
+  if {![info exists ::wire_layer_rules]} {
+    set ::wire_layer_rules {block {} tech {}}
+    foreach owner {block tech} source [list $block [[$block getDb] getTech]] {
+      foreach rule [$source getNonDefaultRules] {
+        foreach layer [[[$block getDb] getTech] getLayers] {
+          set layer_rule [$rule getLayerRule $layer]
+          if {$layer_rule ne "NULL"} { dict set ::wire_layer_rules $owner [$layer_rule getId] $layer_rule }
+        }
+      }
+    }
+  }
+  return $::wire_layer_rules
+}
+
+# The decoder's getRect takes pointers that Tcl cannot pass, so a patch rectangle's four
+# offsets are read from the raw encoding: its opcode and the three operands after it. The
+# decoder's getRule also answers for a path without a rule, and looks a block's rule up in
+# the technology, so a path takes its rule from the rule opcode that follows it in the raw
+# encoding.
+proc wire_decode {wire} {
+  set rects {}
+  set ruled {}
+  set raw [wire_raw $wire]
+  for {set index 0} {$index < [llength $raw]} {incr index 2} {
+    set opcode [expr {[lindex $raw $index] & 0x1f}]
+    if {$opcode == 14} {
+      lappend rects [list [lindex $raw $index+1] [lindex $raw $index+3] [lindex $raw $index+5] [lindex $raw $index+7]]
+    }
+    if {$opcode in $::wire_path_opcodes} {
+      set rule NULL
+      if {$index + 2 < [llength $raw] && ([lindex $raw $index+2] & 0x1f) == 3} {
+        set owner [expr {[lindex $raw $index+2] & 0x80 ? "block" : "tech"}]
+        set rule [dict get [layer_rules [$wire getBlock]] $owner [lindex $raw $index+3]]
+      }
+      lappend ruled $rule
+    }
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set ops {}
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op in {0 1 2 3}} {
+      set rule [lindex $ruled 0]
+      set ruled [lrange $ruled 1 end]
+    }
+    switch $op {
+      0 { lappend ops [list path [$decoder getLayer] $rule] }
+      1 { lappend ops [list junction [$decoder getJunctionValue] $rule] }
+      2 { lappend ops [list short [$decoder getJunctionValue] [$decoder getLayer] $rule] }
+      3 { lappend ops [list vwire [$decoder getJunctionValue] [$decoder getLayer] $rule] }
+      4 { lappend ops [list point [$decoder getJunctionId] {*}[$decoder getPoint]] }
+      5 { lappend ops [list point [$decoder getJunctionId] {*}[$decoder getPoint_ext]] }
+      6 { lappend ops [list via [$decoder getJunctionId] [$decoder getVia]] }
+      7 { lappend ops [list tech_via [$decoder getJunctionId] [$decoder getTechVia]] }
+      8 {
+        lappend ops [list rect {*}[lindex $rects 0]]
+        set rects [lrange $rects 1 end]
+      }
+      9 { lappend ops [list iterm [$decoder getITerm]] }
+      10 { lappend ops [list bterm [$decoder getBTerm]] }
+      11 { }
+      default { error "wire of [[$wire getNet] getName]: opcode $op is not handled" }
+    }
+  }
+  return $ops
+}
+
+proc rule_args {rule} {
+  expr {$rule eq "NULL" || $rule eq "" ? {} : [list $rule]}
+}
+
+proc wire_encode {wire ops type} {
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  set junctions {}
+  foreach op $ops {
+    set args [lassign $op kind]
+    switch $kind {
+      path { lassign $args layer rule; $encoder newPath $layer $type {*}[rule_args $rule] }
+      junction {
+        lassign $args junction rule
+        $encoder newPath [dict get $junctions $junction] $type {*}[rule_args $rule]
+      }
+      short {
+        lassign $args junction layer rule
+        $encoder newPathShort [dict get $junctions $junction] $layer $type {*}[rule_args $rule]
+      }
+      vwire {
+        lassign $args junction layer rule
+        $encoder newPathVirtualWire [dict get $junctions $junction] $layer $type {*}[rule_args $rule]
+      }
+      point { dict set junctions [lindex $args 0] [$encoder addPoint {*}[lrange $args 1 end]] }
+      via { dict set junctions [lindex $args 0] [$encoder addVia [lindex $args 1]] }
+      tech_via { dict set junctions [lindex $args 0] [$encoder addTechVia [lindex $args 1]] }
+      rect { $encoder addRect {*}$args }
+      iterm { $encoder addITerm [lindex $args 0] }
+      bterm { $encoder addBTerm [lindex $args 0] }
+    }
+  }
+  $encoder end
+}
+
+# Returns the names of the nets whose type changed; stops on any difference but the type.
+proc set_wire_types {block from to {nets {}}} {
+  if {![llength $nets]} { set nets [$block getNets] }
+  set changed {}
+  foreach net $nets {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set first [$wire getOpcode 0]
+    if {($first & 0xe0) != [dict get $::wire_type_bits $from]} continue
+    set before [wire_signature $wire]
+    wire_encode $wire [wire_decode $wire] $to
+    set raw [wire_raw $wire]
+    if {[wire_signature $wire] ne $before} {
+      error "wire of [$net getName] changed while its type was set to $to"
+    }
+    foreach {opcode data} $raw {
+      if {($opcode & 0x1f) in $::wire_path_opcodes && ($opcode & 0xe0) != [dict get $::wire_type_bits $to]} {
+        error "wire of [$net getName] keeps a path that is not $to"
+      }
+    }
+    lappend changed [$net getName]
+  }
+  return $changed
+}
+
+# Signatures of the named nets' wires, to show after routing that they were left alone.
+proc wire_signatures {block names} {
+  set signatures {}
+  foreach name $names {
+    set net [$block findNet $name]
+    set wire [expr {$net eq "NULL" ? "NULL" : [$net getWire]}]
+    dict set signatures $name [expr {$wire eq "NULL" ? "" : [wire_signature $wire]}]
+  }
+  return $signatures
+}
+
+proc compare_wire_signatures {block before} {
+  set moved {}
+  dict for {name signature} $before {
+    set now [wire_signatures $block [list $name]]
+    if {[dict get $now $name] ne $signature} { lappend moved $name }
+  }
+  return $moved
+}
+
+# ECO ROUTE
+# Detailed route of the nets without wires, with every other wire fixed, then a check that
+# none of the fixed wires moved. Returns the number of nets kept.
+proc route_cleared_nets {stage args} {
+  set block [ord::get_db_block]
+  set kept [set_wire_types $block ROUTED FIXED]
+  set before [wire_signatures $block $kept]
+  set clocks 0
+  foreach name $kept {
+    if {[[$block findNet $name] getSigType] eq "CLOCK"} { incr clocks }
+  }
+  puts "$stage: [llength $kept] routed nets fixed for the detailed route, $clocks of them clock nets"
+  detailed_route {*}$args
+  set nets [lmap name $kept {$block findNet $name}]
+  set restored [set_wire_types $block FIXED ROUTED $nets]
+  if {[llength $restored] != [llength $kept]} {
+    error "$stage: [llength $restored] of [llength $kept] fixed wires found again after the detailed route"
+  }
+  set moved [compare_wire_signatures $block $before]
+  if {[llength $moved]} {
+    error "$stage: the detailed route changed [llength $moved] fixed wires, first [lindex $moved 0]"
+  }
+  puts "$stage: every fixed wire is unchanged after the detailed route, clock nets included"
+  return [llength $kept]
+}
