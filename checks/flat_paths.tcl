@@ -85,6 +85,7 @@ foreach tile $tiles {
   foreach pin [get_pins -of_objects $tile] {
     lassign [split_pin $pin] -> port
     if {$port in {clk_core scan_en VDD VSS} || [llength [get_nets -quiet -of_objects $pin]] == 0} continue
+    if {[string match scan_* $port] != ($::env(FLAT_MODE) eq "shift")} continue
     set direction [get_property $pin direction]
     set class [expr {$direction eq "input" ? "[far_side $pin]-tile" : "tile-[far_side $pin]"}]
     puts $result "[get_full_name $pin]\t$class\t[join [slack_through $pin] \t]"

@@ -8,14 +8,17 @@ if {$corner ni {SS FF}} {
 set block_out [env_or CHECK_BLOCK_OUT build/signoff/kf_block]
 set tile_out [env_or CHECK_TILE_OUT build/signoff/kf_tile]
 set tile_lib [env_or CHECK_TILE_LIB build/kf_tile/views/kf_tile_$corner.lib]
-set sdc [env_or CHECK_SDC constraints/kf_block_func.sdc]
+# The chains' scan pins are timed in shift mode, where sign-off counts them, and every other
+# tile pin in function mode.
+set sdc_func [env_or CHECK_SDC constraints/kf_block_func.sdc]
+set sdc_shift [env_or CHECK_SDC_SHIFT constraints/kf_block_shift.sdc]
 set work [env_or CHECK_WORK build/checks/flat]/$corner
 
 # INPUTS
 # Each level's routed netlist and parasitics as sign-off writes them, and the tile's model.
 set missing {}
 foreach file [list $block_out/layout/final.v $block_out/parasitics/$corner.spef \
-                $tile_out/layout/final.v $tile_out/parasitics/$corner.spef $tile_lib $sdc] {
+                $tile_out/layout/final.v $tile_out/parasitics/$corner.spef $tile_lib $sdc_func $sdc_shift] {
   if {![file isfile $file]} { lappend missing $file }
 }
 if {[llength $missing]} {
@@ -26,25 +29,28 @@ if {[auto_execok sta] eq ""} {
 }
 
 # TWO VIEWS
-# Both sessions run at once, two threads each.
+# Both sessions of a mode run at once, two threads each.
 file delete -force $work
 file mkdir $work
-set sessions {}
-foreach view {flat model} {
-  set ::env(FLAT_VIEW) $view
-  set ::env(FLAT_CORNER) $corner
-  set ::env(FLAT_BLOCK_OUT) $block_out
-  set ::env(FLAT_TILE_OUT) $tile_out
-  set ::env(FLAT_TILE_LIB) $tile_lib
-  set ::env(FLAT_SDC) $sdc
-  set ::env(FLAT_RESULT) $work/$view.tsv
-  lappend sessions $view [exec sta -no_init -no_splash -exit -threads 2 checks/flat_paths.tcl \
-    > $work/$view.log 2>@1 &]
-}
-foreach {view process} $sessions {
-  while {![catch {exec kill -0 $process}]} { after 2000 }
-  if {![file isfile $work/$view.tsv] || [regexp -line {^Error} [exec cat $work/$view.log]]} {
-    verdict flat_timing $corner 0 "the $view session failed, see $work/$view.log"
+foreach mode {func shift} sdc [list $sdc_func $sdc_shift] {
+  set sessions {}
+  foreach view {flat model} {
+    set ::env(FLAT_VIEW) $view
+    set ::env(FLAT_MODE) $mode
+    set ::env(FLAT_CORNER) $corner
+    set ::env(FLAT_BLOCK_OUT) $block_out
+    set ::env(FLAT_TILE_OUT) $tile_out
+    set ::env(FLAT_TILE_LIB) $tile_lib
+    set ::env(FLAT_SDC) $sdc
+    set ::env(FLAT_RESULT) $work/${mode}_$view.tsv
+    lappend sessions $view [exec sta -no_init -no_splash -exit -threads 2 checks/flat_paths.tcl \
+      > $work/${mode}_$view.log 2>@1 &]
+  }
+  foreach {view process} $sessions {
+    while {![catch {exec kill -0 $process}]} { after 2000 }
+    if {![file isfile $work/${mode}_$view.tsv] || [regexp -line {^Error} [exec cat $work/${mode}_$view.log]]} {
+      verdict flat_timing $corner 0 "the $mode $view session failed, see $work/${mode}_$view.log"
+    }
   }
 }
 
@@ -65,8 +71,8 @@ proc read_slacks {file} {
   return $slacks
 }
 if {[catch {
-  set flat [read_slacks $work/flat.tsv]
-  set model [read_slacks $work/model.tsv]
+  set flat [dict merge [read_slacks $work/func_flat.tsv] [read_slacks $work/shift_flat.tsv]]
+  set model [dict merge [read_slacks $work/func_model.tsv] [read_slacks $work/shift_model.tsv]]
 } message]} {
   verdict flat_timing $corner 0 $message
 }

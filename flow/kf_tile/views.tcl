@@ -49,3 +49,9 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 puts [format "$view_folder: %s clock pin slew at most %.1f ps (%s)" $view_corner $worst $worst_pin]
+
+# The routed tile's models carry the tile's own derates on their check arcs. The early views
+# keep the plain model, on which the block is placed and its tree built.
+if {$view_stage ne "5_1_grt"} {
+  source flow/kf_tile/view_derates.tcl
+}
