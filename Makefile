@@ -3,7 +3,7 @@ SHELL := /bin/bash
 export TMPDIR ?= /tmp
 
 .DEFAULT_GOAL := all
-.PHONY: all ci test model-test bench-tile bench-block early-block signoff clean
+.PHONY: all ci test model-test bench-tile bench-block early-block signoff clean handoff
 
 include flow/kf_tile.mk
 -include flow/kf_tile_back.mk
@@ -12,6 +12,7 @@ include flow/kf_block.mk
 include tests/xprop/xprop.mk
 include checks/checks.mk
 include tests/unit/unit.mk
+include flow/handoff.mk
 
 # FULL BUILD
 all: tile-place kf_block-place

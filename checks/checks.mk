@@ -6,6 +6,7 @@ CHECK_DIR      ?= build/checks
 CHECK_OPENROAD  = openroad -no_init -no_splash -exit -threads $(CHECK_THREADS)
 CHECK_TILE_DIR ?= build/kf_tile
 CHECK_BLOCK_DIR ?= build/kf_block
+CHECK_HANDOFF_DIR ?= build/handoff
 
 check_latest = $(firstword $(wildcard $(addprefix $(1)/,$(2))))
 CHECK_TILE_ODB  ?= $(or $(call check_latest,$(CHECK_TILE_DIR),8_eco.odb 7_eco.odb 6_final.odb 5_route.odb 4_cts.odb 3_place.odb),$(CHECK_TILE_DIR)/3_place.odb)
@@ -21,9 +22,9 @@ check_final_spef = $(if $(or $(findstring 6_final,$(1)),$(findstring 7_eco,$(1))
 
 .PHONY: checks checks-tile checks-block checks-self-test \
         check-slvt-tile check-slvt-block check-tile-outline check-block-outline \
-        check-scan-tile check-scan-block check-clock-tile check-clock-block check-flat
+        check-scan-tile check-scan-block check-clock-tile check-clock-block check-flat check-handoff-lef
 
-checks: checks-tile checks-block
+checks: checks-tile checks-block check-handoff-lef
 
 checks-tile: check-slvt-tile check-tile-outline check-scan-tile check-clock-tile
 
@@ -77,6 +78,12 @@ check-flat:
 	CHECK_TILE_LIB=$(CHECK_TILE_LIB_SS) CHECK_WORK=$(CHECK_DIR)/flat tclsh checks/flat_timing.tcl SS || status=1; \
 	CHECK_TILE_LIB=$(CHECK_TILE_LIB_FF) CHECK_WORK=$(CHECK_DIR)/flat tclsh checks/flat_timing.tcl FF || status=1; \
 	exit $$status
+
+# HAND-OFF ABSTRACTS
+# Both LEFs as the chip reads them, from the hand-off folder.
+check-handoff-lef: $(CHECK_HANDOFF_DIR)/kf_tile/kf_tile.lef $(CHECK_HANDOFF_DIR)/kf_block/kf_block.lef
+	CHECK_TILE_LEF=$(CHECK_HANDOFF_DIR)/kf_tile/kf_tile.lef CHECK_BLOCK_LEF=$(CHECK_HANDOFF_DIR)/kf_block/kf_block.lef \
+	  $(CHECK_OPENROAD) checks/handoff_lef.tcl
 
 # SELF-TEST
 # Every check must refuse its broken input.

@@ -33,8 +33,8 @@ the architecture gets the same review, and its findings are added here.
        the rows taking turns. The tag moves to beat 0.
      - Scoreboard and watchdog at saturation, where both rows deliver together. Every result
        must arrive, in acceptance order.
-     - block ``test=workload``, ``test=sustained``
-     - passes on the RTL; one write per macro per cycle is not visible at the ports, and no committed test checks it
+     - block ``test=workload``, ``test=sustained``; ``make unit`` (collector)
+     - passes on the RTL and in the block's sign-off run BH; one write per macro per cycle is not visible at the ports, and no committed test checks it
    * - DR-02
      - medium
      - The far tile's credit loop. Passing a tile costs two cycles, so tile 7 is 15 cycles away
@@ -45,7 +45,7 @@ the architecture gets the same review, and its findings are added here.
      - Sustained rate with layer-0 drops forced on many candidates, FIFO level flat, latency
        figure against 448. Saturated interval figure against 24.
      - block ``test=sustained``, ``test=workload``
-     - passes on the RTL (interval 15.08, latency 360, FIFO level at most 2)
+     - passes in the block's sign-off run BH (14.81 cycles a candidate in ``test=workload``; latency 360 cycles and FIFO level at most 1 in ``test=sustained``)
    * - DR-03
      - high
      - Six stubs, and the stub of layer 3 is dropped. The refit restarts from layer 2's stored
@@ -119,7 +119,7 @@ the architecture gets the same review, and its findings are added here.
      - Runs of well over 64 candidates. Sign-off's macro check of LEF, Liberty and model pins,
        and the gate-level runs.
      - block ``test=workload``; signoff macros and gatesim on kf_block
-     - bench passes on the RTL; the macro pin check waits for the block's sign-off run
+     - passes: the bench on the RTL, and sign-off's macro check (LEF, Liberty and model pins of the three SRAM kinds) and gate-level runs in the block's sign-off run BH
    * - DR-10
      - low
      - The layer-0 stub chi-square leaves the smoother last and gates the decision. At two
@@ -137,8 +137,8 @@ the architecture gets the same review, and its findings are added here.
        balanced trunks. Budgets of 300 ps in the tile and 280 ps at the top.
      - Trial clock tree of kf_block on the placed tile's abstract, latency at SS, before the
        tile is frozen. The project's latency script at both levels.
-     - block clock tree trial at SS; flat latency script
-     - open: on the rising edge the block's latest register arrives at 543.2 ps at SS against 595 (clock check on the block's final database and sign-off's extraction, tile's final models), and the tile's insertion is 287.4 ps against 350; on the falling edge one register behind a slow leaf reaches 598.1 ps (kf_block:clocks)
+     - trial clock trees of kf_block, runs BA to BD (runs/block_clock_tree.rst); ``checks/clock_tree.tcl`` on both levels (``make check-clock-tile``, ``make check-clock-block``)
+     - passes on insertion: the block's latest register at 574.8 ps at SS against 595 (run BH) and the tile's at 287.2 ps against 350 (run TG), each on sign-off's extraction
    * - DR-12
      - medium
      - An SRAM under a reserved M6 band at the west end can be fed only along M5 and drops
@@ -146,8 +146,8 @@ the architecture gets the same review, and its findings are added here.
      - No SRAM under a band. The SRAMs stand in the free stretches between the bands.
      - CI floorplan check of the macro boxes against the band coordinates. Static IR drop of
        kf_block with each SRAM at 2 mW.
-     - CI floorplan check; signoff ir on kf_block
-     - fails: the block drops 2.72% on VDD at the SRAM u_collector.u_beat0.u_macro, which lies outside the bands but is fed by two thin M5 straps a supply (block sign-off run; estimate, typical-only SRAM model); open in signoff/pending
+     - the block's floorplan check (``flow/kf_block/check_floorplan.tcl`` in its floorplan and placement stages, ``make kf_block-check``); signoff ir on kf_block
+     - the floorplan check passes, no SRAM lies under a band; ir fails: the block drops 2.72% on VDD at the SRAM u_collector.u_beat0.u_macro against its 1.5% share, the SRAM fed by two thin M5 straps a supply (run BH; estimate, the SRAM counted at its typical-only Liberty power plus the 2 mW budget); open in signoff/pending
    * - DR-13
      - medium
      - Top flops balanced to the tiles through buffers alone track the corners differently from
@@ -158,8 +158,8 @@ the architecture gets the same review, and its findings are added here.
        tile.
      - Hold at FF and SS on the block, and the flat timing against the tile models on the
        dispatcher-to-tile and tile-to-collector paths.
-     - signoff timing of kf_block, hold at FF and SS; flat comparison script
-     - open: hold passes in the block's sign-off run (+38.3 ps at SS, +10.1 ps at FF) and flat hold on the hops stays positive (+20.3 ps tile to top, +156.4 ps tile to tile at SS), but flat timing and the tile models differ by up to 68.6 ps against the 10 ps allowed (flat_timing)
+     - signoff timing of kf_block, hold at FF and SS; ``checks/flat_timing.tcl`` (``make check-flat``)
+     - open: hold passes in the block's sign-off run BH (+36.2 ps at SS, +14.4 ps at FF) and flat hold on the hops stays positive (+18.2 ps tile to top at SS, +20.9 ps at FF), but flat timing and the tile models differ by up to 68.6 ps at SS and 48.2 ps at FF against the 10 ps allowed (flat_timing)
    * - DR-14
      - medium
      - Cells under the tile's M6 band are fed along stock M5 straps over about 44 um. At 6.5
@@ -169,15 +169,15 @@ the architecture gets the same review, and its findings are added here.
        inside 1%.
      - Static IR drop of kf_tile with the workload's activity, and where its worst point lies.
      - signoff ir on kf_tile
-     - passes: 0.373% on VDD and 0.336% on VSS at 10.22 mW, worst at the clock root by the band (tile sign-off run after its ECO)
+     - passes: 0.373% on VDD and 0.336% on VSS at 10.22 mW against the tile's 0.5% share, worst at the clock root by the band (tile sign-off run TG)
    * - DR-15
      - low
      - Skew. A tile at its 80 ps limit leaves 20 ps of the block's 100 ps for 16 taps on two
        trunks and the top flops, at every corner.
      - Budgets of 50 ps inside the tile and 50 ps for the trunks and the top.
      - The project's skew script at both levels, at SS and FF.
-     - skew script, kf_tile and kf_block, SS and FF
-     - open: the tile reads 80.6 ps at SS (0.6 ps over) and 52.3 ps at FF against 80 after its second ECO (clock_tree_tile); the block reads 142.0 ps at SS and 105.3 ps at FF against 100, its SRAMs' clock pins earliest and at SS the register behind the second ECO's clock buffer latest (clock_tree_block)
+     - ``checks/clock_tree.tcl`` (``make check-clock-tile``, ``make check-clock-block``), SS and FF
+     - open: the tile reads 80.6 ps at SS (0.6 ps over) and 52.3 ps at FF against 80 (run TG, clock_tree_tile); the block reads 142.0 ps at SS and 105.3 ps at FF against 100, its SRAMs' clock pins earliest and at SS the register behind the second ECO's clock buffer latest (run BH, clock_tree_block)
    * - DR-16
      - medium
      - The chain flops clocked straight from a trunk tap arrive with the tiles' clock pins,
@@ -192,8 +192,8 @@ the architecture gets the same review, and its findings are added here.
        flop is balanced to them, so all lie between 480 and 595 ps.
      - Flat latency and skew of the whole block at SS and FF, hold on the hops into and out
        of the tiles.
-     - flat latency and skew scripts; signoff timing of kf_block, hold at FF
-     - open: hold on the hops into and out of the tiles passes in sign-off and in flat timing; the block's skew over all registers and SRAMs is 115.3 ps at SS against 100 (clock_tree_block)
+     - ``checks/clock_tree.tcl`` and ``checks/flat_timing.tcl`` on kf_block; signoff timing of kf_block, hold at FF
+     - open: hold on the hops into and out of the tiles passes in sign-off and in flat timing (run BH); the block's skew over all registers and SRAMs is 142.0 ps at SS against 100 (clock_tree_block)
    * - DR-17
      - medium
      - The first synthesis gives a tile above its estimate, and N is set to 12 as the plan
@@ -202,7 +202,7 @@ the architecture gets the same review, and its findings are added here.
      - N is held at 16 while the goal stands. A larger tile grows the outline instead.
      - Candidate interval at saturation against the goal. ``INFO`` reports N.
      - block ``test=workload``
-     - passes on the RTL (14.81 cycles at N = 16)
+     - passes in the block's sign-off run BH (14.81 cycles at N = 16)
    * - DR-18
      - low
      - The layer-0 drain, recounted from the fit arithmetic, is six dependent multiplies (two
@@ -255,7 +255,7 @@ the architecture gets the same review, and its findings are added here.
      - A statistical test from physics: tracks with real kinks and Gaussian noise, the mean
        total chi-square against its 12 degrees of freedom and the width of the smoothed
        pulls. The old arithmetic read 6.73 and 0.641, the new 12.24 and 1.006.
-     - ``make model-test``; unit bench of the fit engine; tile and block benches
+     - ``make model-test``; ``make unit`` (fit engine); tile and block benches
      - passes on the RTL; the tile places at +22.0 ps and routes globally at +7.2 ps with it
    * - DR-22
      - medium

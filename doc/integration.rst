@@ -2,46 +2,70 @@ Integration notes
 =================
 
 ``kf_block`` is the track fitter for one detector phi sector, and the chip carries four of
-them, each beside its track finder. It is a hard block of about 598 x 256 um in ASAP7, with 16
-instances of the hardened tile ``kf_tile`` in two rows, its control logic and five SRAM macros
-at the west end. It runs on ``clk_core`` at 943 ps and has an APB3 register port on
-``clk_apb``.
+them, each beside its track finder. It is a hard block of 749.952 x 330.480 um in ASAP7, with 16
+instances of the hardened tile ``kf_tile`` (76.302 x 152.820 um) in two rows, the lower row R0
+and the upper MX, and its control logic and five SRAM macros at the west end. It runs on
+``clk_core`` at 943 ps and has an APB3 register port on ``clk_apb``.
 
-What the ports and registers do is specified in `Interface <interface.rst>`__. The structure,
-floorplan and budgets are in the `Plan <plan.rst>`__. Sizes in this note are the plan's
-estimates until the final views are built, and the views are then the reference.
+What the ports and registers do is specified in `Interface <interface.rst>`__, and the
+structure, floorplan and budgets in the `Plan <plan.rst>`__. These notes give what the chip
+team needs to place, connect, time and power the block.
 
-Views
------
+The block is not signed off. Its last sign-off run (BH in `Runs <../runs/index.rst>`__) ends
+``SIGNOFF OPEN`` on static drop, mutants and levels, and the tile's last run (TG) ends
+``SIGNOFF PASS``. Every figure below names its run. Figures from the hand-off views are from
+``make handoff`` on the database of run BH. All of them will change with the next rebuild.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views into ``build/handoff/`` from each level's last database, so
+nothing here is committed. Each stage is stamped by the content of its scripts and inputs.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
+   * - file
      - content
-   * - GDS
-     - final layout of ``kf_block`` with the tile's layout merged in. The SRAMs are the kit's
-       placeholder macros, which carry no layout of their own.
-   * - LEF
-     - outline, signal and supply pins, and obstructions on M1 to M7 that leave the two
-       reserved M6 bands open
-   * - Liberty
-     - timing models at SS, TT and FF, each written in a session with that corner alone and
-       without a driving cell on the clock port
-   * - netlist
-     - final Verilog netlist of ``kf_block``, with ``kf_tile`` and the SRAMs as macro
-       instances, and the final netlist of ``kf_tile``
-   * - SPEF
-     - parasitics of the final layout of each level (the kit has one extraction set)
-   * - SDC
-     - constraints of the ``func`` and ``shift`` modes, arranged by clock and interface, each
-       exception with its reason
+   * - ``kf_tile/kf_tile.gds``
+     - layout of the routed tile after its second ECO
+   * - ``kf_tile/kf_tile.lef``
+     - abstract of the tile, with M6 left open in the reserved band
+   * - ``kf_tile/kf_tile_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing models from the extracted tile, each corner written in a session of its own and
+       without a driving cell on the ports
+   * - ``kf_block/kf_block.gds``
+     - layout of the block with the tile's layout merged in
+   * - ``kf_block/kf_block.lef``
+     - abstract of the block: signal pins on M4 and M5, supply pins on M8 and M9, obstructions
+       on M1 to M7 with M6 open in both bands, nothing else above M7
+   * - ``kf_block/kf_block.v``
+     - netlist for simulation and timing, without fill, tap cells and supplies
+   * - ``kf_block/kf_block_pg.v``
+     - netlist for LVS, with every cell and the supply connections
+   * - ``kf_block/kf_block_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - parasitics of the block's own nets, with the tiles and SRAMs as macros
+   * - ``kf_block/kf_block_func.sdc``, ``kf_block_shift.sdc``
+     - constraints of each mode, arranged by clock and interface, each exception with its
+       reason
 
-The SRAMs have only a typical Liberty view, so every timing figure through them is an estimate,
-and the SDC derates them by 10% rather than 5%.
+- The SRAMs are the kit's placeholder macros. They have no layout, so they are empty cells in
+  the GDS, and their Liberty is typical only.
+- The kit has one set of extraction rules, so the three SPEF files hold the same extraction. It
+  equals the one that sign-off made for run BH.
+- The block's netlists instantiate ``kf_tile`` and the SRAMs as cells. A timing run of the block
+  reads the tile's Liberty at the same corner.
+- ``make check-handoff-lef`` reads both abstracts as the chip reads them and fails on a pin off
+  its edge or layer, an east pin that does not match its west twin, a band under a third of
+  the tile's M6 tracks, or a shape above M7 that is not supply. On the hand-off of run BH it
+  passes.
 
-Pins and edges
---------------
+Outline and pins
+----------------
+
+The north and east edges of the block have no pins. Every signal port has a buffer at its pin,
+and every data port is registered close to it. The positions below are pin centres from the
+block's LEF.
 
 .. list-table::
    :header-rows: 1
@@ -49,128 +73,260 @@ Pins and edges
    * - pins
      - edge
      - layer
-     - place (plan)
+     - position
    * - ``cand_valid``, ``cand_ready``, ``cand_last``, ``cand_data[63:0]``
      - west
      - M4
-     - level with the lower row's band, y = 45.7 to 84.3 um
+     - y = 69.180 to 100.860 um at a 0.48 um pitch, level with the lower band
    * - ``res_valid``, ``res_ready``, ``res_last``, ``res_data[63:0]``
      - west
      - M4
-     - level with the upper row's band, y = 171.7 to 210.3 um
-   * - ``apb_*``, ``clk_apb``, ``rst_core_n``, ``rst_apb_n``
+     - y = 230.652 to 262.332 um, level with the upper band
+   * - ``clk_apb``, ``rst_apb_n``, ``apb_*``
      - south
      - M5
-     - x = 20 to 57 um, under the control region
-   * - ``scan_en``, ``scan_in[8:0]``, ``scan_out[8:0]``
+     - x = 19.932 to 47.484 um, under the control region
+   * - ``rst_core_n``, ``scan_en``, ``scan_in[8]``, ``scan_out[8:0]``
      - south
      - M5
-     - x = 20 to 57 um
+     - x = 47.820 to 51.516 um
+   * - ``scan_in[k]``, k = 0 to 7
+     - south
+     - M5
+     - x = 65.052 + 85.968 k um, beside the scan input of lower-row tile k
    * - ``clk_core``
      - south
      - M5
-     - x = 324 um, below the middle of the rows
-   * - ``VDD``, ``VSS``
+     - x = 396.492 um, in the channel between lower-row tiles 3 and 4
+   * - ``VSS``, ``VDD``
      - top
-     - M9
-     - straps over the whole block
+     - M9, M8
+     - straps 1.6 um wide, each net at a 21.6 um pitch with ``VSS`` 3.2 um before ``VDD``.
+       35 a net on M9 over the full height (x = 5.36 to 742.96 um), 15 a net on M8 over the
+       full width (y = 5.36 to 310.96 um)
 
-The north and east edges have no signal pins. Every signal port has a buffer at the pin, and
-every data port is registered close to its pin.
+Inside the block the tile's chain pins sit on M4 in the north third of its west and east
+edges (y = 114.78 to 139.93 um in the tile), each east pin at the offset and layer of its west
+twin. Its clock, reset and scan pins are on its south edge on M5, and its supply pins are its
+M6 straps outside the band.
 
 Reserved M6 band
 ----------------
 
 The chip's stub bus from the finder to the next block crosses the block from west to east on
 M6. The block keeps two bands free of M6 over its whole width, the middle third of each tile
-row's height:
+row.
 
 .. list-table::
    :header-rows: 1
 
    * - band
-     - y (plan)
-     - M6 tracks at 64 nm
+     - y in the block LEF
+     - M6 tracks at 64 nm, whatever the track offset
    * - lower row
-     - 45.7 to 84.3 um
-     - about 604
+     - 59.580 to 110.520 um
+     - 795
    * - upper row
-     - 171.7 to 210.3 um
-     - about 604
+     - 221.040 to 271.980 um
+     - 795
 
-- No block shape lies on M6 inside a band: no signal, strap, pin or fill. The LEF leaves both
-  bands unobstructed on M6, with M1 to M5 and M7 obstructed as elsewhere.
-- The bus runs straight through. Nothing in the block can be reached from inside a band.
-- The block's M5 and M7 wires run under and over the bands. The block was extracted without the
-  stub bus, so the coupling between the bus and those wires is not in its timing.
-
-Power
------
-
-- The supply nets are ``VDD`` and ``VSS``, with pins on the block's M9 straps. The chip joins
-  them on M9.
-- Static IR drop is signed off from those pins at 2% per rail in all, 1% inside each tile and
-  1% in the block. The chip's own drop up to the pins comes on top of it, so the chip grid needs
-  its own budget.
-- The block draws an estimated 120 to 180 mW at the sustained rate, each SRAM budgeted at 2 mW.
-  The sign-off power run on the sustained workload replaces the estimate.
+- No block shape lies on M6 inside a band. The hand-off script checks every wire, via and strap
+  of the routed block before it writes the abstract.
+- The tile's own abstract leaves M6 open from 50.848 to 101.920 um, 797 of the 2,388 M6 tracks
+  over its height (33.4%), and each block band lies inside its tiles' bands.
+- The bus runs straight through, and nothing in the block can be reached from inside a band.
+- The block's M5 and M7 wires run under and over the bands. The block was extracted without
+  the stub bus, so their coupling to it is not in the block's timing.
 
 Clocks
 ------
 
-- ``clk_core`` (943 ps) enters at the south-edge pin below the middle of the rows. The insertion
-  delay from that pin to any flop in the block is at most 595 ps, planned at about 580 ps at SS,
-  with at most 100 ps of skew.
-- The port budgets (420 ps on ``cand_``, 380 ps on ``res_``) count from the mean clock arrival at
-  the block's port registers, not from the pin. The chip's tree must therefore reach the block's
-  pin about one insertion delay (the Liberty model gives it at each corner) ahead of the finder's
-  and the merger's flops.
-- ``clk_apb`` (10 ns) is asynchronous to ``clk_core`` and has no latency budget. The ``apb_``
-  budgets of 5 ns count from the mean arrival at the bridge's registers.
-- Both clocks must run whenever a reset is asserted, because the resets are synchronized inside.
+``clk_core`` enters at its south pin, rises on M7 to the middle channel and splits into a
+trunk along each row. The top's flops are delayed to the tiles' flop arrival, so that the whole
+block shares one window. The figures come from ``checks/clock_tree.tcl`` on sign-off's
+extraction, whose skew spans the earliest arrival with the 5% early derate to the latest with
+the 5% late derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - limit
+     - SS
+     - FF
+     - run
+   * - tile, clock pin to any flop
+     - 350 ps
+     - 287.2 ps
+     - 177.9 ps
+     - TG
+   * - tile skew
+     - 80 ps
+     - 80.6 ps (miss)
+     - 52.3 ps
+     - TG
+   * - block, ``clk_core`` pin to any flop
+     - 595 ps
+     - 574.8 ps
+     - 395.7 ps
+     - BH
+   * - block skew
+     - 100 ps
+     - 142.0 ps (miss)
+     - 105.3 ps (miss)
+     - BH
+   * - mean arrival at the top's registers
+     -
+     - 490.0 ps
+     - 327.0 ps (385.7 ps at TT)
+     - BH
+   * - port registers, furthest from that mean
+     - 47 ps (sign-off's bar)
+     - 16.5 ps
+     - 13.5 ps
+     - BH
+
+The earliest sinks of the block are the SRAMs' clock pins (432.8 ps at SS), which rest on the
+typical-only SRAM model and so are estimates. The latest at SS is a register that the second
+ECO put behind a clock buffer of its own.
+
+``clk_apb`` reaches only the APB bridge, with a mean arrival of 69.6 ps at SS and no latency
+budget. Each access crosses to ``clk_core`` by a four-phase request and acknowledge through
+two-flop synchronizers, with the address, data and response held while the handshake crosses.
+The SDC bounds each crossing to one ``clk_core`` period with ``set_max_delay
+-ignore_clock_latency`` and removes its hold check. The two clocks need no phase relation,
+and both must run whenever a reset is asserted, because the resets are synchronized inside.
+
+Port timing budgets
+-------------------
+
+The budgets are the specification's and count from the mean clock arrival at the block's own
+registers, not from the pin. The chip's tree must therefore reach the block's ``clk_core`` pin
+about one mean arrival (490.0 ps at SS, 327.0 ps at FF in run BH) ahead of the finder's and
+the merger's flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - max (func)
+     - min
+   * - ``cand_valid``, ``cand_last``, ``cand_data`` in, ``cand_ready`` out
+     - ``clk_core``
+     - 420 ps
+     - 0
+   * - ``res_valid``, ``res_last``, ``res_data`` out, ``res_ready`` in
+     - ``clk_core``
+     - 380 ps
+     - 0
+   * - ``apb_*``
+     - ``clk_apb``
+     - 5 ns
+     - 0
+   * - ``rst_core_n``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - ``clk_core``
+     - 189 ps (20%)
+     - 0
+   * - ``rst_apb_n``, ``scan_in[8]``, ``scan_out[8]``
+     - ``clk_apb``
+     - 2 ns (20%)
+     - 0
+
+In shift mode both clocks run at 10 ns and every port has 2 ns. Inputs are driven by a
+``BUFx4_ASAP7_75t_L`` and outputs load 5 fF. The committed SDC measures the mean arrival with
+the sign-off command's helper, which the chip team does not have, so the hand-off SDC names
+a reference register for each clock instead, the one whose clock pin lies nearest that mean
+at SS and FF. On the hand-off of run BH these are ``u_regs.results[6]`` for ``clk_core`` and
+``u_bridge.request_data[19]`` for ``clk_apb``, and the hand-off SDC read alone gives the worst
+slacks of run BH (setup +31.4 ps at SS, hold +14.4 ps at FF in func).
 
 Resets
 ------
 
-Both resets are asynchronous at their pins, active low, and pass through a synchronizer, so
-their minimum lengths are counted in cycles of their own clock. The lengths, and what each
-reset does alone, are specified in `Interface <interface.rst>`__ (Resets). For the chip this
-means:
+Both resets are asynchronous at their pins, active low, at least two cycles of their own
+clock, and synchronized inside. What each does alone is specified in
+`Interface <interface.rst>`__ (Resets). For the chip:
 
-- A core reset alone keeps the layer constants, so software only writes ``THRESHOLD`` and
-  ``CTRL`` again where it had changed them.
-- A core reset can cut a result after beat 0. The merger must take a result as a beat with
-  ``res_last`` high together with the beat just before it, and drop any other beat.
-- An APB reset alone leaves the traffic running. An access that it cut may or may not have taken
-  effect, so software repeats it.
+- A core reset alone empties the FIFO, the tiles and the reorder buffer and keeps the layer
+  constants, so software writes only ``THRESHOLD`` and ``CTRL`` again where it had changed them.
+- A core reset can cut a result after beat 0. The merger takes a result as a beat with
+  ``res_last`` high together with the beat just before it, and drops any other beat.
+- A candidate frame cut by a core reset is lost, and its rest ends as a counted frame error.
+- An APB reset alone leaves the traffic running. An access that it cut may or may not have
+  taken effect, so software repeats it.
 - At power-up we assert both resets together and release them in either order. ``cand_ready``
   rises once the core and every tile are out of reset.
 
 Scan
 ----
 
+Shift runs both clocks at 10 ns with ``scan_en`` high, which is also the clock gates' test
+enable, so every gated flop shifts. Every flop but the synchronizers' is in a chain. The
+lengths come from ``make check-scan-block`` on the first ECO's databases (runs BG and TF),
+whose chains the second ECOs did not change, and every chain shifted through.
+
 .. list-table::
    :header-rows: 1
 
    * - chain
      - clock
-     - flops (estimate)
+     - flops
      - content
    * - 0 to 7
      - ``clk_core``
-     - about 8,500 each
-     - four tile chains in floorplan order and a share of the top's core flops
+     - 11,991 each
+     - four tile chains of 2,963 flops in floorplan order and 139 of the top's flops
    * - 8
      - ``clk_apb``
-     - about 100
+     - 81
      - the APB bridge
 
-- Shift runs both clocks at 10 ns with ``scan_en`` high. ``scan_en`` is also the clock gates'
-  test enable, so every gated flop shifts.
-- The synchronizers' flops are not in any chain. Every other flop is.
-- The kit's scan flops have only an inverting output, so a chain can invert its data. The
-  length, order and polarity of each chain follow from the final netlist.
-- In shift mode every scan port has a budget of 20% of the period.
+No chain inverts its data. A full shift of the core chains takes 11,991 cycles, about 120 us
+at 100 MHz.
+
+Power and static drop
+---------------------
+
+The supply nets are ``VDD`` and ``VSS``. The chip joins them on the block's M9 straps, and the
+M8 straps under them belong to the same pins. The specification shares the 2% static drop per
+rail as 0.5% inside the tile, from its M6 pins, and 1.5% in the block, from its M9 pins. The
+chip's own drop up to those pins comes on top and needs a budget of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and place
+     - share
+     - VDD
+     - VSS
+     - run
+   * - tile, worst cell (clock root by the band)
+     - 0.5%
+     - 0.373%
+     - 0.336%
+     - TG
+   * - block, the tiles' supply pins
+     - 1.5%
+     - 0.70%
+     -
+     - BG
+   * - block, top cells (north-west corner of the control region)
+     - 1.5%
+     - 1.52% (miss)
+     -
+     - BG
+   * - block, SRAM ``u_collector.u_beat0.u_macro`` (estimate)
+     - 1.5%
+     - 2.72% (miss)
+     - 2.49% (miss)
+     - BH
+
+- The tile draws 10.22 mW at TT on the bench workload (run TG). The block draws 204.4 mW
+  (run BH), with each tile counted at that figure, about 4.4 mW in the top's cells and 5.0 to
+  7.8 mW in each SRAM. The SRAMs' figure is their typical Liberty's power plus the
+  specification's 2 mW budget, so it is an estimate, and so is every drop that rests on it.
+- A tile cell sees at most 0.70% + 0.373%, about 1.1%, from the block's pins.
 
 Start-up
 --------
@@ -192,3 +348,33 @@ so software programs the block before the finder sends candidates:
 The 384 writes of step 4 take about 8 ``clk_apb`` cycles each, about 31 us in all. A constants
 access waits for a cycle in which the dispatcher does not read, so it takes longer under
 traffic.
+
+Known weaknesses
+----------------
+
+Each item below stands in ``signoff/pending`` or was read in the runs named.
+
+- Static drop at the west end misses the block's 1.5%: 2.72% at the SRAM
+  ``u_collector.u_beat0.u_macro`` (run BH, estimate), which is fed by two thin M5 straps and
+  one M7 strap a supply, and 1.52% at the top cells nearby (run BG). The mend is a macro grid
+  over the SRAMs and a denser top grid, which needs a new floorplan and route.
+- The block's clock skew is 142.0 ps at SS and 105.3 ps at FF against 100 (run BH). At SS the
+  earliest sink is an SRAM's clock pin (432.8 ps) and the latest the register behind the
+  second ECO's clock buffer (574.8 ps).
+- The tile's clock skew is 80.6 ps at SS against 80 (run TG), and its hold at FF is +9.0 ps.
+- Flat timing and the tile's models differ by up to 68.6 ps at SS and 48.2 ps at FF against
+  the 10 ps allowed (runs BH and TG). Flat timing is the worse, because it puts the 5% derates
+  on the tile's internal clock tree, which the models carry inside their arcs. Timing on the
+  tile's models therefore reads optimistic at the tile pins, by about 29 ps on average in run
+  BG. Flat slacks stay positive on every tile pin but the first tiles' scan inputs.
+- Timed in function mode, the paths from ``scan_in[7:0]`` to the first tiles' chains read
+  -326.3 ps of hold in flat timing at SS. Sign-off does not count them in that mode.
+- The block's sign-off run read the tiles' views and report from the tile's first ECO. The
+  tile's second ECO changed three slew buffers and left the abstract the same, and the block
+  has been streamed with it, but no sign-off run has read that GDS yet.
+- The collector relies on the register files holding their read data while their read enable
+  is low. The simulation models do, and the kit's Liberty says nothing either way.
+- The two result chains must keep the same two-cycle slot grid, which the common release of
+  all tiles from reset gives and no logic checks.
+- The hand-off SDC's reference registers are picked on the layout that is handed off, so
+  their names can change with each rebuild.
