@@ -182,6 +182,21 @@ proc compare_wire_signatures {block before} {
 # none of the fixed wires moved. Returns the number of nets kept.
 proc route_cleared_nets {stage args} {
   set block [ord::get_db_block]
+
+  # With no net left to route, the router is not run and its report is left empty.
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} { incr cleared }
+  }
+  if {!$cleared} {
+    set report [lsearch -exact $args -output_drc]
+    if {$report >= 0} { close [open [lindex $args [expr {$report + 1}]] w] }
+    puts "$stage: no net to route, detailed route skipped"
+    return 0
+  }
+  puts "$stage: $cleared nets to route"
+
   set kept [set_wire_types $block ROUTED FIXED]
   set before [wire_signatures $block $kept]
   set clocks 0
