@@ -22,6 +22,9 @@ if {$view eq "flat"} {
     read_spef -path [get_full_name $tile] $tile_out/parasitics/$corner.spef
   }
 }
+# Port budgets count from the mean clock arrival only once the tree is declared built, as in
+# sign-off's sessions; before it they count from the ideal edge.
+set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
