@@ -3,6 +3,7 @@ source flow/kf_tile/settings_backend.tcl
 source flow/common/strict_log.tcl
 source flow/common/checks.tcl
 source flow/kf_tile/band_check.tcl
+source flow/common/wire_types.tcl
 set_thread_count $threads
 source flow/common/libraries.tcl
 
@@ -113,7 +114,9 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $new_cells new or resized cells, $changed nets rerouted"
 global_route -end_incremental
-detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+# Only the cleared nets are routed: every other wire is FIXED while the router runs and is
+# checked unchanged after it (flow/common/wire_types.tcl).
+route_cleared_nets eco -output_drc $build/reports/eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 set handle [open $build/reports/eco_drc.rpt]
 set violations [regexp -all -line {^\s*violation type:} [read $handle]]
 close $handle

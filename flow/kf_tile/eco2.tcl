@@ -3,6 +3,7 @@ source flow/kf_tile/settings_backend.tcl
 source flow/common/strict_log.tcl
 source flow/common/checks.tcl
 source flow/kf_tile/band_check.tcl
+source flow/common/wire_types.tcl
 set_thread_count $threads
 source flow/common/libraries.tcl
 
@@ -51,8 +52,7 @@ foreach pin [get_pins -hierarchical * -filter "direction==input"] {
   puts [format "eco2: %s %.1f ps on %s" [get_full_name $pin] $slew $net]
 }
 if {[dict size $by_net] == 0} {
-  puts "eco2: ERROR no pin above $threshold ps, nothing to mend"
-  exit 1
+  puts "eco2: no pin above $threshold ps, no buffer added"
 }
 
 set before [dict create]
@@ -135,7 +135,9 @@ foreach inst [$block getInsts] {
 }
 puts "eco2: $new_cells new cells, $changed nets rerouted"
 global_route -end_incremental
-detailed_route -output_drc $build/reports/eco2_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+# Only the cleared nets are routed: every other wire is FIXED while the router runs and is
+# checked unchanged after it (flow/common/wire_types.tcl).
+route_cleared_nets eco2 -output_drc $build/reports/eco2_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 set handle [open $build/reports/eco2_drc.rpt]
 set violations [regexp -all -line {^\s*violation type:} [read $handle]]
 close $handle

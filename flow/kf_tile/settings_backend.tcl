@@ -9,7 +9,10 @@ set cts_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set trim_buffer BUFx4_ASAP7_75t_L
 set trim_tolerance 3
 set cts_setup_margin 10
-set hold_margin 5
+# Hold is repaired to 10 ps from the clock tree on, the margin that the routed tile must keep
+# for flat timing (see eco.tcl). With 5 ps here the routed tile's first ECO had to add 1,323
+# hold buffers, whose detailed route then took 2 h 40 min.
+set hold_margin 10
 
 # ROUTING
 # M2 carries the cells' pin access, so it keeps half its tracks free. With 0.5 on M2 and 0.3
