@@ -196,6 +196,11 @@ Order and rates
   24 cycles or faster on average (384 / N).
 - ``cand_ready`` is high whenever the 32-candidate FIFO has room for a frame and the core is
   out of reset. It falls only between frames.
+- While ``res_ready`` is low, finished results wait in the 64-entry reorder buffer. Once 64
+  results are in flight (dispatched and not yet sent), the dispatcher stops, the FIFO fills
+  and ``cand_ready`` falls after its 32nd candidate. A stall loses and reorders no result.
+- The dispatcher sends each candidate to the lowest-numbered free tile, in the numbering of
+  ``STATUS``.
 
 Registers
 ---------
@@ -279,6 +284,20 @@ the same cycle, and that event is not counted. ``THRESHOLD`` is copied into each
 as it is sent to a tile, so a write applies from the next dispatched candidate. A candidate in
 flight keeps the threshold that it was sent with.
 
+Where an access meets the core's own work, the outcome is as follows.
+
+- Every ``CTRL`` write sets ``DISPATCH_EN`` from its bit 0, so software that clears the
+  counters while traffic runs writes 0x3.
+- Clearing ``DISPATCH_EN`` stops new dispatches only. A frame already being sent to a tile is
+  sent whole.
+- A ``THRESHOLD`` write that meets a dispatch applies to that candidate or to the next one, and
+  the order is free. Software that needs an exact boundary clears ``DISPATCH_EN`` before the
+  write and sets it again after.
+- A read of a counter or of ``STATUS`` that meets an event returns the value before or after
+  it, and the order is free.
+- Reads of ``CONST_LO`` and ``CONST_HI`` leave the loaded flag as it is. A second
+  ``CONST_LO`` write replaces the staged half.
+
 Layer constants
 ---------------
 
@@ -290,15 +309,20 @@ so software writes all 128 words before enabling traffic.
 
 The dispatcher reads six words for each candidate. An APB access to the window waits for a
 cycle in which the dispatcher does not read, so a constants access takes longer under traffic
-but always completes. A word written while a candidate is being packed is seen by that
-candidate's later reads only.
+but always completes. The dispatcher reads a candidate's six words in consecutive cycles, six
+of every ten while it dispatches, so a window access waits at most six ``clk_core`` cycles for
+the RAM. A window write therefore lands before or after all six reads of a candidate, which
+sees either the old word or the new one throughout.
 
 Register access timing
 ----------------------
 
 An access is carried to the core by a four-phase request and acknowledge with held address
-and data. It ends with ``apb_pready`` high within eight ``clk_apb`` cycles of the setup phase, and later
-when a constants access waits for the dispatcher.
+and data. The crossing holds at any ratio of the two clock frequencies, and every access has the
+same outcome and response whichever clock is the faster. With ``clk_core`` at 943 ps, an access
+ends with ``apb_pready`` high within eight ``clk_apb`` cycles of the setup phase, and later when a
+constants access waits for the dispatcher. A slower ``clk_core`` makes every access longer,
+because the request and the acknowledge each wait for its edges.
 
 Resets
 ------
@@ -309,6 +333,9 @@ Resets
   ``clk_core`` edges of ``rst_core_n`` falling, the synchronizer's latency, and stay low until
   every tile is out of reset. A result cut after beat 0 is never completed:
   the receiver sees a beat 0 without ``res_last`` and discards it.
+- A candidate frame cut by a core reset is lost. If the finder goes on with it after the
+  reset, its remaining beats form a short frame, which is dropped and counted in
+  ``FRAME_ERRORS``.
 - An APB access whose request reaches the core while the core is in reset waits, and ends
   with ``apb_pslverr`` and no effect once the core leaves reset. An access that the core had
   already completed before the reset ends with its own response. The request takes about two
@@ -319,6 +346,22 @@ Resets
   access that the core has already taken completes in the core, so a write may or may not take
   effect, and its response is discarded. The next access after the reset completes normally,
   also in the first cycle after it.
+- The two resets are independent. They can be asserted and released in either order, and
+  each does only what is stated above.
+
+Scan enable
+-----------
+
+``scan_en`` must be held low in functional operation. It is also the test enable of every clock
+gate, so while it is high every gated register loads in every ``clk_core`` cycle whatever its own
+enable. The tiles' fit registers are gated, so the fit of a candidate that is in a tile while
+``scan_en`` is high is corrupted. Its result, if one is sent, is not defined, and the results after
+it can be held back until the next core reset. Candidates must not be offered while ``scan_en`` is
+high, and counters and ``STATUS`` are not defined until that reset.
+
+The register port is not affected. Accesses complete within the usual bound, and the read-write
+registers and the constants RAM keep what is written. After ``scan_en`` falls, a core reset
+returns the block to normal operation.
 
 Tile ports
 ----------

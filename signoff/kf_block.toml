@@ -81,3 +81,12 @@ reason = "scan flops are swapped in and the top's flops stitched into the nine c
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "APB addresses bytes and every register is a 32-bit word, so the two low address bits select nothing"
+
+# The scan_enable run drives scan_en, which the main build keeps constant because a driven test
+# enable slows the other runs by up to a third.
+[[extra_bench]]
+top = "kf_block_tb"
+files = ["rtl/models/fakeregfile_128x64.sv", "rtl/models/fakeram7_128x64.sv", "rtl/models/fakeregfile_64x64.sv", "tb/kf_block_tb.sv"]
+defines = ["DRIVE_SCAN_EN"]
+timescale = "1ns/1ps"
+plusargs = ["+test=scan_enable"]

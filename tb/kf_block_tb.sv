@@ -8,6 +8,7 @@ module kf_block_tb;
   localparam int APB_TIMEOUT = 64;           // clk_apb cycles for one access
   localparam int RESULT_TIMEOUT = 3000;      // core cycles without progress while results are due
   localparam longint CYCLE_LIMIT = 600000;
+  localparam real SLOW_CORE_NS = 12.1;       // clk_core slower than clk_apb
 
   localparam logic [11:0] CTRL = 12'h000;
   localparam logic [11:0] THRESHOLD = 12'h004;
@@ -47,6 +48,14 @@ module kf_block_tb;
   logic        apb_pslverr;
   logic [8:0]  scan_out;
 
+  // Only the build for the scan_enable run drives scan_en. A constant lets Verilator drop the clock
+  // gates' test path, which makes the other runs up to a quarter faster.
+`ifdef DRIVE_SCAN_EN
+  logic        scan_en = 1'b0;
+`else
+  localparam logic scan_en = 1'b0;
+`endif
+
   kf_block dut (
     .clk_core    (clk_core),
     .clk_apb     (clk_apb),
@@ -68,7 +77,7 @@ module kf_block_tb;
     .apb_prdata  (apb_prdata),
     .apb_pready  (apb_pready),
     .apb_pslverr (apb_pslverr),
-    .scan_en     (1'b0),
+    .scan_en     (scan_en),
     .scan_in     (9'd0),
     .scan_out    (scan_out)
   );
@@ -82,11 +91,16 @@ module kf_block_tb;
   event core_strobe;
   event apb_strobe;
 
+  // Takes effect from the next clk_core cycle.
+  function automatic void set_core_period(real period);
+    core_high_ps = int'(period * 1000.0) / 2;
+    core_low_ps = int'(period * 1000.0) - core_high_ps;
+  endfunction
+
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.943;
-    core_high_ps = int'(period_ns * 1000.0) / 2;
-    core_low_ps = int'(period_ns * 1000.0) - core_high_ps;
+    set_core_period(period_ns);
     forever begin
       #((core_low_ps - 20) * 0.001);
       ->core_strobe;
@@ -130,6 +144,7 @@ module kf_block_tb;
 
   // VECTORS
   string       test;
+  string       vectors;                      // the case files, the test's own unless set
   logic [64:0] frame_words [0:MAX_BEATS];
   logic [63:0] expect_words [0:2 * MAX_GOOD];
   logic [63:0] const_words [0:256];
@@ -153,7 +168,7 @@ module kf_block_tb;
   task automatic load_vectors();
     string prefix;
     int    at;
-    prefix = $sformatf("tests/cases/block_%s", test);
+    prefix = $sformatf("tests/cases/block_%s", vectors);
     for (int i = 0; i <= MAX_BEATS; i++)
       frame_words[i] = '0;
     for (int i = 0; i <= 2 * MAX_GOOD; i++)
@@ -253,6 +268,7 @@ module kf_block_tb;
 
   // receiver
   int     ready_percent = 100;
+  logic   results_undefined = 1'b0;          // results taken unchecked while scan_en is high
   logic   cut_mode = 1'b0;                   // hold res_ready low after the next beat 0
   logic   cut_holding = 1'b0;
   logic   have_beat0 = 1'b0;
@@ -382,6 +398,10 @@ module kf_block_tb;
     logic [63:0] want0;
     logic [63:0] want1;
     longint      latency;
+    if (results_undefined) begin
+      undefined_beat(in_reset);
+      return;
+    end
     if (!res_last) begin
       if (have_beat0 && !beat0_discardable)
         fail($sformatf("beat 0 %016h followed by another beat 0 %016h", beat0_data, res_data));
@@ -429,6 +449,34 @@ module kf_block_tb;
       refits_seen++;
       refits_total++;
     end
+  endtask
+
+  // fits that ran with scan_en high
+  pending_t    held_queue [$];
+  logic        held_beat0 = 1'b0;
+  logic [63:0] held_data;
+  int          held_results = 0;
+  int          held_right = 0;
+
+  task automatic undefined_beat(logic in_reset);
+    pending_t    entry;
+    logic [63:0] want0;
+    if (in_reset)
+      return;
+    if (!res_last) begin
+      held_beat0 = 1'b1;
+      held_data = res_data;
+      return;
+    end
+    if (!held_beat0 || held_queue.size() == 0)
+      return;
+    held_beat0 = 1'b0;
+    entry = held_queue.pop_front();
+    want0 = expect_words[1 + 2 * entry.good];
+    want0[5:0] = 6'(entry.tag);
+    held_results++;
+    if (held_data === want0 && res_data === expect_words[2 + 2 * entry.good])
+      held_right++;
   endtask
 
   // DRIVE AT THE FALLING CORE EDGE
@@ -660,9 +708,23 @@ module kf_block_tb;
                      const_model[index]));
   endtask
 
+  // Register work outside the window that a test looks at runs with clk_core slowed down. An idle
+  // core cycle costs the simulator about as much as a busy one, and the ten or so in every clk_apb
+  // cycle make up most of the time of an access. The register port works at any clock ratio.
+  task automatic core_slow();
+    set_core_period(SLOW_CORE_NS);
+  endtask
+
+  task automatic core_nominal();
+    set_core_period(period_ns);
+    core_cycles(2);
+  endtask
+
   task automatic program_constants();
+    core_slow();
     for (int i = 0; i < const_count; i++)
       const_write(int'(const_words[1 + 2 * i]), const_words[2 + 2 * i]);
+    core_nominal();
   endtask
 
   // SEQUENCE HELPERS
@@ -765,6 +827,7 @@ module kf_block_tb;
     last_time = $realtime;
     interval = real'(accept_cycle[good_count - 1] - first_cycle) / real'(good_count - 1 - window_first);
     wait_idle();
+    core_slow();
     $display("FIGURE candidate_interval %.2f", interval);
     $display("FIGURE steady_start_ns %.1f", first_time);
     $display("FIGURE steady_end_ns %.1f", last_time);
@@ -787,6 +850,7 @@ module kf_block_tb;
         worst_level = int'(status[5:0]);
     end
     wait_idle();
+    core_slow();
     $display("FIGURE latency_cycles %0d", worst_latency);
     $display("FIFO level at most %0d over the run", worst_level);
     if (worst_level > 2)
@@ -810,6 +874,7 @@ module kf_block_tb;
     for (int i = 0; i < 6; i++)
       const_check(int'(const_words[1 + 2 * random_range(0, const_count - 1)]));
     wait_idle();
+    core_slow();
     ready_percent = 100;
     finder_gap_percent = 0;
     check_counters();
@@ -818,6 +883,7 @@ module kf_block_tb;
 
     // CLEAR under traffic: each counter then holds the events after the clear took effect,
     // some time between the write's setup phase and its end
+    core_nominal();
     ready_percent = 60;
     finder_gap_percent = 20;
     send_frames(0, frame_count);
@@ -827,6 +893,7 @@ module kf_block_tb;
     apb_write(CTRL, 32'h3);
     at_end = '{accepted_total, results_total, refits_total, frame_errors_total};
     wait_idle();
+    core_slow();
     at_idle = '{accepted_total, results_total, refits_total, frame_errors_total};
     for (int i = 0; i < 4; i++) begin
       apb_read(CANDIDATES + 12'(4 * i), data);
@@ -845,21 +912,25 @@ module kf_block_tb;
     program_constants();
     send_frames(0, frame_count);
     wait_idle();
+    core_slow();
     check_counters();
     if (frame_errors_seen != int'(meta[1]))
       fail($sformatf("bench counted %0d malformed frames, vectors hold %0d", frame_errors_seen, meta[1]));
+
+    core_nominal();
     ready_percent = 50;
     finder_gap_percent = 30;
     send_frames(0, frame_count);
     wait_idle();
+    core_slow();
     check_counters();
     apb_expect(STATUS, 32'h0);
   endtask
 
-  task automatic test_registers();
+  // REGISTER PORT
+  // Starts with the core just out of reset.
+  task automatic check_register_map();
     logic [31:0] data;
-    logic [63:0] word;
-    int          index;
 
     // reset values
     apb_expect(CTRL, 32'h1, 32'h3);
@@ -910,17 +981,36 @@ module kf_block_tb;
     apb_expect(CTRL, 32'h1, 32'h3);
     apb_expect(THRESHOLD, THRESHOLD_DEFAULT, 32'hFFFF);
     apb_expect(CONST_ADDR, 32'h0, 32'h7F);
+  endtask
 
-    // the run's words and every eighth word besides, read back after the loaded-flag cases below;
-    // a sample, since each word costs six register accesses and the whole RAM slowed the run
-    program_constants();
+  function automatic logic run_word(int index);
+    for (int i = 0; i < const_count; i++)
+      if (int'(const_words[1 + 2 * i]) == index)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // A sample of the RAM, since each word costs six register accesses: every eighth word and the
+  // last, where the run's candidates do not use them.
+  task automatic write_constants_sample();
     for (int i = 0; i < 128; i += 8)
-      if (!const_known[i])
+      if (!run_word(i))
         const_write(i, random_word());
-    if (!const_known[127])
+    if (!run_word(127))
       const_write(127, random_word());
+  endtask
 
-    // low half, core reset, high half: the high half fails and writes nothing
+  task automatic check_known_constants();
+    for (int i = 0; i < 128; i++)
+      if (const_known[i])
+        const_check(i);
+  endtask
+
+  // low half, core reset, high half: the high half fails and writes nothing
+  task automatic check_loaded_flag();
+    logic [31:0] data;
+    logic [63:0] word;
+    int          index;
     index = random_range(1, 127);
     if (!const_known[index])
       const_write(index, random_word());
@@ -942,19 +1032,22 @@ module kf_block_tb;
     apb_write(CONST_HI, word[63:32]);
     const_model[index] = word;
     apb_write(CONST_HI, 32'h0BAD_0BAD, 1'b1);
-    for (int i = 0; i < 128; i++)
-      if (const_known[i])
-        const_check(i);
+    const_check(index);
 
-    // counters and CLEAR with a little traffic, the candidates using the run's constants
-    const_write(index, const_words[2 + 2 * index]);
+    // the candidates that follow need the run's own word back
+    for (int i = 0; i < const_count; i++)
+      if (int'(const_words[1 + 2 * i]) == index)
+        const_write(index, const_words[2 + 2 * i]);
+  endtask
+
+  // counters and CLEAR with a little traffic, then a core reset clears them
+  task automatic check_counter_events();
     send_frames(0, frame_count);
     wait_idle();
     apb_expect(STATUS, 32'h0);
     check_counters();
     clear_counters();
 
-    // core reset clears the counters
     send_frames(0, frame_count);
     wait_idle();
     check_counters();
@@ -962,6 +1055,107 @@ module kf_block_tb;
     wait_core_ready();
     check_counters();
   endtask
+
+  task automatic test_registers();
+    check_register_map();
+    program_constants();
+    check_loaded_flag();
+    check_counter_events();
+
+    // The same with clk_core slower than clk_apb, where the core takes each request well after
+    // the next clk_apb edge. The RAM sample is read back here only.
+    core_slow();
+    core_reset_pulse(4);
+    wait_core_ready();
+    check_register_map();
+    write_constants_sample();
+    check_loaded_flag();
+    check_known_constants();
+    core_nominal();
+  endtask
+
+  // SCAN ENABLE IN A FUNCTIONAL RUN
+  // The register run's candidates are all in the tiles when scan_en rises. Their results are not
+  // compared until the core reset that ends the phase, but they must not all come back right,
+  // because every gated fit register loads in every cycle while scan_en is high.
+`ifdef DRIVE_SCAN_EN
+  task automatic test_scan_enable();
+    logic [31:0] data;
+    logic [31:0] status;
+    longint      raised;
+    int          index;
+    program_constants();
+    index = random_range(0, 127);
+    while (run_word(index))
+      index = random_range(0, 127);
+
+    // every candidate dispatched
+    send_good(0, good_count);
+    wait_accepted(good_count);
+    status = '1;
+    while (status[5:0] != 0)
+      apb_read(STATUS, status);
+
+    @(negedge clk_core);
+    scan_en = 1'b1;
+    raised = core_cycle;
+    results_undefined = 1'b1;
+    held_queue = expect_queue;
+    expect_queue.delete();
+    if (held_queue.size() != good_count)
+      fail("a fit ended before scan_en rose, the test is void");
+
+    // register accesses at the usual speed
+    apb_longest = 0;
+    apb_expect(INFO, INFO_VALUE);
+    apb_write(THRESHOLD, 32'h0000_5A5A);
+    apb_write(CTRL, 32'h0);
+    apb_write(CONST_ADDR, 32'(index));
+    apb_read(12'h030, data, 1'b1);
+    if (data !== 32'h0)
+      fail($sformatf("unmapped 0x030 reads 0x%08h with scan_en high", data));
+    apb_expect(THRESHOLD, 32'h5A5A, 32'hFFFF);
+    apb_expect(CTRL, 32'h0, 32'h3);
+    apb_expect(CONST_ADDR, 32'(index), 32'h7F);
+    if (apb_longest > 6)
+      fail($sformatf("a register access waited %0d clk_apb cycles with scan_en high", apb_longest));
+
+    // longer than a fit, then the constants RAM
+    while (core_cycle < raised + 400)
+      @(negedge clk_core);
+    core_slow();
+    const_write(index, random_word());
+    for (int i = 0; i < const_count; i++)
+      const_check(int'(const_words[1 + 2 * i]));
+    const_check(index);
+
+    // what was written stays after scan_en falls
+    scan_en = 1'b0;
+    core_cycles(4);
+    apb_expect(THRESHOLD, 32'h5A5A, 32'hFFFF);
+    apb_expect(CTRL, 32'h0, 32'h3);
+    apb_expect(CONST_ADDR, 32'(index), 32'h7F);
+    const_check(index);
+    $display("%0d of %0d fits returned a result with scan_en high, %0d of them right", held_results, good_count,
+             held_right);
+    if (held_right == good_count)
+      fail("every fit returned its own result with scan_en high, as if the gated registers held");
+
+    // a core reset returns the block to normal operation
+    core_reset_pulse(6);
+    wait_core_ready();
+    results_undefined = 1'b0;
+    apb_expect(CTRL, 32'h1, 32'h3);
+    apb_expect(THRESHOLD, THRESHOLD_DEFAULT, 32'hFFFF);
+    apb_expect(CONST_ADDR, 32'h0, 32'h7F);
+    const_check(index);
+    core_nominal();
+    send_frames(0, frame_count);
+    wait_idle();
+    apb_expect(STATUS, 32'h0);
+    check_counters();
+  endtask
+`endif
 
   // The threshold is copied into each frame as it is dispatched. Phase A is dispatched before
   // the write (the FIFO is seen empty first), phase B is offered after it, and phase C waits in
@@ -1011,6 +1205,7 @@ module kf_block_tb;
     if (status[31:16] == 0)
       fail("no tile busy right after dispatch was enabled");
     wait_idle();
+    core_slow();
     apb_expect(STATUS, 32'h0);
     check_counters();
   endtask
@@ -1037,6 +1232,7 @@ module kf_block_tb;
       fail($sformatf("access took %0d cycles around a core reset of %0d cycles", waits, width));
     if (!write && !error && rdata !== INFO_VALUE)
       fail($sformatf("INFO read 0x%08h across a core reset of %0d cycles at offset %0d", rdata, width, offset));
+    core_slow();
     wait_core_ready();
     apb_read(THRESHOLD, rdata);
     if (write && error && rdata[15:0] !== THRESHOLD_DEFAULT[15:0])
@@ -1078,17 +1274,20 @@ module kf_block_tb;
     wait_idle();
     if (cut_results != 1)
       fail($sformatf("%0d results cut, expected exactly the one held at the reset", cut_results));
+    core_slow();
     apb_expect(CTRL, 32'h1, 32'h3);
     apb_expect(THRESHOLD, THRESHOLD_DEFAULT, 32'hFFFF);
     check_counters();
 
     // short core reset pulses during register accesses
+    core_nominal();
     ready_percent = 100;
     finder_gap_percent = 0;
     for (int i = 0; i < 48; i++) begin
       sweep_core_reset(i % 2 == 1, (i / 2) * 5 + random_range(0, 4), 3 + (i * 7) % 28);
       apb_write(THRESHOLD, 32'h0000_0777);
       apb_expect(THRESHOLD, 32'h777, 32'hFFFF);
+      core_nominal();
     end
     apb_write(THRESHOLD, THRESHOLD_DEFAULT);
 
@@ -1115,11 +1314,13 @@ module kf_block_tb;
     // traffic afterwards, tags from 0 again
     send_good(2 * part, good_count - 2 * part);
     wait_idle();
+    core_slow();
     check_counters();
   endtask
 
   // DR-06: a register port reset during and right after an access, then an access in the
-  // first cycle after the reset.
+  // first cycle after the reset. The second half runs with clk_core slower than clk_apb, so that
+  // the reset also meets requests that are still crossing.
   task automatic test_apb_reset();
     logic [31:0] data;
     logic [31:0] address_now;
@@ -1130,10 +1331,12 @@ module kf_block_tb;
     int          offset;
     program_constants();
     ready_percent = 80;
-    finder_spacing = 150;
+    finder_spacing = 95;
     send_good(0, good_count);
     apb_read(CONST_ADDR, address_now);
     for (int i = 0; i < 48; i++) begin
+      if (i == 24)
+        core_slow();
       offset = i % 12;
       address_new = 32'(random_range(0, 127));
       @(negedge clk_apb);
@@ -1161,12 +1364,16 @@ module kf_block_tb;
       apb_access(1'b0, INFO, '0, data, error, aborted, waits);
       if (aborted || error || data !== INFO_VALUE)
         fail($sformatf("first access after a register port reset read 0x%08h, pslverr %0d", data, error));
+      if (i < 24)
+        core_slow();
       apb_read(CONST_ADDR, data);
       if (data[6:0] !== address_now[6:0] && !(i % 4 == 0 && data[6:0] === address_new[6:0]))
         fail($sformatf("CONST_ADDR reads 0x%02h, expected 0x%02h or 0x%02h", data[6:0], address_now[6:0],
                        address_new[6:0]));
       address_now = data;
       apb_expect(THRESHOLD, THRESHOLD_DEFAULT, 32'hFFFF);
+      if (i < 23)
+        core_nominal();
     end
     wait_idle();
     check_counters();
@@ -1220,6 +1427,7 @@ module kf_block_tb;
     wait_idle();
     $display("stream of %0d: %0d results %0d cycles after the one before", int'(meta[6]), spacing_count,
              spacing_least);
+    core_slow();
     check_counters();
     apb_expect(STATUS, 32'h0);
   endtask
@@ -1265,6 +1473,7 @@ module kf_block_tb;
     end
     wait_idle();
     $display("%0d cases in %0d copies each, %0d threshold writes", good_count, copies, groups);
+    core_slow();
     apb_expect(THRESHOLD, level, 32'hFFFF);
     apb_expect(STATUS, 32'h0);
     check_counters();
@@ -1372,11 +1581,13 @@ module kf_block_tb;
     check_bound("CONST_LO write", lo);
     check_bound("CONST_HI write", hi);
     place = reset_place(lo, hi);
+    core_slow();
     wait_core_ready();
     apb_read(CONST_HI, high);
     low = high === new_word[63:32] ? new_word[31:0] : old_word[31:0];
     if (reset_fall_time < lo.done)
       apb_read(CONST_LO, low);
+    core_nominal();
 
     committed = {high, low} === new_word;
     if (!committed && {high, low} !== old_word)
@@ -1423,8 +1634,10 @@ module kf_block_tb;
     join
     check_bound("THRESHOLD write", write);
     place = reset_place(write, write);
+    core_slow();
     wait_core_ready();
     apb_read(THRESHOLD, data);
+    core_nominal();
     if (data[15:0] !== THRESHOLD_DEFAULT[15:0] && data[15:0] !== value[15:0])
       fail($sformatf("THRESHOLD reads 0x%04h after a write of 0x%04h and a reset", data[15:0], value[15:0]));
     else if (write.error && data[15:0] === value[15:0])
@@ -1513,6 +1726,7 @@ module kf_block_tb;
     int seed;
     if (!$value$plusargs("test=%s", test))
       test = "workload";
+    vectors = test == "scan_enable" ? "registers" : test;
     if ($value$plusargs("seed=%d", seed))
       random_state = seed == 0 ? 1 : seed;
     for (int i = 0; i < 128; i++) begin
@@ -1547,6 +1761,9 @@ module kf_block_tb;
       "corners": test_corners();
       "commit_word": test_commit(1'b1);
       "commit_threshold": test_commit(1'b0);
+`ifdef DRIVE_SCAN_EN
+      "scan_enable": test_scan_enable();
+`endif
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run("");

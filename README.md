@@ -64,12 +64,11 @@ four-state reset check, both levels to GDS, the tile's sign-off, a complete sign
 block.
 
 Open: everything in `signoff/pending`: the block's static drop at the SRAMs, which needs a new
-power grid at the west end and so a new floorplan and route; its mutant bar (25 of 30 against
-26, where two of the five survivors change no output); levels, until the block is streamed with
-the signed-off tile and run again (the GDS in the build folder already is, but that database
-has had no sign-off run); the block's clock skew (142.0 ps against 100) and the tile's (80.6 ps
-against 80); and the flat timing's agreement with the tile models, which needs models that carry
-the tile's clock tree with its derates.
+power grid at the west end and so a new floorplan and route; levels, until the block is
+streamed with the signed-off tile and run again (the GDS in the build folder already is, but
+that database has had no sign-off run); the block's clock skew (142.0 ps against 100) and the
+tile's (80.6 ps against 80); and the flat timing's agreement with the tile models, which needs
+models that carry the tile's clock tree with its derates.
 
 A full rebuild (`make -j2 signoff`) on this machine takes about 50 minutes to the tile's global
 route, 3.3 hours of the tile's detailed route with the block built beside it, then the tile's
@@ -84,7 +83,7 @@ memory to itself or swap.
 | block candidate interval at saturation | at most 24 cycles | 14.81 | `signoff --only bench`, kf_block, `test=workload` |
 | block latency at the sustained rate | at most 448 cycles | 360 | `signoff --only bench`, kf_block, `test=sustained` |
 | coverage, lines and branches | at least 90% | tile 99.88% and 99.82%, block 99.91% and 99.86% | `signoff run`, both levels (runs/index.rst, TG and BH) |
-| mutants caught | 26 of 30, 14 of 20 in control | tile 28 of 30, 20 of 20 in control; block 25 of 30 (miss, see `signoff/pending`), 16 of 20 in control | `signoff run`, both levels (TG, BH) |
+| mutants caught | 26 of 30, 14 of 20 in control | tile 28 of 30, 20 of 20 in control; block 26 of 30, 16 of 20 in control (25 of 30 in BH, before the scan_enable run and the slow-core register checks) | `signoff run`, both levels (TG, BH); block `--only mutants` since |
 | clk_core 943 ps, tile | slack >= 0 at every corner | setup +6.7 ps at SS, hold +23.0 ps at SS, +15.2 ps at TT, +9.0 ps at FF | `signoff run` kf_tile (TG), flow 1408b1b |
 | clk_core 943 ps, block | slack >= 0 at every corner | setup +31.4 ps at SS (`u_dispatcher.step[2]` into the constants SRAM, estimate), +196.1 ps at TT, +267.1 ps at FF; hold +36.2 ps at SS, +31.2 ps at TT, +14.4 ps at FF (func and shift), on the tile views of its first ECO | `signoff run` kf_block (BH), flow 1408b1b |
 | tile cells | about 24,000 planned | 43,586 synthesized, 50,101 placed after the second ECO (2.1 times the plan) | `signoff run` kf_tile (TG); `make check-slvt-tile` |
@@ -149,14 +148,16 @@ smoother gain that the scattering fix needs (DR-21), and the design stays at 16 
   common release from reset gives and no logic checks.
 - The multiplier takes a product's upper bits from the unshifted sum, which is right only
   because every raw product in the schedule has a shift of 0.
-- Five block mutants survive (25 of 30 against a bar of 26) after four rounds of directed
-  runs: two multiplier internals that change no output (SAT checks of standalone copies of
-  `kf_mac` and `kf_mac_add` show both equivalent; the tool's proof does not finish on the block),
-  a covariance sign bit that no candidate can make negative, the clock gate's scan-only SE pin,
-  and the APB request-word enable, visible only with `clk_core` slower than about 3.3 ns. Each
-  is in `signoff/pending`.
-- The block bench's runs take about 80 s together, over the 40 s that keeps the mutant and
-  gate-level runs short.
+- Four block mutants survive (26 of 30, the bar): two multiplier internals that change no
+  output (SAT checks of standalone copies of `kf_mac` and `kf_mac_add` show both equivalent;
+  the tool's proof does not finish on the block), a covariance sign bit that no candidate can
+  make negative, and the scan-only SE pin of one clock gate in tile 6. That pin only changes
+  which register loads while `scan_en` is high, when the fit results are not defined, so the
+  scan_enable run cannot tell it apart. The registers run repeats its checks with `clk_core`
+  slower than `clk_apb`, which finds the APB request-word enable.
+- The block bench's runs take about 38 s together, just under the 40 s that keeps the mutant
+  and gate-level runs short. The scan_enable run is a second build, used by the coverage and
+  mutant checks only.
 - A missing stub's scattering is placed at the last radius before it, which overestimates its
   noise at later layers on purpose.
 - The S floor of the fit arithmetic is no longer reached by any valid input since S became
