@@ -20,6 +20,7 @@ source flow/common/libraries.tcl
 # the block's tree drives the tile's clock pin, than on the tile alone.
 set port_buffer_cell BUFx2_ASAP7_75t_L
 set eco_hold_margin 10
+set eco_setup_margin 3
 
 read_db $build/6_final.odb
 set block [ord::get_db_block]
@@ -72,8 +73,12 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 
 # REPAIR
-# The scan enable's case is lifted for hold repair, as at the clock tree and global route.
+# Setup is mended by threshold swaps and sizing only, so that no net gains a buffer: global
+# route ended at -1.2 ps at SS. The scan enable's case is lifted for hold repair, as at the
+# clock tree and global route.
 repair_design
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering \
+  -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
 unset_case_analysis [get_ports $scan_enable_port]
 repair_timing -hold -hold_margin $eco_hold_margin
 set_case_analysis 0 [get_ports $scan_enable_port]

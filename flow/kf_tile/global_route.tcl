@@ -41,6 +41,17 @@ set_case_analysis 0 [get_ports $scan_enable_port]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_timing.rpt
+
+# A second round. Legalizing the first round's hold buffers raised the wire length by 3% and
+# took setup at SS from +9.8 to -21.1 ps, so setup is repaired again with the buffers in place.
+estimate_parasitics -global_routing
+unset_case_analysis [get_ports $scan_enable_port]
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports $scan_enable_port]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_second.rpt
 global_connect
 check_placement -verbose
 
