@@ -1,0 +1,199 @@
+Closure of both levels
+======================
+
+These runs follow the block's sign-off run BH (SIGNOFF OPEN on mutants, ir and levels) and the
+three project checks that failed with it: the block's clock tree (142.0 ps of skew at SS against
+100), the tile's clock tree (80.6 ps against 80) and flat timing against the tile models (68.6 ps
+apart against 10).
+
+Power grid at the west end
+--------------------------
+
+BH's static drop was 2.72% on VDD at ``u_collector.u_beat0.u_macro``, one of the 64x64 register
+files at the west edge, with two 0.12 um M5 straps and one M7 strap reaching it, and 1.52% at the
+top cells in the north-west corner of the control region. The grid was redesigned on BH's routed
+database: a script stripped the VDD and VSS special wires and pins, built a candidate grid, and ran
+sign-off's static drop analysis with BH's instance powers (the baseline read 2.72% again). Four
+candidates were run. The committed one (D, ``flow/kf_block/pdn.tcl``) has:
+
+- a grid of its own over each SRAM, landing on its supply pins: M5 at a 1.08 um pitch (0.12 um
+  wide), M6 at 2.16 um (0.288 um), M7 at 5.44 um (0.544 um), joined M4 to M5 to M6 to M7 to M8;
+- ten more M5 straps and five more M7 straps over the west end, offset from the block grid;
+- M8 and M9 stripes at a 10.8 um pitch, out to the west edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - VDD worst
+     - VSS worst
+     - worst instance
+   * - BH as routed
+     - 2.72%
+     - 2.49%
+     - ``u_collector.u_beat0.u_macro``
+   * - A
+     - 1.27%
+     - not read
+     - ``clksram_6``, north-west corner
+   * - B
+     - 0.58%
+     - 0.56%
+     - not kept
+   * - C
+     - 1.01%
+     - 0.99%
+     - not kept
+   * - D (committed)
+     - 0.65%
+     - 0.68%
+     - ``u_collector.u_beat0.u_macro``
+
+The limit is the specification's 1.5% share for the block. The candidates' scripts were scratch
+files and are not kept, and the reason for taking D over B was not written down at the time. On
+the first placement with grid D (global route of run BI, BH's powers) the drop read 0.65%. The
+SRAMs' power rests on typical-only Liberty, so every figure here is an estimate. The drop map
+pictures of that day were lost with the build machine; the new run's map is below once it has
+been read.
+
+West column congestion
+----------------------
+
+The west column carries both ports, five SRAMs and the control logic. The global route's
+congestion map of run BI (``gui::dump_heatmap Routing``) reads a mean usage of 64.5% west of
+57 um, 83.3% at the 90th percentile, and no bin over 100%. The west end was not widened.
+
+Block clock tree
+----------------
+
+Two changes went into ``flow/kf_block/cts.tcl``:
+
+- A chain register joins its row's clock group only if it is placed in that row's half. In BH a
+  few lower-row chain flops placed in the upper half hung on the upper tree.
+- The SRAMs' group aims 60 ps later than the registers (``sram_lead``). In BH the routed SRAM
+  clock pins arrived about 63 ps earlier than the tree builder's estimate, and they were the
+  earliest sinks of the skew check.
+
+On run BI the tree's own estimate placed the SRAM pins at 576.8 to 609.2 ps at SS, with 205
+registers on the upper tree, 477 on the lower and 45 delay buffers. Global route had no overflow,
+setup +11.2 ps at SS and hold +22.0 ps at FF after 80 hold buffers. BI's detailed route was cut
+off when the build machine was shut down, and the machine was replaced.
+
+ECO routing with fixed wires
+----------------------------
+
+Each ECO's detailed route used to visit the whole level and rewire nets that it had not been asked
+to touch. ``flow/common/wire_types.tcl`` now sets every routed wire that the ECO kept to FIXED
+before the router runs, records a signature of each (its raw opcodes and points), and after the
+route sets them back to ROUTED and compares. Any change is an error. With no cleared net the
+router is not run.
+
+The procedure was tried on the stock ``gcd`` design of the flow scripts, with ten nets cleared:
+421 nets fixed (6 of them clock nets), all 421 unchanged after the route, the 10 cleared nets
+routed and no violation left. The same ten nets routed without fixing changed 6 of the 421 kept
+wires, which is also the check seen to fail. On a tile-sized database the route with fixed wires
+was not faster (pin access about 12 minutes at four threads, the first iteration about 10% in 7
+minutes); the gain is in the untouched wires, not in run time.
+
+Tile models with the derates
+----------------------------
+
+``write_timing_model`` ignores ``set_timing_derate``: the Liberty written with no derate and with
+0.95 and 1.05 was the same. ``flow/kf_tile/view_derates.tcl`` therefore measures each input's
+setup and hold slack from an input delay of 0, with and without the sign-off derates, and adds the
+difference to that input's check tables. The largest corrections are 21.8 and 22.1 ps at SS, 15.8
+and 16.2 ps at TT and 12.6 and 12.9 ps at FF, on 135 inputs (540 tables). The tile's views were
+written again on the signed-off database and its sign-off run again: ``SIGNOFF PASS kf_tile: 27
+passed``, setup +6.7 ps at SS, hold +9.0 ps at FF, 11,660 um2, 10.219 mW.
+
+Flat timing on BH with the derated models read at most 28.7 ps apart at SS (68.6 ps before),
+tile-to-tile setup 494.9 ps flat against 509.5 ps on the models. The rest of the difference
+appears to come from slews: at ``cand_in_data[40]`` the flat setup arc reads 15.2 ps at the
+nominal corner and the model's 1.6 ps. The scan inputs are now timed in shift mode
+(``constraints/kf_block_shift.sdc``), and the check reads its constraints with the clock tree
+declared built, so that port budgets count from the propagated clock rather than the ideal edge;
+the run with that fix was cut off with the machine.
+
+Rebuild on a new machine
+------------------------
+
+The build machine was replaced, and the build folder came back empty, so both levels were built
+again from the committed files. Rebuilding the tile with the old flow would have taken about
+7.5 hours before the block could take its views (3.3 h of detailed route, then 2.7 h and 2.1 h
+of ECO routing), so the tile's flow was changed where the earlier records show the time going.
+
+Tile, run TH0 (stopped at global route)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Hold is now repaired to the 10 ps margin from the clock tree on (``hold_margin`` in
+``flow/kf_tile/settings_backend.tcl``), instead of 5 ps there and 10 ps first in the routed
+tile's ECO, where 1,323 hold buffers had cost 2 h 40 min of routing. The clock tree::
+
+  cts: 4710 registers behind 130 clock gates
+  cts: SS clock arrival 215.1 to 261.5 ps, mean 242.6 ps, skew 46.4 ps over 5926 registers
+  cts: 38 clock gates delayed by one BUFx4_ASAP7_75t_L, 27.1 ps at SS
+  trim: SS clock arrival 235.6 to 263.6 ps, mean 248.6 ps, skew 28.0 ps over 5926 registers
+  [INFO RSZ-0032] Inserted 5460 hold buffers.
+
+After the tree: 49,815 cells, 63.94%, setup +6.8 ps at SS, hold +7.6 ps at FF (TG's lineage:
+2,557 hold buffers, +7.3 ps). Global route then repaired setup from -119.9 ps (915 endpoints)
+to +9.8 ps, added 627 hold buffers, and legalized them::
+
+  [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+  [INFO RSZ-0032] Inserted 627 hold buffers.
+  original HPWL          227099.1 u
+  legalized HPWL         233781.9 u
+  delta HPWL                    3 %
+
+The stage ended at setup -21.1 ps at SS (TNS -261.9 ps) and hold -20.4 ps at FF, with 52,784
+cells at 66.07%. The worst setup path runs through a placement buffer (``place7133``, BUFx2,
+118 ps into nine loads) that the legalization's longer wires had slowed. The detailed route was
+stopped after one minute.
+
+Tile, run TH
+~~~~~~~~~~~~
+
+``flow/kf_tile/global_route.tcl`` now repairs setup and hold a second time, after the first
+round's hold buffers are legalized and the changed nets routed again. The second round resized
+52 cells, added 22 buffers and 38 hold buffers, and moved the wire length by less than 1%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - after global route
+     - TG's lineage (margin 5)
+     - TH0 (one round)
+     - TH (two rounds)
+   * - cells
+     - 48,772
+     - 52,784
+     - 52,904
+   * - utilization
+     - 63.35%
+     - 66.07%
+     - 66.16%
+   * - setup at SS
+     - +7.2 ps
+     - -21.1 ps
+     - -1.2 ps (one endpoint)
+   * - hold at FF
+     - +4.5 ps
+     - -20.4 ps
+     - +6.5 ps
+
+The remaining 1.2 ps goes to the first ECO, which now also repairs setup, by threshold swaps and
+sizing only, so that no net gains a buffer. Both tile ECOs now route only the nets they cleared,
+with every other wire fixed and checked unchanged after the route (ECO routing with fixed wires,
+above). Detailed route, ten threads: 22,115 violations after the first pass (TG's lineage
+20,447).
+
+Block, run BJ
+~~~~~~~~~~~~~
+
+The block was built on TH's global-route views beside the tile's detailed route, five threads to
+global route and seven for detailed route. Floorplan to global route took 26 minutes. The tree
+placed the SRAMs' clock pins at 598.4 to 630.7 ps at SS on its own estimate, 60 ps later than
+the registers by design. Global route: no overflow, 11,407 top cells at 77.91% of the core
+(tiles and SRAMs included), setup -0.7 ps at SS on one input path (``cand_last`` through three
+hold buffers and a BUFx2 into seven loads, to ``u_fifo.beat_index[1]``), hold +26.2 ps at FF.
+The first ECO's setup repair, on the routed tile's views, takes that path.
