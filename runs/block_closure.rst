@@ -197,3 +197,90 @@ the registers by design. Global route: no overflow, 11,407 top cells at 77.91% o
 (tiles and SRAMs included), setup -0.7 ps at SS on one input path (``cand_last`` through three
 hold buffers and a BUFx2 into seven loads, to ``u_fifo.beat_index[1]``), hold +26.2 ps at FF.
 The first ECO's setup repair, on the routed tile's views, takes that path.
+
+Tile detailed route and clock tree (TH)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Ten threads: 22,115, 6,694, 6,040, 458, 69, 31, 28, 28 violations and then 0 after the ninth
+pass, 13:09 to about 15:00 by the clock (TG's lineage took 3 h 19 min). After fill and
+extraction (``6_final``): setup -2.0 ps at SS, hold +26.1 ps at SS and +6.1 ps at FF.
+
+The clock check on ``6_final`` with its own extraction::
+
+  CLOCK_TREE FAIL kf_tile: SS insertion 319.0 ps (limit 350), skew 101.4 ps (limit 80), 5926 sinks, 1373 buffers, SPEF
+  CLOCK_TREE PASS kf_tile: FF insertion 201.0 ps (limit 350), skew 71.7 ps (limit 80), 5926 sinks, 1373 buffers, SPEF
+
+TG read 80.1 ps at this stage. To find where the routed tree leaves the tree builder's estimate,
+each register's clock arrival at SS (late derate) was read twice on ``6_final``: with the
+estimate that ``flow/kf_tile/cts.tcl`` balances on (placement, clock wires at M5's RC) and with
+the extraction. A scratch script, not kept::
+
+  diag: 5926 pins; estimate 255.6..288.5 (skew 32.9), extracted 251.8..319.0 (skew 67.2)
+
+The change is not spread evenly. Registers behind clock gates arrive about 35 ps later than
+estimated (``u_rphi.u_gain_outer.g_entry[2]`` +35.2 ps on average over 40 registers, the other
+gain entries, ``u_g00``, ``u_recip.u_newton`` and ``u_f0`` +34 ps), while registers on the
+ungated leaves arrive about 12 ps earlier (``u_rphi.u_mac0`` -12.3 ps over 95). One capture path,
+estimate then extraction, shows where::
+
+  clk_core (in)                 31.2 -> 44.3 ps
+  clkbuf_leaf_30_clk_core/Y     35.7 -> 50.5 ps   (6.5 fF either way)
+  ICG, gated root and leaf      68.5 -> 68.9 ps
+
+The input wire to the root buffer and the leaf nets that feed the clock gates are slower routed
+than at M5's resistance, and the gates' own subtrees are as estimated. The trim step delays
+whole gated branches by a BUFx4 on the same estimate, so it cannot see this. The mend is to
+balance the gated branches again on global-route parasitics, which follow each net's layers,
+before detailed route. That needs the tile's tree and everything after it built again, and was
+not started in this session.
+
+Block detailed route and clock tree (BJ)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Seven threads, 13:37 to 15:00: 6,694 violations after the first pass, 105 after the fourth,
+then 3 to 5 until the 64th, three M6 shorts at the west end left for the ECO's reroute. After
+fill and extraction (``6_final``, TH's global-route views): setup +55.2 ps at SS, hold -3.4 ps at
+FF.
+
+The clock check on ``6_final`` with its own extraction and TH's global-route models::
+
+  CLOCK_TREE FAIL kf_block: SS insertion 645.9 ps (limit 595), skew 187.8 ps (limit 100), 1141 sinks, 371 buffers, SPEF
+  CLOCK_TREE FAIL kf_block: FF insertion 444.6 ps (limit 595), skew 135.0 ps (limit 100), 1141 sinks, 371 buffers, SPEF
+
+The latest sink is now an SRAM (``u_constants.u_macro/clk``, 645.9 ps late-derated, about
+615 ps before the derate). The tree's estimate for the SRAMs was 598.4 to 630.7 ps, so this time
+they routed where estimated, and the 60 ps lead taken from BH put them after everything else.
+BH's early SRAM pins were therefore not a property of the SRAMs' chain. The lead goes back to 0
+in the next build of the block's tree.
+
+The earliest sink is a tile register: ``g_tile[15]``'s clock pin at 250.7 ps plus the model's
+minimum internal latency, 207.4 ps. The models of global route give the tile's internal tree as
+207.4 ps (``min_clock_tree_path``) to 302.5 ps (``max_clock_tree_path``) at SS. With the 5%
+derates at both ends over about 540 ps of insertion, 54 ps of the block's 100 ps goes to the
+derates alone, so the block's skew cannot close while the tile's own tree spreads over more
+than about 30 ps. The tile's tree is the first mend for both checks.
+
+Tile ECO on TH: stopped by pin access
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first ECO on ``6_final`` buffered both scan outputs, added 2 slew buffers and 39 hold
+buffers, swapped one cell's threshold for setup (-2.0 ps), and cleared 90 nets::
+
+  eco: 44 new or resized cells, 47 nets rerouted
+  eco: 90 nets to route
+  eco: 52529 routed nets fixed for the detailed route, 1039 of them clock nets
+  [ERROR DRT-1231] Pin u_fit.u_rz.u_predicted.g_entry\[2\].u_entry.q\[6\]$_DFF_P_/SE does not have access point
+
+The pin is on a flop that the ECO did not move or resize. Its scan enable net (``net7799``, 30
+pins) was cleared because a hold buffer went onto it. On ``6_final`` that pin has one stored
+access point. Three attempts ended on the same error eight minutes into the route:
+
+- every kept wire fixed, as designed;
+- every net with a wire segment within 1 um of a cleared net's cells left free (6,763 nets),
+  clock nets of those cells included;
+- the same with ``pin_access`` run again before the route.
+
+So neither the fixed wires nor stale access points explain it, and the cause was not found in
+this session. The variants were not kept. The tile therefore has no ECO database, views or
+sign-off run on the current flow, and the block (BJ) could not take its ECOs, which read the
+routed tile's views.

@@ -239,3 +239,57 @@ and fix of each change.
      - 0 (router); deck: none outside the stock rules on 510 of 2,550 windows
      - 1,282.0 (top cells), 187,958.7 of tiles and SRAMs
      - `block_clock_tree <block_clock_tree.rst>`__, block sign-off after the second ECO
+   * - TG2
+     - kf_tile
+     - TG's database, views written again with the derates on the check arcs; complete sign-off
+       run: SIGNOFF PASS
+     - +6.7
+     - 0
+     - +9.0
+     - 0
+     - 0 (router); deck: none outside the stock rules
+     - 7,124.9
+     - `block_closure <block_closure.rst>`__, tile models with the derates
+   * - BI
+     - kf_block
+     - global route with the new west-end grid and tree (estimate: drop 0.65% on BH's powers);
+       detailed route cut off when the build machine was shut down
+     - +11.2
+     - 0
+     - +22.0
+     - 0
+     - not run
+     - not read
+     - `block_closure <block_closure.rst>`__, power grid and block clock tree
+   * - TH0
+     - kf_tile
+     - global route, hold margin 10 ps from the tree on; stopped one minute into detailed route
+     - -21.1
+     - -261.9
+     - -20.4
+     - 0
+     - not run
+     - 7,331.8
+     - `block_closure <block_closure.rst>`__, rebuild on a new machine
+   * - TH
+     - kf_tile
+     - detailed route (0 violations), fill and extraction; first ECO stopped in detailed route
+       by DRT-1231
+     - -2.0
+     - -2.0
+     - +6.1
+     - 0
+     - 0 (router, before the ECO)
+     - 7,341.2 after global route
+     - `block_closure <block_closure.rst>`__, rebuild on a new machine
+   * - BJ
+     - kf_block
+     - detailed route (3 M6 shorts left), fill and extraction, on TH's global-route views; ECOs
+       not run
+     - +55.2
+     - 0
+     - -3.4
+     - 0
+     - 3 (router)
+     - 215,243.6 with tiles and SRAMs
+     - `block_closure <block_closure.rst>`__, rebuild on a new machine
