@@ -280,7 +280,14 @@ access point. Three attempts ended on the same error eight minutes into the rout
   clock nets of those cells included;
 - the same with ``pin_access`` run again before the route.
 
-So neither the fixed wires nor stale access points explain it, and the cause was not found in
-this session. The variants were not kept. The tile therefore has no ECO database, views or
-sign-off run on the current flow, and the block (BJ) could not take its ECOs, which read the
-routed tile's views.
+Two more trials on scratch copies narrowed it down:
+
+- ``6_final`` itself, with only its fillers removed and no ECO edit, stops on the same pin. The
+  router's own pin access on a routed level finds no access point there, although the database
+  holds one.
+- With that pin's net (``net7799``) cleared first, the same route passes pin access and routes.
+
+``route_cleared_nets`` now catches DRT-1231, clears the wire of the net on the named pin, takes
+it out of the fixed set and starts the route again, at most ten times, and lists the nets it
+cleared this way. With that, the ECO cleared ``net7799`` once and went on routing. The variants
+with free neighbours and with ``pin_access`` first were not kept.

@@ -204,7 +204,32 @@ proc route_cleared_nets {stage args} {
     if {[[$block findNet $name] getSigType] eq "CLOCK"} { incr clocks }
   }
   puts "$stage: [llength $kept] routed nets fixed for the detailed route, $clocks of them clock nets"
-  detailed_route {*}$args
+
+  # On a routed level the router can find no access point for a pin whose net is already
+  # routed (DRT-1231 on a flop's scan enable pin of the tile, with or without fixed wires). That
+  # net's wire is cleared and the route started again.
+  set reopened {}
+  while 1 {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$args} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} break
+    if {![regexp {Pin (\S+)/([^/\s]+) does not have access point} $text -> inst_name pin_name]} {
+      error $message
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ ""} $inst_name]] }
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin_name]}]
+    set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+    if {$net eq "NULL" || [$net getWire] eq "NULL" || [llength $reopened] >= 10} {
+      error "$stage: no access point for $inst_name/$pin_name, and its net cannot be cleared"
+    }
+    lappend reopened [$net getName]
+    odb::dbWire_destroy [$net getWire]
+    set kept [lsearch -all -inline -not -exact $kept [$net getName]]
+    dict unset before [$net getName]
+    puts "$stage: no access point for $inst_name/$pin_name, its net [$net getName] cleared and the route started again"
+  }
   set nets [lmap name $kept {$block findNet $name}]
   set restored [set_wire_types $block FIXED ROUTED $nets]
   if {[llength $restored] != [llength $kept]} {
@@ -214,6 +239,7 @@ proc route_cleared_nets {stage args} {
   if {[llength $moved]} {
     error "$stage: the detailed route changed [llength $moved] fixed wires, first [lindex $moved 0]"
   }
-  puts "$stage: every fixed wire is unchanged after the detailed route, clock nets included"
+  puts "$stage: every fixed wire is unchanged after the detailed route, clock nets included;\
+    [llength $reopened] nets cleared for access points: $reopened"
   return [llength $kept]
 }

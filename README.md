@@ -28,10 +28,10 @@ with the current flow: the tile as run TH, the block as run BJ on TH's global-ro
 (runs/block_closure.rst).
 
 - TH is routed without violation, with setup -2.0 ps at SS and hold +6.1 ps at FF before its
-  ECOs. Its first ECO stops in detailed route on a scan enable pin without an access point
-  (DRT-1231), with every kept wire fixed and also with the wires near the cleared nets free;
-  the cause was not found. `make` from this commit therefore stops at the tile's ECO, and
-  there are no tile views, tile sign-off or block ECOs of the current flow.
+  ECOs. Its first ECO stopped in detailed route on a scan enable pin without an access point
+  (DRT-1231), which a plain route of `6_final` also hits. The ECO route now clears that pin's
+  net and starts again; at this commit the tile's ECOs, views and sign-off and the block's ECOs
+  had not finished.
 - BJ is routed with three M6 shorts left for its ECO, setup +55.2 ps at SS and hold -3.4 ps at
   FF on the global-route views.
 
@@ -53,7 +53,8 @@ Closed since BH:
 Open, each in `signoff/pending` with its figure and cause:
 
 - the block's sign-off on the current flow (levels, static drop);
-- ECO routing with fixed wires, which works on the flow's `gcd` design and stops on TH as above;
+- ECO routing with fixed wires: it worked on the flow's `gcd` design and is not yet shown on a
+  whole level;
 - the tile's clock tree: 80.6 ps in TG and 101.4 ps on TH's `6_final` against 80, because the
   routed gated branches arrive about 35 ps later than the estimate that the tree is balanced on;
 - the block's clock tree: 142.0 ps in BH and 187.8 ps on BJ's `6_final` against 100, with the
