@@ -464,11 +464,10 @@ foreach name {clktrunk_root clktrunk_split_lower clktrunk_lower clktrunk_lower_0
 # Each group is delayed by a chain of clock buffers after its tap until its mean arrival at SS
 # meets the tiles' registers. The chain is spread from the tap toward the group, so that it
 # carries wire as the tile's own tree does.
-# The SRAMs' chain runs 350 um from the middle channel to the west edge. On the last routed
-# block their clock pins came about 65 ps earlier than this estimate, against 9 ps for the tiles'
-# pins, and set the block's skew (earliest at 428 ps at SS). Their chain therefore aims that much
-# later than the tiles' registers.
-set sram_lead 60.0
+# The SRAMs' chain runs 350 um from the middle channel to the west edge. One routed block had
+# their clock pins about 65 ps ahead of this estimate, the next had them where estimated, so the
+# chain aims at the tiles' registers with no lead.
+set sram_lead 0.0
 proc group_gap {group} {
   set found [arrivals SS]
   set target [expr {[mean [dict get $found tiles]] + [dict get $::tile_tree_delay SS]}]
