@@ -291,3 +291,23 @@ Two more trials on scratch copies narrowed it down:
 it out of the fixed set and starts the route again, at most ten times, and lists the nets it
 cleared this way. With that, the ECO cleared ``net7799`` once and went on routing. The variants
 with free neighbours and with ``pin_access`` first were not kept.
+
+The route with every kept wire fixed then went from 104 violations after its first pass to 4
+after the fourth and 3 after the sixth, at about 2.5 minutes a pass, with nothing left to move
+but the new wires. It was stopped there, since it would have ground on to the 64th pass.
+``route_cleared_nets`` now routes in two steps: twelve passes with every kept wire fixed, then,
+if violations remain, the nets named in the router's report and every net with a wire within
+about a micron of a violation are set free (clock nets included, and counted) and the route goes
+on to the caller's pass count. Only the wires that stayed fixed are compared afterwards. On BJ's
+routed block and its report of three violations this selects 322 nets in 5 s. The tile's ECO was
+started again with it; at the last commit of this session its first step was still routing, and
+the second step has not yet run on any level.
+
+Block, run BK
+~~~~~~~~~~~~~
+
+BJ's tree was built again with the SRAMs' lead at 0 (``flow/kf_block/cts.tcl``), on the same
+placement and TH's global-route views. The tree's estimate now puts the SRAM pins at 533.9 to
+566.2 ps at SS, against about 553.6 ps for the tiles' registers. Global route: 10,747 top cells,
+setup +2.8 ps at SS, hold +30.5 ps at FF, no overflow. Its detailed route was still running at
+the end of the session.

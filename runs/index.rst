@@ -293,3 +293,14 @@ and fix of each change.
      - 3 (router)
      - 215,243.6 with tiles and SRAMs
      - `block_closure <block_closure.rst>`__, rebuild on a new machine
+   * - BK
+     - kf_block
+     - BJ's placement, tree built again with the SRAMs aimed at the tiles' registers; global
+       route; detailed route running at the end of the session
+     - +2.8
+     - 0
+     - +30.5
+     - 0
+     - not run
+     - 189,233.5 with tiles and SRAMs
+     - `block_closure <block_closure.rst>`__, block, run BK

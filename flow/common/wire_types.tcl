@@ -178,10 +178,111 @@ proc compare_wire_signatures {block before} {
 }
 
 # ECO ROUTE
-# Detailed route of the nets without wires, with every other wire fixed, then a check that
-# none of the fixed wires moved. Returns the number of nets kept.
+# Bins of a grid of the given pitch that a wire's segments and vias pass through.
+proc wire_bins {wire bin} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set at {}
+  set last {}
+  set bins {}
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    switch $op {
+      0 - 2 - 3 { set last {} }
+      1 { set last [dict get $at [$decoder getJunctionValue]] }
+      4 - 5 - 6 - 7 {
+        if {$op in {4 5}} {
+          set point [$decoder getPoint]
+        } else {
+          set point $last
+          if {![llength $point]} continue
+        }
+        dict set at [$decoder getJunctionId] $point
+        lassign $point x y
+        if {[llength $last]} { lassign $last xa ya } else { lassign $point xa ya }
+        for {set i [expr {min($x, $xa) / $bin}]} {$i <= max($x, $xa) / $bin} {incr i} {
+          for {set j [expr {min($y, $ya) / $bin}]} {$j <= max($y, $ya) / $bin} {incr j} {
+            dict set bins $i,$j 1
+          }
+        }
+        set last $point
+      }
+    }
+  }
+  return [dict keys $bins]
+}
+
+# Nets named by a router report's violations, and nets whose wires pass within a micron of one.
+proc nets_at_violations {block report} {
+  set dbu [$block getDbUnitsPerMicron]
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set names {}
+  set bins {}
+  foreach {-> sources x0 y0 x1 y1} [regexp -all -inline {srcs:([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text] {
+    foreach {-> name} [regexp -all -inline {net:(\S+)} $sources] { dict set names [string map {\\ ""} $name] 1 }
+    for {set i [expr {int(floor($x0)) - 1}]} {$i <= int(ceil($x1)) + 1} {incr i} {
+      for {set j [expr {int(floor($y0)) - 1}]} {$j <= int(ceil($y1)) + 1} {incr j} {
+        dict set bins $i,$j 1
+      }
+    }
+  }
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [set wire [$net getWire]] eq "NULL"} continue
+    set hit [expr {[dict exists $names [$net getName]] || [dict exists $names [string map {\\ ""} [$net getName]]]}]
+    if {!$hit} {
+      foreach key [wire_bins $wire $dbu] {
+        if {[dict exists $bins $key]} { set hit 1; break }
+      }
+    }
+    if {$hit} { lappend found $net }
+  }
+  return $found
+}
+
+proc violation_count {report} {
+  set handle [open $report]
+  set count [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+  return $count
+}
+
+# On a routed level the router can find no access point for a pin whose net is already
+# routed (DRT-1231 on a flop's scan enable pin of the tile, with or without fixed wires, and on
+# the bare routed tile). That net's wire is cleared and the route started again. Returns the
+# cleared nets.
+proc route_with_access {stage block args} {
+  set reopened {}
+  while 1 {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$args} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} { return $reopened }
+    if {![regexp {Pin (\S+)/([^/\s]+) does not have access point} $text -> inst_name pin_name]} {
+      error $message
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ ""} $inst_name]] }
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin_name]}]
+    set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+    if {$net eq "NULL" || [$net getWire] eq "NULL" || [llength $reopened] >= 10} {
+      error "$stage: no access point for $inst_name/$pin_name, and its net cannot be cleared"
+    }
+    lappend reopened [$net getName]
+    odb::dbWire_destroy [$net getWire]
+    puts "$stage: no access point for $inst_name/$pin_name, its net [$net getName] cleared and the route started again"
+  }
+}
+
+# Detailed route of the nets without wires, with every other wire fixed, in two passes. The
+# first has fixed_passes iterations. Where violations remain, which fixed neighbours can cause,
+# the nets at them are set free and the route goes on to the caller's iteration count. Then a
+# check that no wire still fixed moved. Returns the number of nets kept fixed.
+set fixed_passes 12
 proc route_cleared_nets {stage args} {
   set block [ord::get_db_block]
+  set report [lindex $args [expr {[lsearch -exact $args -output_drc] + 1}]]
 
   # With no net left to route, the router is not run and its report is left empty.
   set cleared 0
@@ -190,8 +291,7 @@ proc route_cleared_nets {stage args} {
     if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} { incr cleared }
   }
   if {!$cleared} {
-    set report [lsearch -exact $args -output_drc]
-    if {$report >= 0} { close [open [lindex $args [expr {$report + 1}]] w] }
+    close [open $report w]
     puts "$stage: no net to route, detailed route skipped"
     return 0
   }
@@ -205,31 +305,28 @@ proc route_cleared_nets {stage args} {
   }
   puts "$stage: [llength $kept] routed nets fixed for the detailed route, $clocks of them clock nets"
 
-  # On a routed level the router can find no access point for a pin whose net is already
-  # routed (DRT-1231 on a flop's scan enable pin of the tile, with or without fixed wires). That
-  # net's wire is cleared and the route started again.
-  set reopened {}
-  while 1 {
-    utl::teeStringBegin
-    set failed [catch {detailed_route {*}$args} message]
-    set text [utl::teeStringEnd]
-    if {!$failed} break
-    if {![regexp {Pin (\S+)/([^/\s]+) does not have access point} $text -> inst_name pin_name]} {
-      error $message
-    }
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ ""} $inst_name]] }
-    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin_name]}]
-    set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
-    if {$net eq "NULL" || [$net getWire] eq "NULL" || [llength $reopened] >= 10} {
-      error "$stage: no access point for $inst_name/$pin_name, and its net cannot be cleared"
-    }
-    lappend reopened [$net getName]
-    odb::dbWire_destroy [$net getWire]
-    set kept [lsearch -all -inline -not -exact $kept [$net getName]]
-    dict unset before [$net getName]
-    puts "$stage: no access point for $inst_name/$pin_name, its net [$net getName] cleared and the route started again"
+  set first $args
+  set at [lsearch -exact $first -droute_end_iter]
+  if {$at >= 0} {
+    set first [lreplace $first [expr {$at + 1}] [expr {$at + 1}] [expr {min($::fixed_passes, [lindex $first $at+1])}]]
+  } else {
+    lappend first -droute_end_iter $::fixed_passes
   }
+  set reopened [route_with_access $stage $block {*}$first]
+  set freed {}
+  if {[violation_count $report] > 0} {
+    set freed [nets_at_violations $block $report]
+    set freed_names [lmap net $freed {$net getName}]
+    set_wire_types $block FIXED ROUTED $freed
+    set freed_clocks [llength [lsearch -all -exact [lmap net $freed {$net getSigType}] CLOCK]]
+    puts "$stage: [violation_count $report] violations with the wires fixed; [llength $freed] nets at them set free ($freed_clocks clock nets), the route goes on"
+    lappend reopened {*}[route_with_access $stage $block {*}$args]
+  }
+  foreach name [concat $reopened [lmap net $freed {$net getName}]] {
+    set kept [lsearch -all -inline -not -exact $kept $name]
+    dict unset before $name
+  }
+
   set nets [lmap name $kept {$block findNet $name}]
   set restored [set_wire_types $block FIXED ROUTED $nets]
   if {[llength $restored] != [llength $kept]} {
@@ -239,7 +336,11 @@ proc route_cleared_nets {stage args} {
   if {[llength $moved]} {
     error "$stage: the detailed route changed [llength $moved] fixed wires, first [lindex $moved 0]"
   }
-  puts "$stage: every fixed wire is unchanged after the detailed route, clock nets included;\
-    [llength $reopened] nets cleared for access points: $reopened"
+  set kept_clocks 0
+  foreach name $kept {
+    if {[[$block findNet $name] getSigType] eq "CLOCK"} { incr kept_clocks }
+  }
+  puts "$stage: all [llength $kept] wires that stayed fixed are unchanged, $kept_clocks of them clock nets;\
+    [llength $reopened] nets cleared for access points ($reopened), [llength $freed] set free at violations"
   return [llength $kept]
 }

@@ -30,10 +30,14 @@ with the current flow: the tile as run TH, the block as run BJ on TH's global-ro
 - TH is routed without violation, with setup -2.0 ps at SS and hold +6.1 ps at FF before its
   ECOs. Its first ECO stopped in detailed route on a scan enable pin without an access point
   (DRT-1231), which a plain route of `6_final` also hits. The ECO route now clears that pin's
-  net and starts again; at this commit the tile's ECOs, views and sign-off and the block's ECOs
-  had not finished.
+  net and starts again, and after twelve passes with every kept wire fixed it sets the nets at
+  any remaining violation free, since the first trial stalled at 3 violations against fixed
+  wires. That second step has not yet run on a level. At this commit the tile's ECOs, views
+  and sign-off and the block's ECOs had not finished.
 - BJ is routed with three M6 shorts left for its ECO, setup +55.2 ps at SS and hold -3.4 ps at
-  FF on the global-route views.
+  FF on the global-route views. Its SRAMs were the latest clock sinks, so its tree was built
+  again with the SRAMs aimed at the tiles' registers (run BK, global route +2.8 ps at SS, detailed
+  route running at the end of the session).
 
 Closed since BH:
 
