@@ -68,6 +68,10 @@ Open, each in `signoff/pending` with its figure and cause:
 
 Release 1.0 is not declared: it waits for sign-off runs of both levels on the current flow.
 
+CI (`.ci/run`, `make test`) passed from a clean clone with an empty HOME at 730ce0c, in 57
+minutes at low priority beside the routing runs. The later commits change the flow after
+placement, the block's tree, the ECO route and documents, none of which CI runs.
+
 ## Targets and results
 
 Every limit is the specification's (doc/plan.rst and signoff/*.limits.toml). Each figure names
