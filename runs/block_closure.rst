@@ -300,8 +300,9 @@ if violations remain, the nets named in the router's report and every net with a
 about a micron of a violation are set free (clock nets included, and counted) and the route goes
 on to the caller's pass count. Only the wires that stayed fixed are compared afterwards. On BJ's
 routed block and its report of three violations this selects 322 nets in 5 s. The tile's ECO was
-started again with it; at the last commit of this session its first step was still routing, and
-the second step has not yet run on any level.
+started again with it. Its first step ended at 3 violations after twelve passes, the second set
+557 nets free (30 of them clock nets) and was 80% through its first pass, at 5 violations, when
+the session ended. Whether it clears them, and which of the free wires it moves, is not known.
 
 Block, run BK
 ~~~~~~~~~~~~~

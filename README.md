@@ -32,7 +32,7 @@ with the current flow: the tile as run TH, the block as run BJ on TH's global-ro
   (DRT-1231), which a plain route of `6_final` also hits. The ECO route now clears that pin's
   net and starts again, and after twelve passes with every kept wire fixed it sets the nets at
   any remaining violation free, since the first trial stalled at 3 violations against fixed
-  wires. That second step has not yet run on a level. At this commit the tile's ECOs, views
+  wires. On TH's first ECO that step set 557 nets free (30 clock nets) and had not finished. At this commit the tile's ECOs, views
   and sign-off and the block's ECOs had not finished.
 - BJ is routed with three M6 shorts left for its ECO, setup +55.2 ps at SS and hold -3.4 ps at
   FF on the global-route views. Its SRAMs were the latest clock sinks, so its tree was built
