@@ -314,18 +314,20 @@ proc route_cleared_nets {stage args} {
   }
   set reopened [route_with_access $stage $block {*}$first]
   set freed {}
-  if {[violation_count $report] > 0} {
+  set violations [violation_count $report]
+  if {$violations > 0} {
     set freed [nets_at_violations $block $report]
-    set freed_names [lmap net $freed {$net getName}]
     set_wire_types $block FIXED ROUTED $freed
     set freed_clocks [llength [lsearch -all -exact [lmap net $freed {$net getSigType}] CLOCK]]
-    puts "$stage: [violation_count $report] violations with the wires fixed; [llength $freed] nets at them set free ($freed_clocks clock nets), the route goes on"
+    puts "$stage: $violations violations with the wires fixed; [llength $freed] nets at them set free ($freed_clocks clock nets), the route goes on"
     lappend reopened {*}[route_with_access $stage $block {*}$args]
   }
+  set released {}
   foreach name [concat $reopened [lmap net $freed {$net getName}]] {
-    set kept [lsearch -all -inline -not -exact $kept $name]
+    dict set released $name 1
     dict unset before $name
   }
+  set kept [lmap name $kept {expr {[dict exists $released $name] ? [continue] : $name}}]
 
   set nets [lmap name $kept {$block findNet $name}]
   set restored [set_wire_types $block FIXED ROUTED $nets]
