@@ -1,13 +1,10 @@
-# The detailed router neither rips up nor rewrites a net whose wire is FIXED. An ECO therefore
-# marks every wire that it keeps FIXED before detailed_route, so that only the nets it cleared
-# are routed, and marks them ROUTED again afterwards. A wire is encoded anew with the same
-# points, vias and terminals, and the raw encoding is compared afterwards: only the wire-type
-# bits of its path opcodes may differ.
+# Wires of routed nets: their raw encoding, for a signature that shows a wire unchanged, and
+# their decoding and encoding, with which an ECO's routed nets come back from the route session
+# (eco_route.tcl) into the ECO's database.
 
 # RAW ENCODING
 # Path, short, junction and virtual-wire opcodes carry the wire type in their top three bits.
 set wire_path_opcodes {0 1 2 13}
-set wire_type_bits {FIXED 0x40 ROUTED 0x60}
 
 proc wire_raw {wire} {
   set raw {}
@@ -131,32 +128,6 @@ proc wire_encode {wire ops type} {
   $encoder end
 }
 
-# Returns the names of the nets whose type changed; stops on any difference but the type.
-proc set_wire_types {block from to {nets {}}} {
-  if {![llength $nets]} { set nets [$block getNets] }
-  set changed {}
-  foreach net $nets {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    set first [$wire getOpcode 0]
-    if {($first & 0xe0) != [dict get $::wire_type_bits $from]} continue
-    set before [wire_signature $wire]
-    wire_encode $wire [wire_decode $wire] $to
-    set raw [wire_raw $wire]
-    if {[wire_signature $wire] ne $before} {
-      error "wire of [$net getName] changed while its type was set to $to"
-    }
-    foreach {opcode data} $raw {
-      if {($opcode & 0x1f) in $::wire_path_opcodes && ($opcode & 0xe0) != [dict get $::wire_type_bits $to]} {
-        error "wire of [$net getName] keeps a path that is not $to"
-      }
-    }
-    lappend changed [$net getName]
-  }
-  return $changed
-}
-
 # Signatures of the named nets' wires, to show after routing that they were left alone.
 proc wire_signatures {block names} {
   set signatures {}
@@ -178,67 +149,209 @@ proc compare_wire_signatures {block before} {
 }
 
 # ECO ROUTE
-# Bins of a grid of the given pitch that a wire's segments and vias pass through.
-proc wire_bins {wire bin} {
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set at {}
-  set last {}
-  set bins {}
-  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    switch $op {
-      0 - 2 - 3 { set last {} }
-      1 { set last [dict get $at [$decoder getJunctionValue]] }
-      4 - 5 - 6 - 7 {
-        if {$op in {4 5}} {
-          set point [$decoder getPoint]
-        } else {
-          set point $last
-          if {![llength $point]} continue
-        }
-        dict set at [$decoder getJunctionId] $point
-        lassign $point x y
-        if {[llength $last]} { lassign $last xa ya } else { lassign $point xa ya }
-        for {set i [expr {min($x, $xa) / $bin}]} {$i <= max($x, $xa) / $bin} {incr i} {
-          for {set j [expr {min($y, $ya) / $bin}]} {$j <= max($y, $ya) / $bin} {incr j} {
-            dict set bins $i,$j 1
-          }
-        }
-        set last $point
-      }
+# Detailed route of the nets without wires, every other wire held. With the other wires FIXED in
+# the same database, the router still visited every routing tile of the level (17 minutes a
+# pass on the tile for 90 nets) and stalled at violations against the fixed wires. The route
+# therefore runs in a session of its own (eco_route.tcl) on a DEF of this database, where every
+# other wire is special wiring, and the routed nets' wires come back by name and are encoded
+# here. No other wire of this database is written, and the record shows them unchanged.
+#
+# Where the first round leaves violations against held wires, the held nets that the report
+# names are cleared as well and all are routed again, up to three rounds; the first round
+# stops at twelve iterations.
+#
+# setup: script for the route session that reads the level's libraries and LEFs; route_setup:
+# its routing layers and global-route adjustments; args: detailed_route's arguments, which
+# must name -output_drc. Returns the number of nets routed.
+set eco_first_iterations 12
+set eco_rounds 3
+proc route_cleared_nets {stage setup route_setup args} {
+  set block [ord::get_db_block]
+  set at [lsearch -exact $args -output_drc]
+  if {$at < 0} { error "$stage: route_cleared_nets needs -output_drc" }
+  set report [lindex $args $at+1]
+
+  set names {}
+  set kept {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    if {[$net getWire] ne "NULL"} {
+      lappend kept [$net getName]
+    } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      lappend names [$net getName]
     }
   }
-  return [dict keys $bins]
+  # With no net left to route, the router is not run and its report is left empty.
+  if {![llength $names]} {
+    close [open $report w]
+    puts "$stage: no net to route, detailed route skipped"
+    return 0
+  }
+  set before [wire_signatures $block $kept]
+  puts "$stage: [llength $names] nets to route, [llength $kept] routed nets held\
+    ([clock_net_count $block $kept] clock nets)"
+
+  set at [lsearch -exact $args -droute_end_iter]
+  set iterations [expr {$at < 0 ? 64 : [lindex $args $at+1]}]
+  set plain [expr {$at < 0 ? $args : [lreplace $args $at $at+1]}]
+  set released {}
+  for {set round 1} {1} {incr round} {
+    set round_iterations [expr {$round == 1 ? min($iterations, $::eco_first_iterations) : $iterations}]
+    set dir [file rootname $report]_route$round
+    eco_route_session $stage $dir $names $setup $route_setup {*}$plain -droute_end_iter $round_iterations
+    set routed [encode_routed_wires $stage $block $dir]
+    set violations [violation_count $report]
+    puts "$stage: round $round, [llength $names] nets, $round_iterations iterations: $routed routed, $violations violations"
+    if {$routed != [llength $names]} { error "$stage: [expr {[llength $names] - $routed}] nets were not routed" }
+    if {!$violations || $round == $::eco_rounds} break
+    set named [held_nets_at_violations $block $report $names]
+    if {![llength $named]} break
+    foreach name [concat $names $named] {
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+      dict unset before $name
+    }
+    lappend released {*}$named
+    lappend names {*}$named
+    puts "$stage: [llength $named] held nets at the violations cleared ([clock_net_count $block $named] clock nets): $named"
+  }
+
+  set moved [compare_wire_signatures $block $before]
+  if {[llength $moved]} {
+    error "$stage: [llength $moved] held wires changed, first [lindex $moved 0]"
+  }
+  set held [dict keys $before]
+  puts "$stage: [llength $names] nets routed, [llength $released] of them released from the held set;\
+    all [llength $held] held wires unchanged, [clock_net_count $block $held] of them clock nets;\
+    [violation_count $report] violations"
+  return [llength $names]
 }
 
-# Nets named by a router report's violations, and nets whose wires pass within a micron of one.
-proc nets_at_violations {block report} {
-  set dbu [$block getDbUnitsPerMicron]
+proc clock_net_count {block names} {
+  set count 0
+  foreach name $names {
+    if {[[$block findNet $name] getSigType] eq "CLOCK"} { incr count }
+  }
+  return $count
+}
+
+# Held nets that a router report names at a violation.
+proc held_nets_at_violations {block report routed} {
   set handle [open $report]
   set text [read $handle]
   close $handle
-  set names {}
-  set bins {}
-  foreach {-> sources x0 y0 x1 y1} [regexp -all -inline {srcs:([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text] {
-    foreach {-> name} [regexp -all -inline {net:(\S+)} $sources] { dict set names [string map {\\ ""} $name] 1 }
-    for {set i [expr {int(floor($x0)) - 1}]} {$i <= int(ceil($x1)) + 1} {incr i} {
-      for {set j [expr {int(floor($y0)) - 1}]} {$j <= int(ceil($y1)) + 1} {incr j} {
-        dict set bins $i,$j 1
-      }
-    }
-  }
+  set skip {}
+  foreach name $routed { dict set skip $name 1 }
   set found {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [set wire [$net getWire]] eq "NULL"} continue
-    set hit [expr {[dict exists $names [$net getName]] || [dict exists $names [string map {\\ ""} [$net getName]]]}]
-    if {!$hit} {
-      foreach key [wire_bins $wire $dbu] {
-        if {[dict exists $bins $key]} { set hit 1; break }
-      }
+  foreach {-> sources} [regexp -all -inline {srcs:([^\n]*)} $text] {
+    foreach {-> name} [regexp -all -inline {net:(\S+)} $sources] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} { set net [$block findNet [string map {\\ ""} $name]] }
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      set name [$net getName]
+      if {[dict exists $skip $name]} continue
+      dict set skip $name 1
+      lappend found $name
     }
-    if {$hit} { lappend found $net }
   }
   return $found
+}
+
+# One route session on a DEF of this database with the named nets' wires cleared.
+proc eco_route_session {stage dir names setup route_setup args} {
+  set report [lindex $args [lsearch -exact $args -output_drc]+1]
+  file delete -force $dir $report
+  file mkdir $dir
+  foreach {file text} [list nets.txt [join $names \n] setup.tcl $setup route_setup.tcl $route_setup \
+                         drt_args.tcl $args] {
+    set handle [open $dir/$file w]
+    puts $handle $text
+    close $handle
+  }
+  write_def $dir/held.def
+  set started [clock seconds]
+  if {[catch {exec env ECO_ROUTE_DIR=$dir openroad -no_init -no_splash -exit flow/common/eco_route.tcl \
+                >& $dir/route.log} message]} {
+    set handle [open $dir/route.log]
+    set lines [split [read $handle] \n]
+    close $handle
+    error "$stage: the route session failed ($message):\n[join [lrange $lines end-20 end] \n]"
+  }
+  if {![file exists $dir/wires.tcl] || ![file exists $report]} {
+    error "$stage: the route session wrote no wires or no violation report, see $dir/route.log"
+  }
+  file delete $dir/held.def
+  puts "$stage: route session took [expr {[clock seconds] - $started}] s, log $dir/route.log"
+}
+
+# Encoding by name. A block via that this database lacks is made from its boxes.
+proc encode_routed_wires {stage block dir} {
+  set tech [[$block getDb] getTech]
+  set handle [open $dir/wires.tcl]
+  set routed 0
+  while {[gets $handle line] >= 0} {
+    lassign $line name ops
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] ne "NULL"} {
+      error "$stage: routed net $name is missing here or already has a wire"
+    }
+    set objects {}
+    foreach op $ops {
+      set rest [lassign $op kind]
+      switch $kind {
+        path {
+          lassign $rest layer rule
+          lappend objects [list path [$tech findLayer $layer] [find_layer_rule $block $rule]]
+        }
+        junction {
+          lassign $rest junction rule
+          lappend objects [list junction $junction [find_layer_rule $block $rule]]
+        }
+        short - vwire {
+          lassign $rest junction layer rule
+          lappend objects [list $kind $junction [$tech findLayer $layer] [find_layer_rule $block $rule]]
+        }
+        via {
+          lassign $rest id via_name boxes
+          set via [$block findVia $via_name]
+          if {$via eq "NULL"} {
+            set via [odb::dbVia_create $block $via_name]
+            foreach box $boxes {
+              lassign $box layer x0 y0 x1 y1
+              odb::dbBox_create $via [$tech findLayer $layer] $x0 $y0 $x1 $y1
+            }
+          }
+          lappend objects [list via $id $via]
+        }
+        tech_via {
+          lassign $rest id via_name
+          lappend objects [list tech_via $id [$tech findVia $via_name]]
+        }
+        iterm {
+          lassign $rest inst mterm
+          lappend objects [list iterm [[$block findInst $inst] findITerm $mterm]]
+        }
+        bterm { lappend objects [list bterm [$block findBTerm [lindex $rest 0]]] }
+        default { lappend objects $op }
+      }
+    }
+    wire_encode [odb::dbWire_create $net] $objects ROUTED
+    incr routed
+  }
+  close $handle
+  return $routed
+}
+
+# A layer rule by its non-default rule's name and its layer's, from the block's rules or the
+# technology's.
+proc find_layer_rule {block spec} {
+  if {![llength $spec]} { return NULL }
+  lassign $spec name layer
+  set layer [[[$block getDb] getTech] findLayer $layer]
+  set rule [$block findNonDefaultRule $name]
+  if {$rule eq "NULL"} { set rule [[[$block getDb] getTech] findNonDefaultRule $name] }
+  if {$rule eq "NULL"} { error "non-default rule $name not found" }
+  return [$rule getLayerRule $layer]
 }
 
 proc violation_count {report} {
@@ -246,103 +359,4 @@ proc violation_count {report} {
   set count [regexp -all -line {^\s*violation type:} [read $handle]]
   close $handle
   return $count
-}
-
-# On a routed level the router can find no access point for a pin whose net is already
-# routed (DRT-1231 on a flop's scan enable pin of the tile, with or without fixed wires, and on
-# the bare routed tile). That net's wire is cleared and the route started again. Returns the
-# cleared nets.
-proc route_with_access {stage block args} {
-  set reopened {}
-  while 1 {
-    utl::teeStringBegin
-    set failed [catch {detailed_route {*}$args} message]
-    set text [utl::teeStringEnd]
-    if {!$failed} { return $reopened }
-    if {![regexp {Pin (\S+)/([^/\s]+) does not have access point} $text -> inst_name pin_name]} {
-      error $message
-    }
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ ""} $inst_name]] }
-    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin_name]}]
-    set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
-    if {$net eq "NULL" || [$net getWire] eq "NULL" || [llength $reopened] >= 10} {
-      error "$stage: no access point for $inst_name/$pin_name, and its net cannot be cleared"
-    }
-    lappend reopened [$net getName]
-    odb::dbWire_destroy [$net getWire]
-    puts "$stage: no access point for $inst_name/$pin_name, its net [$net getName] cleared and the route started again"
-  }
-}
-
-# Detailed route of the nets without wires, with every other wire fixed, in two passes. The
-# first has fixed_passes iterations. Where violations remain, which fixed neighbours can cause,
-# the nets at them are set free and the route goes on to the caller's iteration count. Then a
-# check that no wire still fixed moved. Returns the number of nets kept fixed.
-set fixed_passes 12
-proc route_cleared_nets {stage args} {
-  set block [ord::get_db_block]
-  set report [lindex $args [expr {[lsearch -exact $args -output_drc] + 1}]]
-
-  # With no net left to route, the router is not run and its report is left empty.
-  set cleared 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} { incr cleared }
-  }
-  if {!$cleared} {
-    close [open $report w]
-    puts "$stage: no net to route, detailed route skipped"
-    return 0
-  }
-  puts "$stage: $cleared nets to route"
-
-  set kept [set_wire_types $block ROUTED FIXED]
-  set before [wire_signatures $block $kept]
-  set clocks 0
-  foreach name $kept {
-    if {[[$block findNet $name] getSigType] eq "CLOCK"} { incr clocks }
-  }
-  puts "$stage: [llength $kept] routed nets fixed for the detailed route, $clocks of them clock nets"
-
-  set first $args
-  set at [lsearch -exact $first -droute_end_iter]
-  if {$at >= 0} {
-    set first [lreplace $first [expr {$at + 1}] [expr {$at + 1}] [expr {min($::fixed_passes, [lindex $first $at+1])}]]
-  } else {
-    lappend first -droute_end_iter $::fixed_passes
-  }
-  set reopened [route_with_access $stage $block {*}$first]
-  set freed {}
-  set violations [violation_count $report]
-  if {$violations > 0} {
-    set freed [nets_at_violations $block $report]
-    set_wire_types $block FIXED ROUTED $freed
-    set freed_clocks [llength [lsearch -all -exact [lmap net $freed {$net getSigType}] CLOCK]]
-    puts "$stage: $violations violations with the wires fixed; [llength $freed] nets at them set free ($freed_clocks clock nets), the route goes on"
-    lappend reopened {*}[route_with_access $stage $block {*}$args]
-  }
-  set released {}
-  foreach name [concat $reopened [lmap net $freed {$net getName}]] {
-    dict set released $name 1
-    dict unset before $name
-  }
-  set kept [lmap name $kept {expr {[dict exists $released $name] ? [continue] : $name}}]
-
-  set nets [lmap name $kept {$block findNet $name}]
-  set restored [set_wire_types $block FIXED ROUTED $nets]
-  if {[llength $restored] != [llength $kept]} {
-    error "$stage: [llength $restored] of [llength $kept] fixed wires found again after the detailed route"
-  }
-  set moved [compare_wire_signatures $block $before]
-  if {[llength $moved]} {
-    error "$stage: the detailed route changed [llength $moved] fixed wires, first [lindex $moved 0]"
-  }
-  set kept_clocks 0
-  foreach name $kept {
-    if {[[$block findNet $name] getSigType] eq "CLOCK"} { incr kept_clocks }
-  }
-  puts "$stage: all [llength $kept] wires that stayed fixed are unchanged, $kept_clocks of them clock nets;\
-    [llength $reopened] nets cleared for access points ($reopened), [llength $freed] set free at violations"
-  return [llength $kept]
 }

@@ -88,7 +88,8 @@ foreach inst [$block getInsts] {
 puts "eco: $changed nets rerouted"
 global_route -end_incremental
 set_routing_layers -signal M2-M7 -clock M4-M7
-route_cleared_nets eco -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+source flow/kf_block/eco_setup.tcl
+route_cleared_nets eco $eco_setup $eco_route_setup -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
 set handle [open $reports/eco_drc.rpt]
 set violations [regexp -all -line {^\s*violation type:} [read $handle]]
 close $handle

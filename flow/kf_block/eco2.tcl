@@ -83,7 +83,8 @@ proc inst_centre {inst} {
 }
 set index 0
 dict for {net_name pins} $by_net {
-  set dbnet [$block findNet $net_name]
+  # The net by its first pin: a name with brackets is escaped in the database.
+  set dbnet [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
   set driver NULL
   foreach iterm [$dbnet getITerms] {
     if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
@@ -208,7 +209,8 @@ foreach name $band_nets {
   }
 }
 set_routing_layers -signal M2-M7 -clock M4-M7
-route_cleared_nets eco2 -output_drc $reports/eco2_drc.rpt -droute_end_iter 64 -verbose 1
+source flow/kf_block/eco_setup.tcl
+route_cleared_nets eco2 $eco_setup $eco_route_setup -output_drc $reports/eco2_drc.rpt -droute_end_iter 64 -verbose 1
 set handle [open $reports/eco2_drc.rpt]
 set violations [regexp -all -line {^\s*violation type:} [read $handle]]
 close $handle

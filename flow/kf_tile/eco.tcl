@@ -9,9 +9,9 @@ source flow/common/libraries.tcl
 
 # ECO
 # A repair round on the routed, filled tile for what its extraction shows and the flow's
-# earlier stages do not see: slews over the SDC's limit on wires that detailed routing made
-# longer, the two scan outputs, which stitching joined straight to a flop, and hold, which is
-# raised to a margin that covers the tile's clock pin being driven by the block's tree instead
+# earlier stages do not see: the balance of the clock's two trees (clock_balance.tcl), slews
+# over the SDC's limit on wires that detailed routing made longer, the two scan outputs, which
+# stitching joined straight to a flop, and hold, which is raised to a margin that covers the tile's clock pin being driven by the block's tree instead
 # of the model's ideal edge. Only new and resized cells move, and only their nets are routed
 # again.
 #
@@ -48,6 +48,12 @@ dict for {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
+
+# CLOCK BALANCE
+# The two trees below the clock port are balanced again on the extraction, ahead of the
+# repairs, which then see the clock as it will stand (clock_balance.tcl).
+source flow/kf_tile/clock_balance.tcl
+clock_balance $block clkbuf_regs_0_clk_core/A $trim_buffer $trim_tolerance
 
 # SCAN OUTPUTS
 # Each chain's last flop also drives logic from its QN, so a buffer is put between that net
@@ -100,8 +106,16 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
-# The wires of every net that touches a new or resized cell are routed again.
+# The wires of every net that touches a new or resized cell are routed again, and those of the
+# clock nets that the balance changed.
 set changed 0
+foreach name $::balance_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [set wire [$net getWire]] ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr changed
+  }
+}
 set new_cells 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -119,9 +133,10 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $new_cells new or resized cells, $changed nets rerouted"
 global_route -end_incremental
-# Only the cleared nets are routed: every other wire is FIXED while the router runs and is
-# checked unchanged after it (flow/common/wire_types.tcl).
-route_cleared_nets eco -output_drc $build/reports/eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+# Only the cleared nets are routed, in a session of its own where every other wire is held as
+# special wiring; the others are checked unchanged after it (flow/common/wire_types.tcl).
+source flow/kf_tile/eco_setup.tcl
+route_cleared_nets eco $eco_setup $eco_route_setup -output_drc $build/reports/eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 set handle [open $build/reports/eco_drc.rpt]
 set violations [regexp -all -line {^\s*violation type:} [read $handle]]
 close $handle

@@ -8,7 +8,7 @@ set_thread_count $threads
 source flow/common/libraries.tcl
 
 # SECOND ECO
-# A slew round on the first ECO's routed, extracted tile. Sign-off read four D pins over the
+# A slew, setup and hold round on the first ECO's routed, extracted tile. Sign-off read four D pins over the
 # cells' 320 ps transition limit there: three on one input's net, whose port buffer by the west
 # edge drives four load registers up to 70 um away, and one on an AND2 that drives two select
 # registers 45 um above and below it. Both are wire resistance, which the first ECO's
@@ -18,10 +18,13 @@ source flow/common/libraries.tcl
 # eco_slew_guard of the limit is taken from its net and given a buffer of its own, placed
 # halfway between the net's driver and the centroid of those pins. The wire before the buffer
 # and the one after it are each about half as long, so each has about a quarter of the old
-# wire delay. Only the new buffers move; only their nets are routed again.
+# wire delay. Only new and resized cells move; only their nets, and those of removed cells,
+# are routed again.
 set eco_slew_limit 320
 set eco_slew_guard 20
 set eco_buffer_cell BUFx4_ASAP7_75t_L
+set eco_setup_margin 3
+set eco_hold_margin 10
 
 read_db $build/7_eco.odb
 set block [ord::get_db_block]
@@ -56,8 +59,12 @@ if {[dict size $by_net] == 0} {
 }
 
 set before [dict create]
+set nets_of [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getMaster] [$inst getPlacementStatus]]
+  dict set nets_of [$inst getName] [lmap iterm [$inst getITerms] {
+    expr {[$iterm getNet] eq "NULL" ? [continue] : [[$iterm getNet] getName]}
+  }]
 }
 remove_fillers
 dict for {layer adjustment} $route_adjustments {
@@ -72,7 +79,8 @@ proc inst_centre {inst} {
 
 set index 0
 dict for {net_name pins} $by_net {
-  set dbnet [$block findNet $net_name]
+  # The net by its first pin: a name with brackets is escaped in the database.
+  set dbnet [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
   set driver NULL
   foreach iterm [$dbnet getITerms] {
     if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
@@ -100,8 +108,20 @@ dict for {net_name pins} $by_net {
   incr index
 }
 
+# SETUP AND HOLD
+# The first ECO's clock balance delayed the free registers' tree by 23.6 ps at SS, and paths
+# from free to gated registers that carry hold buffers from the earlier rounds then missed setup
+# by up to 5.1 ps on its extraction (three BUFx2 hold buffers, 70 ps, on the worst). Setup is
+# repaired by sizing, threshold swaps and the removal of buffers, which can take such hold
+# buffers out, and hold is repaired again after it.
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering \
+  -skip_gate_cloning -skip_pin_swap
+unset_case_analysis [get_ports $scan_enable_port]
+repair_timing -hold -hold_margin $eco_hold_margin
+set_case_analysis 0 [get_ports $scan_enable_port]
+
 # Every instance that was there before and keeps its master is held in place, so only the new
-# buffers move when the rows are legalized.
+# and resized cells move when the rows are legalized.
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [$inst getMaster]} {
@@ -117,7 +137,19 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
+# The nets of removed cells, of new and of resized cells are routed again.
 set changed 0
+set removed 0
+dict for {name nets} $nets_of {
+  if {[$block findInst $name] ne "NULL"} continue
+  incr removed
+  foreach net_name $nets {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL" || [$net isSpecial] || [set wire [$net getWire]] eq "NULL"} continue
+    odb::dbWire_destroy $wire
+    incr changed
+  }
+}
 set new_cells 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -133,11 +165,12 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "eco2: $new_cells new cells, $changed nets rerouted"
+puts "eco2: $new_cells new or resized cells, $removed removed, $changed nets rerouted"
 global_route -end_incremental
-# Only the cleared nets are routed: every other wire is FIXED while the router runs and is
-# checked unchanged after it (flow/common/wire_types.tcl).
-route_cleared_nets eco2 -output_drc $build/reports/eco2_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+# Only the cleared nets are routed, in a session of its own where every other wire is held as
+# special wiring; the others are checked unchanged after it (flow/common/wire_types.tcl).
+source flow/kf_tile/eco_setup.tcl
+route_cleared_nets eco2 $eco_setup $eco_route_setup -output_drc $build/reports/eco2_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 set handle [open $build/reports/eco2_drc.rpt]
 set violations [regexp -all -line {^\s*violation type:} [read $handle]]
 close $handle
