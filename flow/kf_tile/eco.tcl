@@ -57,20 +57,25 @@ clock_balance $block clkbuf_regs_0_clk_core/A $trim_buffer $trim_tolerance
 
 # SCAN OUTPUTS
 # Each chain's last flop also drives logic from its QN, so a buffer is put between that net
-# and the port alone, at the port's foot; legalization moves it into a row.
+# and the port alone, at the port's foot; legalization moves it into a row. The port keeps its
+# net, which shares the port's name, and the flop and its loads move to a net of their own:
+# a net named like the port but not on it reads in the written netlist as the port itself
+# (sign-off's structure check found two loops and two nets with fighting drivers through it).
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set port_buffer [[ord::get_db] findMaster $port_buffer_cell]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set port [$block findBTerm "scan_out\[$chain\]"]
-  set tail [$port getNet]
+  set net [$port getNet]
   set box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
   set x [expr {max([$core xMin], min([$core xMax] - [$port_buffer getWidth], [$box xMin]))}]
   set y [$core yMin]
   set buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$chain"]
-  set net [odb::dbNet_create $block "scan_out_buffer_net_$chain"]
-  $port disconnect
-  $port connect $net
+  set tail [odb::dbNet_create $block "scan_out_tail_$chain"]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $tail
+  }
   [$buffer findITerm A] connect $tail
   [$buffer findITerm Y] connect $net
   $buffer setLocation $x $y

@@ -58,6 +58,7 @@ if {[dict size $by_net] == 0} {
   puts "eco2: no pin above $threshold ps, no buffer added"
 }
 
+remove_fillers
 set before [dict create]
 set nets_of [dict create]
 foreach inst [$block getInsts] {
@@ -66,7 +67,6 @@ foreach inst [$block getInsts] {
     expr {[$iterm getNet] eq "NULL" ? [continue] : [[$iterm getNet] getName]}
   }]
 }
-remove_fillers
 dict for {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -56,6 +56,10 @@ else
   missed+=(scan_shift)
 fi
 
+# A HELD WIRE MOVED
+# The ECO route's comparison of the wires it held, on two wires drawn on the placed tile.
+CHECK_ODB=$tile expect_fail held_wires openroad_run tests/flow/held_wires_bad.tcl
+
 # MISSING ROUTED LEVELS
 mkdir -p "$out/empty"
 CHECK_BLOCK_OUT=$out/empty CHECK_TILE_OUT=$out/empty CHECK_TILE_LIB=$out/empty/kf_tile.lib \

@@ -1,0 +1,140 @@
+Tile run TH: clock skew on the routed tile, ECO routing held, and the ECOs
+=========================================================================
+
+Run TH is the tile of ``runs/block_closure.rst`` (hold margin 10 ps from the tree on, a second
+setup and hold round at global route), routed with ten threads to 0 violations. This record
+follows it from its routed database (``6_final``) through the two ECO stages, its views and
+sign-off. Timing is at SS unless named otherwise.
+
+Why the routed tree missed the skew limit
+-----------------------------------------
+
+The project's clock check on TH's ``6_final`` with its own extraction read 101.4 ps at SS
+(limit 80) and 71.7 ps at FF. The register clock arrivals of that database were compared, pin
+by pin, under three parasitic models (scratch scripts, not committed; 5,926 registers, late
+arrival at SS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - parasitics
+     - all registers (ps)
+     - 1,216 free registers, mean (ps)
+     - 4,710 gated registers, mean (ps)
+   * - placement estimate, clock wires at M5's resistance (the tree's own model)
+     - 255.6 to 288.5 (32.9)
+     - 272.1
+     - 270.1
+   * - global-route estimate (``estimate_parasitics -global_routing`` on ``5_1_grt``)
+     - 288.0 to 371.8 (83.7)
+     - 298.4
+     - 345.7
+   * - extraction of ``6_final``
+     - 251.8 to 319.0 (67.2)
+     - 262.6
+     - 293.1
+
+The gated registers came 30.5 ps after the free ones once routed, where the tree's estimate
+had them 2 ps before. The clock paths of one register of each kind (``report_checks
+-format full_clock_expanded``, estimate and extraction) put the difference at the clock port's
+net. That net feeds two loads: the first delay buffer of the free registers' tree
+(``delaybuf_21_clk_core``, 25 um north of the port) and the root of the clock gates' tree
+(``clkbuf_0_clk_core``, at the tile's centre, 78 um north of the port). The delay from the port
+to the gates' root was 36.8 ps estimated and 51.9 ps extracted; to the free tree 30.3 ps and
+24.2 ps. The routed net (DEF of ``6_final``) leaves the port west along M4 at the die edge for
+38 um, runs 71 um north on M5 along the west edge and steps back east to the centre: about 160
+um against 78 um straight. Its global-route guide has the same detour, so the global router
+chose it for congestion in the centre column, where the clock tree was estimated straight. The
+leaf nets that feed the clock gates add 6.5 ps more routed than estimated; the gates
+themselves (ICGx1, 28 ps) are the same under both models.
+
+The global-route estimate is no better a model to balance on: it has the detour but reads the
+port net's capacitance at 37.6 fF against 21.2 fF extracted, and puts the gated registers 47 ps
+after the free ones.
+
+The fix: balance on the extraction
+----------------------------------
+
+The tile's first ECO (``flow/kf_tile/eco.tcl``) now starts with ``clock_balance.tcl``, on the
+extraction it reads anyway:
+
+1. The free registers' tree is delayed at its root (ahead of ``clkbuf_regs_0_clk_core``) by
+   whole BUFx4 buffers, as long as its latest register stays within 3 ps of the gated
+   registers' latest.
+2. A gate whose branch holds the latest register loses its trim buffer from the tree stage,
+   and one whose branch holds the earliest gains one, while that narrows the spread.
+
+Each change is one buffer ahead of one pin of the tree; the changed clock nets are routed with
+the ECO's other nets. On TH (the balance's own measure, the mean of early and late arrival):
+
+.. code-block:: text
+
+   balance_before: SS clock arrival 234.7 to 295.3 ps, skew 60.5 ps
+   balance_before: FF clock arrival 139.2 to 186.9 ps, skew 47.7 ps
+   balance: free registers' root delayed by one BUFx4_ASAP7_75t_L, 23.6 ps at SS
+   balance: trim buffer put ahead of u_fit.u_rz.u_history.g_entry\[3\].u_entry.u_gate.u_icg
+   balance: trim buffer ahead of u_fit.u_rphi.u_f0.u_gate.u_icg removed
+   balance: 1 buffers at the free registers' root, 2 trim changes, 5 clock nets to route
+   balance_after: SS clock arrival 255.1 to 293.1 ps, skew 38.1 ps
+   balance_after: FF clock arrival 151.4 to 184.8 ps, skew 33.4 ps
+
+The cause itself, the port net's detour at global route, is not mended: a tree rebuilt from
+the clock tree stage would meet the same congestion. Routing that net first, or moving the
+gates' root towards the port, are the candidates; neither was tried.
+
+ECO routing with every other wire held
+--------------------------------------
+
+Before this run, an ECO marked every kept wire FIXED and ran ``detailed_route`` on the whole
+tile: the first pass over the tile took 16 min 52 s for 90 nets, and the ECO of session runs
+before had not finished in 80 minutes. Now ``route_cleared_nets``
+(``flow/common/wire_types.tcl``) writes a DEF of the ECO's database and starts a session of
+its own (``flow/common/eco_route.tcl``) in which every routed net that the ECO did not clear is
+turned into special wiring of the same shapes. The routers see those as fixed obstacles and
+neither rip them up nor check them against each other. Global and detailed route then run on
+the cleared nets alone, and their wires come back by name and are encoded into the ECO's
+database, where no other wire is written. Where a round leaves violations, the held nets that
+the report names are cleared too and routed with the rest in a second round (up to three; the
+first round stops at 12 iterations). The ECO then compares the raw encoding of every wire that
+stayed held with its encoding before the route, and stops on any difference.
+
+A trial on TH's ``6_final`` (scratch script, four threads): the clock port's net and one
+flop's scan-enable net cleared. The port net, routed alone, went straight north on M5 (77 um
+of M5) and met neighbours at the edge of the M6 band: 5 violations after 12 iterations; the
+second round, with the three nets that the report named, ended at 0. 1,020 s in all; 52,571
+held wires unchanged, 1,038 of them clock nets.
+
+The tile's first ECO on TH
+--------------------------
+
+``make tile-views tile-gds`` (eight threads; flow a4f36b6):
+
+.. code-block:: text
+
+   eco: 222 new or resized cells, 383 nets rerouted
+   eco: 539 nets to route, 52192 routed nets held (1035 clock nets)
+   eco: route session took 1333 s, log build/kf_tile/reports/eco_drc_route1/route.log
+   eco: round 1, 539 nets, 12 iterations: 539 routed, 11 violations
+   eco: 11 held nets at the violations cleared (0 clock nets): ...
+   eco: route session took 679 s, log build/kf_tile/reports/eco_drc_route2/route.log
+   eco: round 2, 550 nets, 64 iterations: 550 routed, 0 violations
+   eco: 550 nets routed, 11 of them released from the held set; all 52181 held wires
+        unchanged, 1035 of them clock nets; 0 violations
+
+Setup repair by sizing (76 cells) met +3.1 ps on the estimate; hold repair added the rest. Of
+the route sessions' time, pin access took 2 min 25 s each. The second round routed all 550
+nets again; routing only the nets at the violations would have taken a few minutes, and is not
+yet the flow.
+
+The ECO's own extraction (``reports/eco_figures.txt``): setup -5.1 ps at SS (TNS -46.6 ps),
+hold +19.1 ps at SS and +6.4 ps at FF. The worst path runs from a free register, now 23.6 ps
+later, to a gated one, through three BUFx2 hold buffers from earlier rounds (70 ps).
+
+The tile's second ECO
+---------------------
+
+``flow/kf_tile/eco2.tcl`` now repairs setup (sizing and threshold swaps; buffers may be
+removed) and then hold after its slew buffers, and routes the nets of removed cells as well.
+On TH: five slew buffers, setup repair from 92 endpoints to +3.1 ps on the estimate (34 cells
+resized), 17 hold buffers; 154 nets to route, 52,599 held. (Its count of removed cells,
+137,356, counts the filler cells taken out before the edits; they have no signal nets.)
