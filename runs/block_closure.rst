@@ -312,3 +312,49 @@ placement and TH's global-route views. The tree's estimate now puts the SRAM pin
 566.2 ps at SS, against about 553.6 ps for the tiles' registers. Global route: 10,747 top cells,
 setup +2.8 ps at SS, hold +30.5 ps at FF, no overflow. Its detailed route was still running at
 the end of the session.
+
+BK's detailed route (seven threads) ran 1 h 14 min to 1 violation, a short on M6 between
+``_3701_`` and a tile's obstruction. ``6_final`` on the global-route views: setup +48.7 ps at
+SS, hold -0.9 ps at FF. Both ECOs then ran on TH's routed views (``views/``, from the tile's
+second ECO), with the ECO route in a session of its own (``runs/tile_clock_eco.rst``):
+
+.. code-block:: text
+
+   eco: rerouting _3701_, left in a violation by the detailed route
+   eco: 11 nets to route, 13056 routed nets held (304 clock nets)
+   eco: route session took 109 s
+   eco: round 1, 11 nets, 12 iterations: 11 routed, 0 violations
+   eco2: 0 clock nets with a register clock pin above 50 ps
+   eco2: no net to route, detailed route skipped
+
+ECO extraction: setup +48.7 ps at SS, hold +10.5 ps at FF, both with the routed tile's views.
+
+The project's clock check on the second ECO's database with its own extraction: SS insertion
+578.4 ps (limit 595), skew 121.0 ps (limit 100, FAIL); FF 414.6 ps and 111.1 ps (FAIL). The
+earliest sink is an SRAM clock pin (``u_fifo.u_odd.u_macro/rclk``, 457.4 ps early), the latest
+a collector register (578.4 ps late). Late arrivals at SS: top registers on ``clk_core`` 477.3
+to 578.4 ps (median 551.4 ps), tile clock pins 285.5 to 298.0 ps plus the model's internal
+218.7 to 271.6 ps, SRAM clock pins 521.3 to 572.4 ps; the early arrivals lie 64 to 80 ps below
+the late ones. The SRAMs are no longer 115 ps early as in BH, but the top's own registers
+spread 100 ps late, and the derates take more than half of the limit.
+
+Sign-off of BK
+~~~~~~~~~~~~~~
+
+``signoff run signoff/kf_block.toml -j 7 --record`` on BK's last database, beside the tile's
+ECO. Every check to ``mutants`` passed but two:
+
+- ``ir``: VDD 0.65% and VSS 0.68% (worst 4.56 mV and 4.75 mV), within the block's 1.5% share;
+  the check failed only on the open-items row, which is now removed. The SRAMs' power rests on
+  their typical-only Liberty, so these are estimates.
+- ``routing``: 18 violations. Three corner spacings on M2 and M3 at nets that the ECO routed
+  (``_3701_``, ``net3155``, ``net2570``), the cause found on the tile above. The rest are shorts
+  and spacings against the tiles' obstructions: a clock net of the top
+  (``clkdelay_lower_gates_9926``) at y = 160.9 um over ``g_tile[0]``, and eight VDD shorts on M5
+  at y = 170.591 um against tiles 10 to 15. The tile's abstract from global route covered the
+  tile to y = 151.763 um; the routed tile's abstract covers it to 152.339 um (the die is 152.82
+  um tall). The block was placed, gridded and routed on the first and is checked on the
+  second. Mend: an abstract whose obstructions cover the whole die, the same at every stage,
+  and the block built again on it.
+
+Mutants: 26 of 30 caught, control 16 of 20 (bar 26 and 14).

@@ -295,12 +295,24 @@ and fix of each change.
      - `block_closure <block_closure.rst>`__, rebuild on a new machine
    * - BK
      - kf_block
-     - BJ's placement, tree built again with the SRAMs aimed at the tiles' registers; global
-       route; detailed route running at the end of the session
-     - +2.8
+     - BJ's placement, tree built again with the SRAMs aimed at the tiles' registers; routed,
+       both ECOs on TH's routed views; sign-off run (flow cdcea9b): ir passes, routing fails
+     - +48.7
      - 0
-     - +30.5
+     - +10.5
      - 0
-     - not run
-     - 189,233.5 with tiles and SRAMs
+     - router 1 before the ECO, 0 after; sign-off routing: 18 (3 at ECO wires, 15 at the
+       tiles' grown abstract)
+     - 189,233.5 with tiles and SRAMs (at global route)
      - `block_closure <block_closure.rst>`__, block, run BK
+   * - TH (ECOs)
+     - kf_tile
+     - both ECOs on TH's routed tile with the clock balance and the held ECO route; sign-off
+       run (flow cdcea9b): all but drc pass
+     - +3.3
+     - 0
+     - +9.4
+     - 0
+     - router 0; deck: 69 corner-spacing markers at ECO wires on 36 of 128 windows
+     - not read (the flow's figure counts the fill cells)
+     - `tile_clock_eco <tile_clock_eco.rst>`__

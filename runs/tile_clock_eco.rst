@@ -138,3 +138,66 @@ removed) and then hold after its slew buffers, and routes the nets of removed ce
 On TH: five slew buffers, setup repair from 92 endpoints to +3.1 ps on the estimate (34 cells
 resized), 17 hold buffers; 154 nets to route, 52,599 held. (Its count of removed cells,
 137,356, counts the filler cells taken out before the edits; they have no signal nets.)
+
+The two ECOs ran again with the scan-out fix below; every figure above repeated to the
+decimal. Extraction of ``8_eco``: setup +3.3 ps at SS, hold +20.0 ps at SS and +9.4 ps at FF,
+no input pin over 320 ps, 0 routing violations.
+
+The project's clock check on ``8_eco`` (its own extraction, ``make check-clock-tile`` with the
+ECO's SPEF): SS insertion 318.3 ps, skew 81.8 ps (limit 80, FAIL); FF 199.9 ps and 55.8 ps
+(PASS). The balance's own measure (mean of early and late) read 38.1 ps; the check takes the
+earliest early against the latest late arrival, and the 5% derates at both ends add about
+28 ps at 280 ps of insertion.
+
+Better balances tried offline on ``6_final``
+--------------------------------------------
+
+Scratch scripts on TH's ``6_final`` with its extraction, four threads, no route:
+
+- Moves measured one by one (put in, time, undo if no gain) against the check's measure: the
+  undos leave the touched nets on wire-load parasitics, so the measure drifts (76.8 ps read in
+  the search, 87.0 ps read again afterwards). Not usable.
+- Moves chosen on the extraction and a table of measured buffer delays (BUFx2 to BUFx6f ahead
+  of a gate add 17.5 to 26.3 ps early and 20.9 to 31.2 ps late at SS), applied only at the end:
+  75.8 ps predicted with the trims ahead of gates and the free registers' root alone. The
+  limit is one gate's branch with no trim to take out (``u_fit.u_rphi.u_na``, latest late
+  311.1 ps) against the earliest leaves. With a trim ahead of each early leaf buffer as well
+  (148 leaves): 69.0 ps predicted, 76.1 ps on the estimate of the changed nets.
+
+Neither is in the flow. The budget of the plan (50 ps of skew before derates) needs a tree
+whose routed branches agree within about 20 ps, that is a tree built on parasitics that
+include the clock port's route.
+
+Scan-out port net
+-----------------
+
+Sign-off's structure check on the first ``8_eco`` found two combinational loops,
+``(hold16108)`` and ``(hold16241)``, and two nets with fighting drivers, ``scan_out[0]`` and
+``scan_out[1]``. The first ECO had moved each scan output port to a new net behind its port
+buffer and left the chain's tail on the net named like the port; the written netlist then
+reads that net as the port itself (``assign scan_out[1] = scan_out_buffer_net_1`` beside a
+hold buffer driving ``scan_out[1]``). The port now keeps its net and the chain's tail moves to
+``scan_out_tail_N`` (flow cdcea9b). The block's own stitching already did the same
+(``free_port_name``).
+
+Sign-off of the tile: corner spacing against held wires
+-------------------------------------------------------
+
+``signoff run signoff/kf_tile.toml -j 8 --record`` on that ``8_eco`` (flow cdcea9b): every
+check passed but drc, 500 s in all::
+
+   FAIL  drc          3 of 5 items passed, 489 s
+     fail rule/M2.S.6: 24 of 'Min. corner-to-corner spacing between two M2 : 20nm' ...; stock blocks have none
+     fail rule/M3.S.6: 45 of 'Min. corner-to-corner spacing between two M3 : 20nm' ...; stock blocks have none
+     note: the deck ran on 36 of the die's 128 windows
+
+All 69 markers lie within 60 nm of a wire of the 682 nets that the two ECOs routed (scratch
+script over the markers and those nets' shapes); 19 of them have two such nets near. The route
+session held every other net as special wiring, and the router does not keep this corner
+spacing against special wiring. The session now keeps the held nets that come within 0.5 um
+of the box round a routed net's terminals as regular nets with FIXED wires, which it checks
+against, and holds only the rest as special wiring. A net whose pin has no access point
+(DRT-1231, the same scan enable pin as before) is moved to the special ones and the route
+started again. The cost: on a trial of 40 random nets with a 1 um margin, 5,627 FIXED
+neighbours, the router's two full passes took 8.5 minutes each and the session 24 minutes (0
+violations, the FIXED wires unchanged, one net leaving its box).

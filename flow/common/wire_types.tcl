@@ -199,6 +199,19 @@ proc route_cleared_nets {stage setup route_setup args} {
     set round_iterations [expr {$round == 1 ? min($iterations, $::eco_first_iterations) : $iterations}]
     set dir [file rootname $report]_route$round
     eco_route_session $stage $dir $names $setup $route_setup {*}$plain -droute_end_iter $round_iterations
+    # Held nets that the session had to clear for a pin's access are routed nets now.
+    set handle [open $dir/reopened.txt]
+    set reopened [split [string trim [read $handle]] \n]
+    close $handle
+    foreach name $reopened {
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+      dict unset before $name
+      lappend names $name
+      lappend routed_all $name
+      lappend released $name
+    }
+    if {[llength $reopened]} { puts "$stage: the route session cleared [llength $reopened] held nets for pin access: $reopened" }
     set routed [encode_routed_wires $stage $block $dir]
     set violations [violation_count $report]
     puts "$stage: round $round, [llength $names] nets, $round_iterations iterations: $routed routed, $violations violations"
@@ -277,7 +290,7 @@ proc eco_route_session {stage dir names setup route_setup args} {
     close $handle
     error "$stage: the route session failed ($message):\n[join [lrange $lines end-20 end] \n]"
   }
-  if {![file exists $dir/wires.tcl] || ![file exists $report]} {
+  if {![file exists $dir/wires.tcl] || ![file exists $dir/reopened.txt] || ![file exists $report]} {
     error "$stage: the route session wrote no wires or no violation report, see $dir/route.log"
   }
   file delete $dir/held.def

@@ -14,63 +14,60 @@ cells a tile and about 11,000 at the top, about 810,000 in all.
 
 <img src="runs/kf_block_route.png" alt="kf_block routed" width="600">
 
-The picture is the block of run BH (runs/block_clock_tree.rst, flow of commit 1408b1b): sixteen
-tiles with their M6 bands open across both rows, and the top's logic, SRAMs and pins at the west
-end.
+The picture is the block of run BK after its ECOs (runs/block_closure.rst, flow of commit
+cdcea9b): sixteen tiles with their M6 bands open across both rows, and the top's logic, SRAMs and
+pins at the west end.
 
 ## State
 
-**kf_tile is signed off; kf_block is not.** The last complete runs are TG for the tile
-(`SIGNOFF PASS kf_tile: 27 passed`, flow of commit 1408b1b, its views written again with the
-derates at 12e88cd and run again: PASS) and BH for the block (`SIGNOFF OPEN`, flow 1408b1b).
-Their databases were lost when the build machine was replaced, so both levels were built again
-with the current flow: the tile as run TH, the block as run BJ on TH's global-route views
-(runs/block_closure.rst).
+**Neither level is signed off on the current flow.** The last `SIGNOFF PASS` of the tile is
+run TG (flow of commit 1408b1b), whose databases were lost with a build machine. Both levels
+were built again with the current flow: the tile as run TH, the block as run BK on TH's views
+(runs/tile_clock_eco.rst, runs/block_closure.rst).
 
-- TH is routed without violation, with setup -2.0 ps at SS and hold +6.1 ps at FF before its
-  ECOs. Its first ECO stopped in detailed route on a scan enable pin without an access point
-  (DRT-1231), which a plain route of `6_final` also hits. The ECO route now clears that pin's
-  net and starts again, and after twelve passes with every kept wire fixed it sets the nets at
-  any remaining violation free, since the first trial stalled at 3 violations against fixed
-  wires. On TH's first ECO that step set 557 nets free (30 clock nets) and had not finished. At this commit the tile's ECOs, views
-  and sign-off and the block's ECOs had not finished.
-- BJ is routed with three M6 shorts left for its ECO, setup +55.2 ps at SS and hold -3.4 ps at
-  FF on the global-route views. Its SRAMs were the latest clock sinks, so its tree was built
-  again with the SRAMs aimed at the tiles' registers (run BK, global route +2.8 ps at SS, detailed
-  route running at the end of the session).
+- TH is routed and through both ECOs with 0 routing violations, setup +3.3 ps at SS and hold
+  +9.4 ps at FF on the flow's extraction. Its sign-off (flow cdcea9b) passed every check but
+  drc: 69 corner-to-corner spacing markers (M2.S.6, M3.S.6) on 36 of 128 windows, all at wires
+  that the ECOs routed. The ECO route now keeps the neighbours of the routed nets as regular
+  FIXED wires, which the router checks against; the tile's ECOs were running again with it at
+  this commit.
+- BK is routed and through both ECOs on TH's routed views, setup +48.7 ps at SS and hold
+  +10.5 ps at FF. Its sign-off passed the static drop (0.65% on VDD, 0.68% on VSS against the
+  block's 1.5% share; estimates, since the SRAMs' power is typical-only) and failed routing: 3
+  corner spacings at ECO wires, and 15 shorts and spacings where the routed tile's abstract
+  reaches 0.6 um further north than the global-route abstract that the block was built on.
+  The block must be built again on an abstract that is the same at every stage.
 
-Closed since BH:
+Closed since the last landing:
 
-- the block's mutant bar: 26 of 30 caught (25 in BH), with a `scan_enable` run and the
-  register checks repeated with `clk_core` slower than `clk_apb`, both from new text in
-  doc/interface.rst; the block bench's runs take 38 s together (59 s before);
-- the block's power grid at the west end: a grid over each SRAM on its supply pins and more
-  straps over the control region, 0.65% on BH's routed layout and powers (estimate; 2.72% with
-  BH's grid), not yet read by a sign-off run;
-- tile models that carry the tile's derates on their check arcs (flat timing on BH 28.7 ps
-  apart instead of 68.6);
-- the tile's hold repaired to its 10 ps margin from the tree on, so that its first ECO clears
-  90 nets instead of about 1,300;
-- hand-off views by `make handoff`, an integrator's reading of both LEFs as a check, and the
-  integration notes (doc/integration.rst).
+- ECO routing: only the nets that an ECO changes are routed, in a session of its own with every
+  other wire held (flow/common/eco_route.tcl); the tile's first ECO (550 nets) took 37 minutes
+  where the old route had not finished in 80, and the record shows every held wire unchanged,
+  1,035 clock nets among them. The corner-spacing miss above came from holding neighbours as
+  special wiring, now mended as described.
+- the block's static drop (the grid over the SRAMs and the west end), read by sign-off;
+- the tile's clock tree rebalanced on its extraction: 101.4 ps to 81.8 ps at SS against 80
+  (still open, see below), with the cause found: the clock port's net is routed 160 um round
+  congestion where the tree's estimate has 78 um;
+- a scan-out naming fault of the tile's ECO that sign-off's structure check found (two loops
+  and two fighting drivers in the written netlist).
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- the block's sign-off on the current flow (levels, static drop);
-- ECO routing with fixed wires: it worked on the flow's `gcd` design and is not yet shown on a
-  whole level;
-- the tile's clock tree: 80.6 ps in TG and 101.4 ps on TH's `6_final` against 80, because the
-  routed gated branches arrive about 35 ps later than the estimate that the tree is balanced on;
-- the block's clock tree: 142.0 ps in BH and 187.8 ps on BJ's `6_final` against 100, with the
-  SRAMs now the latest sinks (the 60 ps lead taken from BH was wrong) and the tile's own spread
-  setting the floor;
-- flat timing against the tile models (28.7 ps against 10).
+- both levels' sign-off on the current flow (tile: the ECOs' route again; block: rebuilt on a
+  whole-die abstract, then signed off on the signed-off tile);
+- the tile's clock tree: 81.8 ps at SS against 80 after the balance; three attempts are listed
+  in the row, and the mend is a tree built on parasitics that include the port net's route;
+- the block's clock tree: 121.0 ps at SS and 111.1 ps at FF against 100 on BK, insertion
+  578.4 ps within 595;
+- flat timing against the tile models (28.7 ps against 10 on BH); not run on TH and BK, whose
+  sign-off runs did not pass.
 
 Release 1.0 is not declared: it waits for sign-off runs of both levels on the current flow.
 
-CI (`.ci/run`, `make test`) passed from a clean clone with an empty HOME at 730ce0c, in 57
-minutes at low priority beside the routing runs. The later commits change the flow after
-placement, the block's tree, the ECO route and documents, none of which CI runs.
+CI (`.ci/run`, `make test`) passed from a clean clone with an empty HOME at cdcea9b, in about 8
+minutes at low priority beside the routing runs. The later commits change the ECO route and
+documents, which CI does not run.
 
 ## Targets and results
 
@@ -85,16 +82,16 @@ SRAMs' typical-only Liberty are estimates.
 | block latency at the sustained rate | at most 448 cycles | 361 | bench `test=sustained`, 3ecfcf0 |
 | coverage, lines and branches | at least 90% | tile 99.88% and 99.82%, block 99.9% and 99.9% | TG; block `--only coverage`, 3ecfcf0 |
 | mutants caught | 26 of 30, 14 of 20 in control | tile 28 and 20; block 26 and 16 | TG; block `--only mutants`, 3ecfcf0 |
-| tile timing at 943 ps | slack >= 0 at every corner | setup +6.7 ps at SS, hold +9.0 ps at FF | TG, flow 1408b1b |
-| block timing at 943 ps | slack >= 0 at every corner | setup +31.4 ps at SS, hold +14.4 ps at FF (func and shift) | BH, flow 1408b1b |
+| tile timing at 943 ps | slack >= 0 at every corner | setup +6.7 ps at SS, hold +9.0 ps at FF (TG, signed off); TH after its ECOs: sign-off's slack check passed | TG, flow 1408b1b; TH, flow cdcea9b |
+| block timing at 943 ps | slack >= 0 at every corner | setup +31.4 ps at SS, hold +14.4 ps at FF (func and shift) (BH); BK on TH's routed views: sign-off's slack check passed, flow figures +48.7 ps and +10.5 ps | BH, flow 1408b1b; BK, flow cdcea9b |
 | tile die area | at most 11,700 um2 | 11,660.5 um2 | TG |
 | block die area | at most 255,000 um2 | 247,844 um2 (749.95 x 330.48 um) | BH |
 | tile cells | about 50,000 placed | 50,101 after the ECOs (TG); 52,904 after global route (TH) | TG; TH, 730ce0c |
 | top cells | about 11,000 | 10,893 (BH); 11,407 after global route (BJ) | BH; BJ, 730ce0c |
 | SLVT share | at most 25% of cells | tile 1.5%, block top 8.4% | TG, BH |
-| tile clock insertion, skew | at most 350 ps, 80 ps | 287.2 ps, 80.6 ps at SS (miss); 319.0 ps, 101.4 ps on TH's `6_final` (miss) | `checks/clock_tree.tcl` on TG; on TH, 730ce0c |
-| block clock insertion, skew | at most 595 ps, 100 ps | 574.8 ps, 142.0 ps at SS (miss); 645.9 ps, 187.8 ps on BJ's `6_final` with global-route tile models (miss) | `checks/clock_tree.tcl` on BH; on BJ, 730ce0c |
-| static drop | tile 0.5%, block 1.5% | tile 0.373%; block 2.72% in BH (miss), 0.65% with the current grid on BH's layout (estimates) | TG, BH; grid trial on BH, a9f6e2c |
+| tile clock insertion, skew | at most 350 ps, 80 ps | 318.3 ps, 81.8 ps at SS (miss); 199.9 ps, 55.8 ps at FF | `checks/clock_tree.tcl` on TH after its ECOs, flow cdcea9b |
+| block clock insertion, skew | at most 595 ps, 100 ps | 578.4 ps, 121.0 ps at SS (miss); 414.6 ps, 111.1 ps at FF (miss) | `checks/clock_tree.tcl` on BK after its ECOs, flow cdcea9b |
+| static drop | tile 0.5%, block 1.5% | tile 0.38% (VDD) and 0.35% (VSS); block 0.65% (VDD) and 0.68% (VSS), estimates | TH, BK sign-off runs, flow cdcea9b |
 | tile power on the workload | none | 10.22 mW at TT | TG |
 | DRC, LVS | nothing beyond a stock block's | both clean outside the stock rules (tile 36 of 128 windows, block 510 of 2,550) | TG, BH |
 | flat timing against the tile models | within 10 ps | 28.7 ps at SS with the derated models (miss; 68.6 ps before) | `make check-flat` on BH and TG2, 12e88cd |
