@@ -342,7 +342,9 @@ Sign-off of BK
 ~~~~~~~~~~~~~~
 
 ``signoff run signoff/kf_block.toml -j 7 --record`` on BK's last database, beside the tile's
-ECO. Every check to ``mutants`` passed but two:
+ECO (1 h 50 min, drc 65 min of it): ``SIGNOFF FAIL kf_block (not signed off): 25 passed;
+failed: routing, ir, drc; open: levels``. Slack +47.3 ps setup and +10.3 ps hold (sign-off's
+figures), power 212.27 mW. The failures:
 
 - ``ir``: VDD 0.65% and VSS 0.68% (worst 4.56 mV and 4.75 mV), within the block's 1.5% share;
   the check failed only on the open-items row, which is now removed. The SRAMs' power rests on
@@ -356,5 +358,11 @@ ECO. Every check to ``mutants`` passed but two:
   um tall). The block was placed, gridded and routed on the first and is checked on the
   second. Mend: an abstract whose obstructions cover the whole die, the same at every stage,
   and the block built again on it.
+
+- ``drc`` on 510 of 2,550 windows: 171 M2.S.6 and 323 M3.S.6 corner-spacing markers, most of
+  them inside the tiles, whose GDS is the one with the 69 markers of the tile's own run; 2
+  M4.W.3 (width an even multiple of the minimum) at (526.6, 325.1) um and 2 M5.S.2 at (380.65,
+  170.6) um, at the height of the VDD shorts above.
+- ``levels``: open, since the tile's own run failed.
 
 Mutants: 26 of 30 caught, control 16 of 20 (bar 26 and 14).

@@ -1,21 +1,21 @@
 name,figure,value
 kf_block,bench_candidate_interval,14.81
-kf_block,bench_latency_cycles,360
-kf_block,bench_steady_end_ns,6114.4
-kf_block,bench_steady_start_ns,3893.6
-kf_block,cell_area_um2,1281.98
+kf_block,bench_latency_cycles,361
+kf_block,bench_steady_end_ns,8260
+kf_block,bench_steady_start_ns,6040.2
+kf_block,cell_area_um2,1275.27
 kf_block,core_area_um2,243195
 kf_block,die_area_um2,247844
 kf_block,excepted_endpoints,652
 kf_block,exceptions,10
-kf_block,hold_slack_ns,0.014382
+kf_block,hold_slack_ns,0.010258
 kf_block,max_delays_ns,0.943
 kf_block,period_ns,0.943
-kf_block,power_mw,204.367
-kf_block,setup_slack_ns,0.031426
+kf_block,power_mw,212.267
+kf_block,setup_slack_ns,0.047278
 kf_block,synth_cells,5045
 kf_block,timed_endpoints,9856
-kf_block,wire_length_um,138473
+kf_block,wire_length_um,138618
 kf_tile,bench_latency_cycles,287
 kf_tile,cell_area_um2,7354.94
 kf_tile,core_area_um2,11170.2

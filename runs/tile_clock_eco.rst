@@ -194,10 +194,18 @@ check passed but drc, 500 s in all::
 All 69 markers lie within 60 nm of a wire of the 682 nets that the two ECOs routed (scratch
 script over the markers and those nets' shapes); 19 of them have two such nets near. The route
 session held every other net as special wiring, and the router does not keep this corner
-spacing against special wiring. The session now keeps the held nets that come within 0.5 um
-of the box round a routed net's terminals as regular nets with FIXED wires, which it checks
-against, and holds only the rest as special wiring. A net whose pin has no access point
-(DRT-1231, the same scan enable pin as before) is moved to the special ones and the route
-started again. The cost: on a trial of 40 random nets with a 1 um margin, 5,627 FIXED
-neighbours, the router's two full passes took 8.5 minutes each and the session 24 minutes (0
-violations, the FIXED wires unchanged, one net leaving its box).
+spacing against special wiring.
+
+First mend, not kept: hold as regular FIXED wires every net that comes near the box round a
+routed net's terminals. On a trial of 40 random nets with a 1 um margin (5,627 FIXED
+neighbours) the router's two full passes took 8.5 minutes each and the session 24 minutes (0
+violations, the FIXED wires unchanged). On the tile's first ECO with a 0.5 um margin, 24,617
+of 52,192 held nets came out FIXED, and the router stopped on DRT-1231 (no access point) at the
+scan enable pin of ``u_fit.u_rz.u_predicted.g_entry[2].u_entry.q[6]``, also after that pin's
+net was made special.
+
+Second mend, in the flow since 74153c5: two passes in the session. The first holds every net as
+special wiring and routes the changed nets; the second makes regular, with FIXED wires, only the
+held nets that have a shape within 0.15 um of a first-pass shape on the same layer, and routes
+on from the first-pass wires. A held net on a pin without an access point is cleared and routed
+with the changed nets, and the ECO lists it.
