@@ -190,12 +190,25 @@ dict for {name net} $route {
       lassign $grown x0 y0 x1 y1
       for {set i [expr {$x0 / $bin}]} {$i <= $x1 / $bin} {incr i} {
         for {set j [expr {$y0 / $bin}]} {$j <= $y1 / $bin} {incr j} {
-          dict lappend routed_bins $layer $i,$j $grown
+          dict lappend routed_bins $layer/$i,$j $grown
         }
       }
     }
   }
 }
+proc in_layer_bins {bins layer x0 y0 x1 y1} {
+  for {set i [expr {$x0 / $::bin}]} {$i <= $x1 / $::bin} {incr i} {
+    for {set j [expr {$y0 / $::bin}]} {$j <= $y1 / $::bin} {incr j} {
+      if {![dict exists $bins $layer/$i,$j]} continue
+      foreach box [dict get $bins $layer/$i,$j] {
+        lassign $box a0 b0 a1 b1
+        if {$x0 <= $a1 && $x1 >= $a0 && $y0 <= $b1 && $y1 >= $b0} { return 1 }
+      }
+    }
+  }
+  return 0
+}
+
 set neighbours 0
 set neighbour_clocks 0
 dict for {name entry} $candidates {
@@ -204,8 +217,7 @@ dict for {name entry} $candidates {
   set near 0
   foreach shape $wire_shapes {
     foreach box [lindex $shape end] {
-      set layer [lindex $box 0]
-      if {[dict exists $routed_bins $layer] && [in_bins [dict get $routed_bins $layer] [lrange $box 1 4]]} {
+      if {[in_layer_bins $routed_bins {*}$box]} {
         set near 1
         break
       }

@@ -156,8 +156,8 @@ proc compare_wire_signatures {block before} {
 # other wire is special wiring, and the routed nets' wires come back by name and are encoded
 # here. No other wire of this database is written, and the record shows them unchanged.
 #
-# Where the first round leaves violations against held wires, the held nets that the report
-# names are cleared as well and all are routed again, up to three rounds; the first round
+# Where a round leaves violations, the nets that the report names, routed or held, are cleared
+# and routed in the next round with every other wire held, up to three rounds; the first round
 # stops at twelve iterations.
 #
 # setup: script for the route session that reads the level's libraries and LEFs; route_setup:
@@ -195,6 +195,7 @@ proc route_cleared_nets {stage setup route_setup args} {
   set iterations [expr {$at < 0 ? 64 : [lindex $args $at+1]}]
   set plain [expr {$at < 0 ? $args : [lreplace $args $at $at+1]}]
   set released {}
+  set routed_all $names
   for {set round 1} {1} {incr round} {
     set round_iterations [expr {$round == 1 ? min($iterations, $::eco_first_iterations) : $iterations}]
     set dir [file rootname $report]_route$round
@@ -217,16 +218,23 @@ proc route_cleared_nets {stage setup route_setup args} {
     puts "$stage: round $round, [llength $names] nets, $round_iterations iterations: $routed routed, $violations violations"
     if {$routed != [llength $names]} { error "$stage: [expr {[llength $names] - $routed}] nets were not routed" }
     if {!$violations || $round == $::eco_rounds} break
-    set named [held_nets_at_violations $block $report $names]
+    # The next round routes only the nets that the report names, routed or held; the round's
+    # other nets keep their new wires, held with the rest.
+    set named [nets_at_violations $block $report]
     if {![llength $named]} break
-    foreach name [concat $names $named] {
-      set wire [[$block findNet $name] getWire]
-      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-      dict unset before $name
+    set newly {}
+    foreach name $named {
+      if {[dict exists $before $name]} {
+        dict unset before $name
+        lappend newly $name
+        lappend routed_all $name
+      }
+      odb::dbWire_destroy [[$block findNet $name] getWire]
     }
-    lappend released {*}$named
-    lappend names {*}$named
-    puts "$stage: [llength $named] held nets at the violations cleared ([clock_net_count $block $named] clock nets): $named"
+    lappend released {*}$newly
+    set names $named
+    puts "$stage: [llength $named] nets at the violations cleared for the next round, [llength $newly] of them\
+      held until now ([clock_net_count $block $newly] clock nets): $newly"
   }
 
   set moved [compare_wire_signatures $block $before]
@@ -234,10 +242,10 @@ proc route_cleared_nets {stage setup route_setup args} {
     error "$stage: [llength $moved] held wires changed, first [lindex $moved 0]"
   }
   set held [dict keys $before]
-  puts "$stage: [llength $names] nets routed, [llength $released] of them released from the held set;\
+  puts "$stage: [llength [lsort -unique $routed_all]] nets routed, [llength $released] of them released from the held set;\
     all [llength $held] held wires unchanged, [clock_net_count $block $held] of them clock nets;\
     [violation_count $report] violations"
-  return [llength $names]
+  return [llength [lsort -unique $routed_all]]
 }
 
 proc clock_net_count {block names} {
@@ -248,26 +256,21 @@ proc clock_net_count {block names} {
   return $count
 }
 
-# Held nets that a router report names at a violation.
-proc held_nets_at_violations {block report routed} {
+# Routed nets that a router report names at a violation.
+proc nets_at_violations {block report} {
   set handle [open $report]
   set text [read $handle]
   close $handle
-  set skip {}
-  foreach name $routed { dict set skip $name 1 }
   set found {}
   foreach {-> sources} [regexp -all -inline {srcs:([^\n]*)} $text] {
     foreach {-> name} [regexp -all -inline {net:(\S+)} $sources] {
       set net [$block findNet $name]
       if {$net eq "NULL"} { set net [$block findNet [string map {\\ ""} $name]] }
-      if {$net eq "NULL" || [$net isSpecial]} continue
-      set name [$net getName]
-      if {[dict exists $skip $name]} continue
-      dict set skip $name 1
-      lappend found $name
+      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+      dict set found [$net getName] 1
     }
   }
-  return $found
+  return [dict keys $found]
 }
 
 # One route session on a DEF of this database with the named nets' wires cleared.
