@@ -366,3 +366,14 @@ figures), power 212.27 mW. The failures:
 - ``levels``: open, since the tile's own run failed.
 
 Mutants: 26 of 30 caught, control 16 of 20 (bar 26 and 14).
+
+Block, run BL
+~~~~~~~~~~~~~
+
+The block built again from its floorplan on the tile's abstract with whole-die obstructions
+(``flow/kf_tile/abstract.tcl``, 08adf86), from TH's global-route database; the rest of the
+flow as BK. Floorplan to global route took 8 minutes (the tile's views and the block's synthesis
+were kept). The tree: each register group and the SRAMs delayed by 9 to 11 BUFx8 to within
+10.3 ps of the tiles' registers at SS on the estimate. Global route: 10,750 cells, 77.89% of the
+core, setup +1.2 ps at SS, hold +30.3 ps at SS and +31.1 ps at FF, no overflow. Detailed route
+(seven threads) started at 00:03.

@@ -209,3 +209,46 @@ special wiring and routes the changed nets; the second makes regular, with FIXED
 held nets that have a shape within 0.15 um of a first-pass shape on the same layer, and routes
 on from the first-pass wires. A held net on a pin without an access point is cleared and routed
 with the changed nets, and the ECO lists it.
+
+The first ECO with the two-pass route (flow 1082333; an earlier start of it found no
+neighbour, since the neighbours' bins were keyed wrongly, and was stopped):
+
+.. code-block:: text
+
+   eco_route: 539 nets to route; 52192 nets held as special wiring (1035 clock nets,
+              1001369 shapes), 30833 of them near the changed nets
+   eco_route: second pass with 8179 held nets within 0.15 um of a routed shape made regular
+              with FIXED wires (342 clock nets)
+   eco_route: 8179 FIXED wires unchanged
+   eco: route session took 1514 s
+   eco: round 1, 539 nets, 12 iterations: 539 routed, 22 violations
+   eco: 25 nets at the violations cleared for the next round, 14 of them held until now (1 clock nets)
+   eco: route session took 328 s
+   eco: round 2, 25 nets, 64 iterations: 25 routed, 0 violations
+   eco: 553 nets routed, 14 of them released from the held set; all 52178 held wires
+        unchanged, 1034 of them clock nets; 0 violations
+
+The second ECO: 53 new or resized cells, 127 nets cleared, 150 nets to route.
+
+Extraction of that ``8_eco``: setup +3.2 ps at SS, hold +9.5 ps at FF; the clock check 82.0 ps
+at SS (FAIL) and 55.8 ps at FF.
+
+Sign-off with the two-pass ECO route
+------------------------------------
+
+``signoff run signoff/kf_tile.toml -j 8 --record`` (flow 1082333, 525 s): ``SIGNOFF FAIL
+kf_tile (not signed off): 25 passed; failed: routing; open: drc``. Slack +3.2 ps setup and
++9.5 ps hold, power 10.72 mW.
+
+- routing: 66 corner spacings on M2, 125 on M3 and 2 on M4, 3 end-of-line keep-outs and 1
+  end-of-line spacing each on M2 and M4, between nets that the ECOs routed and their
+  neighbours (for example ``_00270_`` and ``net6876`` at (45.207, 107.055) um; ``net6876`` was
+  routed in the second ECO's second round). With the one-pass route the same check passed.
+- drc: 23 M2.S.6 and 51 M3.S.6 markers on 36 of 128 windows, about as many as with the one-pass
+  route (69), several at the same places.
+
+So the second pass did not mend the corner spacing, and made the router's own check see it.
+Why the route session reports 0 violations while sign-off's check of the same wires finds
+them is open. Next: the router's check on the session's result, and the session's DEF against
+the ECO's database at one marker (a wire or via that the round trip changes would explain
+both).

@@ -25,26 +25,27 @@ run TG (flow of commit 1408b1b), whose databases were lost with a build machine.
 were built again with the current flow: the tile as run TH, the block as run BK on TH's views
 (runs/tile_clock_eco.rst, runs/block_closure.rst).
 
-- TH is routed and through both ECOs with 0 routing violations, setup +3.3 ps at SS and hold
-  +9.4 ps at FF on the flow's extraction. Its sign-off (flow cdcea9b) passed every check but
-  drc: 69 corner-to-corner spacing markers (M2.S.6, M3.S.6) on 36 of 128 windows, all at wires
-  that the ECOs routed. The ECO route now keeps the neighbours of the routed nets as regular
-  FIXED wires, which the router checks against; the tile's ECOs were running again with it at
-  this commit.
+- TH is routed and through both ECOs with 0 routing violations, setup +3.2 ps at SS and hold
+  +9.5 ps at FF. Its sign-off failed on corner-to-corner spacing at wires that the ECOs routed:
+  with the ECO route holding every other net as special wiring (flow cdcea9b) the deck found
+  69 markers and sign-off's routing check none; with a second pass that checks the routed
+  wires against their neighbours as FIXED wires (flow 1082333), the deck found 74 and the
+  routing check 191. The cause is not yet found (runs/tile_clock_eco.rst).
 - BK is routed and through both ECOs on TH's routed views, setup +48.7 ps at SS and hold
   +10.5 ps at FF. Its sign-off passed the static drop (0.65% on VDD, 0.68% on VSS against the
   block's 1.5% share; estimates, since the SRAMs' power is typical-only) and failed routing: 3
   corner spacings at ECO wires, and 15 shorts and spacings where the routed tile's abstract
   reaches 0.6 um further north than the global-route abstract that the block was built on.
-  The block must be built again on an abstract that is the same at every stage.
+  The block has been built again as run BL on a tile abstract whose obstructions cover the
+  whole die at every stage (08adf86): global route setup +1.2 ps at SS, hold +31.1 ps at FF,
+  routed to 1 violation; its ECOs were running at this commit.
 
 Closed since the last landing:
 
-- ECO routing: only the nets that an ECO changes are routed, in a session of its own with every
-  other wire held (flow/common/eco_route.tcl); the tile's first ECO (550 nets) took 37 minutes
+- ECO routing touches only the nets that an ECO changes, in a session of its own with every
+  other wire held (flow/common/eco_route.tcl); the tile's first ECO (553 nets) took 31 minutes
   where the old route had not finished in 80, and the record shows every held wire unchanged,
-  1,035 clock nets among them. The corner-spacing miss above came from holding neighbours as
-  special wiring, now mended as described.
+  1,034 clock nets among them. Its results are not yet clean (corner spacing, above).
 - the block's static drop (the grid over the SRAMs and the west end), read by sign-off;
 - the tile's clock tree rebalanced on its extraction: 101.4 ps to 81.8 ps at SS against 80
   (still open, see below), with the cause found: the clock port's net is routed 160 um round
@@ -54,8 +55,8 @@ Closed since the last landing:
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- both levels' sign-off on the current flow (tile: the ECOs' route again; block: rebuilt on a
-  whole-die abstract, then signed off on the signed-off tile);
+- both levels' sign-off on the current flow: the tile's ECO routing leaves corner-spacing
+  violations, and the block waits for a signed-off tile;
 - the tile's clock tree: 81.8 ps at SS against 80 after the balance; three attempts are listed
   in the row, and the mend is a tree built on parasitics that include the port net's route;
 - the block's clock tree: 121.0 ps at SS and 111.1 ps at FF against 100 on BK, insertion
