@@ -252,3 +252,13 @@ Why the route session reports 0 violations while sign-off's check of the same wi
 them is open. Next: the router's check on the session's result, and the session's DEF against
 the ECO's database at one marker (a wire or via that the round trip changes would explain
 both).
+
+One marker read after that run (scratch script on ``8_eco``): ``drt::check_drc`` on a 3 x 2.5 um
+box round (45.2, 107.05) um reports two corner spacings, ``_00270_`` against ``net6876`` on M2
+and ``_28047_`` against ``net6876`` on M3. ``net6876`` was routed in the second ECO's second
+round, whose session ended at 0 violations with its neighbours FIXED. So the router, which
+finds these on a level whose wires are all ROUTED, does not report them against FIXED or
+special wires while it routes; the neighbours' wires themselves are the same in both
+databases. Next: in the second pass, let the neighbours be ROUTED (clock nets FIXED), route,
+and take back every wire the router changed, with the count in the record; check the result
+with ``drt::check_drc`` in the ECO's own database before writing it.
