@@ -258,7 +258,7 @@ box round (45.2, 107.05) um reports two corner spacings, ``_00270_`` against ``n
 and ``_28047_`` against ``net6876`` on M3. ``net6876`` was routed in the second ECO's second
 round, whose session ended at 0 violations with its neighbours FIXED. So the router, which
 finds these on a level whose wires are all ROUTED, does not report them against FIXED or
-special wires while it routes; the neighbours' wires themselves are the same in both
-databases. Next: in the second pass, let the neighbours be ROUTED (clock nets FIXED), route,
+special wires while it routes (that the DEF round trip into the session changes no
+neighbour's geometry was not checked). Next: in the second pass, let the neighbours be ROUTED (clock nets FIXED), route,
 and take back every wire the router changed, with the count in the record; check the result
 with ``drt::check_drc`` in the ECO's own database before writing it.
