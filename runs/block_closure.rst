@@ -377,3 +377,16 @@ were kept). The tree: each register group and the SRAMs delayed by 9 to 11 BUFx8
 10.3 ps of the tiles' registers at SS on the estimate. Global route: 10,750 cells, 77.89% of the
 core, setup +1.2 ps at SS, hold +30.3 ps at SS and +31.1 ps at FF, no overflow. Detailed route
 (seven threads) started at 00:03.
+BL's detailed route ended at 1 violation. ``6_final``, then both ECOs on TH's routed views (the
+tile of flow 1082333): the first rerouted 10 nets (the violation's net among them) in 82 s to 0
+violations with 13,059 wires held (304 clock nets); the second found nothing to do. Extraction:
+setup +49.5 ps at SS, hold +24.9 ps at SS and +10.8 ps at FF. The clock check: 576.5 ps
+insertion and 115.7 ps skew at SS, 415.3 ps and 109.7 ps at FF (FAIL; earliest
+``u_fifo.u_odd.u_macro/rclk``, latest ``u_constants.u_macro/clk`` at SS).
+
+A partial sign-off run of the routing check alone (``signoff run signoff/kf_block.toml --only
+routing --out build/signoff/bl_routing``; not a sign-off): 1 violation, a corner spacing on M2
+between ``net2658`` and ``net5394`` at (6.433, 129.537) um, the ECO route's open fault (see the
+tile's record). The 15 shorts and spacings against the tiles' obstructions of BK are gone.
+The full sign-off run of BL was not started: it takes about two hours and needs a signed-off
+tile.

@@ -316,3 +316,14 @@ and fix of each change.
      - router 0; deck: 69 corner-spacing markers at ECO wires on 36 of 128 windows
      - not read (the flow's figure counts the fill cells)
      - `tile_clock_eco <tile_clock_eco.rst>`__
+   * - BL
+     - kf_block
+     - BK's flow on the tile abstract with whole-die obstructions; routed, both ECOs on TH's
+       routed views (flow 1082333); routing-only partial sign-off run
+     - +49.5
+     - 0
+     - +10.8
+     - 0
+     - router 1 before the ECO, 0 after; sign-off routing check: 1 corner spacing at an ECO wire
+     - 189,233.6 with tiles and SRAMs (at global route)
+     - `block_closure <block_closure.rst>`__, block, run BL

@@ -37,8 +37,9 @@ were built again with the current flow: the tile as run TH, the block as run BK 
   corner spacings at ECO wires, and 15 shorts and spacings where the routed tile's abstract
   reaches 0.6 um further north than the global-route abstract that the block was built on.
   The block has been built again as run BL on a tile abstract whose obstructions cover the
-  whole die at every stage (08adf86): global route setup +1.2 ps at SS, hold +31.1 ps at FF,
-  routed to 1 violation; its ECOs were running at this commit.
+  whole die at every stage (08adf86), and through both ECOs: setup +49.5 ps at SS, hold +10.8 ps
+  at FF; a routing-only partial run of sign-off found 1 corner spacing at an ECO wire and none
+  of BK's shorts against the tiles. BL's full sign-off run has not been started.
 
 Closed since the last landing:
 
@@ -59,8 +60,8 @@ Open, each in `signoff/pending` with its figure and cause:
   violations, and the block waits for a signed-off tile;
 - the tile's clock tree: 81.8 ps at SS against 80 after the balance; three attempts are listed
   in the row, and the mend is a tree built on parasitics that include the port net's route;
-- the block's clock tree: 121.0 ps at SS and 111.1 ps at FF against 100 on BK, insertion
-  578.4 ps within 595;
+- the block's clock tree: 115.7 ps at SS and 109.7 ps at FF against 100 on BL (121.0 and 111.1
+  on BK), insertion 576.5 ps within 595;
 - flat timing against the tile models (28.7 ps against 10 on BH); not run on TH and BK, whose
   sign-off runs did not pass.
 
