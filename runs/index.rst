@@ -327,3 +327,15 @@ and fix of each change.
      - router 1 before the ECO, 0 after; sign-off routing check: 1 corner spacing at an ECO wire
      - 189,233.6 with tiles and SRAMs (at global route)
      - `block_closure <block_closure.rst>`__, block, run BL
+   * - TH (two-pass ECO route)
+     - kf_tile
+     - both ECOs again with the two-pass ECO route (flow 1082333); sign-off run: routing fails,
+       drc open
+     - +3.2
+     - 0
+     - +9.5
+     - 0
+     - router 0; sign-off routing check: 191 corner spacings, 8 end-of-line; deck: 74 markers
+       on 36 of 128 windows
+     - not read
+     - `tile_clock_eco <tile_clock_eco.rst>`__
