@@ -262,3 +262,15 @@ special wires while it routes (that the DEF round trip into the session changes 
 neighbour's geometry was not checked). Next: in the second pass, let the neighbours be ROUTED (clock nets FIXED), route,
 and take back every wire the router changed, with the count in the record; check the result
 with ``drt::check_drc`` in the ECO's own database before writing it.
+
+Two more trials on ``6_final`` with 40 random nets cleared (scratch scripts, eight threads):
+
+- The router's own check (``drt::check_drc`` over the whole tile, as invoked there) reads 567
+  markers on ``6_final`` itself, which its detailed route left at 0, so its absolute count is
+  not comparable with sign-off's; on the two-pass ``8_eco`` it reads 761, with corner spacings
+  up from 41 to 234. The difference, 193, matches sign-off's 191.
+- Neighbours ROUTED instead of FIXED in the second pass (clock nets FIXED): the router changed
+  the wires of 1,103 held nets for the 40 routed ones. Not kept.
+
+The flow goes back to the one-pass route (its state at cdcea9b), whose routing check passed
+and whose deck markers (69 on 36 windows) stay open under ``kf_tile:drc``.
