@@ -269,8 +269,9 @@ Two more trials on ``6_final`` with 40 random nets cleared (scratch scripts, eig
   markers on ``6_final`` itself, which its detailed route left at 0, so its absolute count is
   not comparable with sign-off's; on the two-pass ``8_eco`` it reads 761, with corner spacings
   up from 41 to 234. The difference, 193, matches sign-off's 191.
-- Neighbours ROUTED instead of FIXED in the second pass (clock nets FIXED): the router changed
-  the wires of 1,103 held nets for the 40 routed ones. Not kept.
+- Neighbours ROUTED instead of FIXED in the second pass (clock nets FIXED): the wires of 1,103
+  held nets came back with an encoding other than before the route, for 40 routed nets (their
+  geometry was not compared), and the session then stopped on those nets. Not kept.
 
 The flow goes back to the one-pass route (its state at cdcea9b), whose routing check passed
 and whose deck markers (69 on 36 windows) stay open under ``kf_tile:drc``.

@@ -9,8 +9,8 @@
 # Known fault: the router keeps no corner-to-corner spacing (the deck's M2.S.6 and M3.S.6)
 # against the held special wiring; the tile's sign-off found 69 such markers at ECO wires. A
 # second pass with the near neighbours as FIXED regular wires made it worse (191 corner
-# spacings that the router's own check sees), and one with them ROUTED let the router rewire
-# 1,103 held nets for 40 routed ones; neither is kept (runs/tile_clock_eco.rst).
+# spacings that the router's own check sees), and with them ROUTED 1,103 held wires came back
+# changed for 40 routed nets; neither is kept (runs/tile_clock_eco.rst).
 set dir $::env(ECO_ROUTE_DIR)
 source flow/common/wire_types.tcl
 # The level's libraries, thread count, routing layers and adjustments (written by the ECO).

@@ -30,7 +30,8 @@ were built again with the current flow: the tile as run TH, the block as run BK 
   with the ECO route holding every other net as special wiring (flow cdcea9b) the deck found
   69 markers and sign-off's routing check none; with a second pass that checks the routed
   wires against their neighbours as FIXED wires (flow 1082333), the deck found 74 and the
-  routing check 191. The cause is not yet found (runs/tile_clock_eco.rst).
+  routing check 191. The flow is back to the first form; the cause is not yet found
+  (runs/tile_clock_eco.rst).
 - BK is routed and through both ECOs on TH's routed views, setup +48.7 ps at SS and hold
   +10.5 ps at FF. Its sign-off passed the static drop (0.65% on VDD, 0.68% on VSS against the
   block's 1.5% share; estimates, since the SRAMs' power is typical-only) and failed routing: 3
@@ -57,7 +58,8 @@ Closed since the last landing:
 Open, each in `signoff/pending` with its figure and cause:
 
 - both levels' sign-off on the current flow: the tile's ECO routing leaves corner-spacing
-  violations, and the block waits for a signed-off tile;
+  markers at its wires (69 in the deck with the flow's route), and the block waits for a
+  signed-off tile;
 - the tile's clock tree: 81.8 ps at SS against 80 after the balance; three attempts are listed
   in the row, and the mend is a tree built on parasitics that include the port net's route;
 - the block's clock tree: 115.7 ps at SS and 109.7 ps at FF against 100 on BL (121.0 and 111.1
