@@ -107,16 +107,21 @@ stays 16: two rows of eight give the block outline of about 2.5:1 and the 24-cyc
 
 ## Known weaknesses
 
-- The tile's clock tree is balanced on estimated wires, at 28 to 31 ps of skew before derates,
-  and routes to about 56 ps. With the 5% derates at both ends the check read 80.6 ps against
-  80 in TG.
+- The tile's clock tree is balanced on estimated wires, and the clock port's net is routed
+  round congestion, 160 um where the estimate has 78 um: the gated registers come about 30 ps
+  after the free ones. The ECO's balance on the extraction brings the check from 101.4 ps to
+  81.8 ps against 80 (TH); better trim choices predicted 69 to 76 ps and were not put in the
+  flow.
 - The block's clock check counts the SRAMs' clock pins with the registers. In BH they were the
   earliest sinks, about 115 ps ahead of the tiles' registers; the tree now aims them 60 ps later.
 - The tile models carry the derates on their check arcs as a fixed correction a pin, measured
   from an input delay of 0; slews at the tile's inputs still differ from flat timing by up to
   about 14 ps.
-- An ECO's detailed route with fixed wires is no faster than before on a full level: pin access
-  and the first pass still visit the whole die.
+- The ECO route holds every untouched wire as special wiring in a session of its own, and the
+  router keeps no corner-to-corner spacing against it: the deck found 69 markers at the tile's
+  ECO wires on 36 of 128 windows (about 245 over the whole tile if they are spread alike).
+- The clock-balance and ECO-route checks of held wires compare raw wire encodings; a wire
+  encoded anew with the same geometry would count as changed.
 - The tile's hold repair at global route cannot reach the 10 ps margin on a few scan inputs
   (-20.3 ps in the first round, met in the second).
 - Two tile mutants survive, within the bar. One inverts the case that sets the refit's first
