@@ -120,7 +120,7 @@ stays 16: two rows of eight give the block outline of about 2.5:1 and the 24-cyc
 - The ECO route holds every untouched wire as special wiring in a session of its own, and the
   router keeps no corner-to-corner spacing against it: the deck found 69 markers at the tile's
   ECO wires on 36 of 128 windows (about 245 over the whole tile if they are spread alike).
-- The clock-balance and ECO-route checks of held wires compare raw wire encodings; a wire
+- The ECO route's check of the held wires compares raw wire encodings; a wire
   encoded anew with the same geometry would count as changed.
 - The tile's hold repair at global route cannot reach the 10 ps margin on a few scan inputs
   (-20.3 ps in the first round, met in the second).
