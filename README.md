@@ -69,9 +69,8 @@ Open, each in `signoff/pending` with its figure and cause:
 
 Release 1.0 is not declared: it waits for sign-off runs of both levels on the current flow.
 
-CI (`.ci/run`, `make test`) passed from a clean clone with an empty HOME at cdcea9b, in about 8
-minutes at low priority beside the routing runs. The later commits change the ECO route and
-documents, which CI does not run.
+CI (`.ci/run`, `make test`) passed from a clean clone with an empty HOME at 4f24346, in about 9
+minutes at low priority beside the routing runs. The later commits change documents only.
 
 ## Targets and results
 
