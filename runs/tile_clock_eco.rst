@@ -183,8 +183,9 @@ hold buffer driving ``scan_out[1]``). The port now keeps its net and the chain's
 Sign-off of the tile: corner spacing against held wires
 -------------------------------------------------------
 
-``signoff run signoff/kf_tile.toml -j 8 --record`` on that ``8_eco`` (flow cdcea9b): every
-check passed but drc, 500 s in all::
+``signoff run signoff/kf_tile.toml -j 8 --record`` on that ``8_eco`` (flow cdcea9b): ``SIGNOFF
+FAIL kf_tile (not signed off): 25 passed; failed: routing, drc``. The routing check found 188
+corner spacings (68 on M2, 117 on M3, 3 on M4) and 4 end-of-line faults, and the deck::
 
    FAIL  drc          3 of 5 items passed, 489 s
      fail rule/M2.S.6: 24 of 'Min. corner-to-corner spacing between two M2 : 20nm' ...; stock blocks have none
@@ -243,13 +244,12 @@ kf_tile (not signed off): 25 passed; failed: routing; open: drc``. Slack +3.2 ps
 - routing: 66 corner spacings on M2, 125 on M3 and 2 on M4, 3 end-of-line keep-outs and 1
   end-of-line spacing each on M2 and M4, between nets that the ECOs routed and their
   neighbours (for example ``_00270_`` and ``net6876`` at (45.207, 107.055) um; ``net6876`` was
-  routed in the second ECO's second round). With the one-pass route the same check passed.
+  routed in the second ECO's second round). The one-pass route had 188 and 4.
 - drc: 23 M2.S.6 and 51 M3.S.6 markers on 36 of 128 windows, about as many as with the one-pass
   route (69), several at the same places.
 
-So the second pass did not mend the corner spacing, and made the router's own check see it.
-Why the route session reports 0 violations while sign-off's check of the same wires finds
-them is open. Next: the router's check on the session's result, and the session's DEF against
+So the second pass did not mend the corner spacing. Why the route session reports 0
+violations while sign-off's check of the same wires finds them is open. Next: the router's check on the session's result, and the session's DEF against
 the ECO's database at one marker (a wire or via that the round trip changes would explain
 both).
 
@@ -268,10 +268,19 @@ Two more trials on ``6_final`` with 40 random nets cleared (scratch scripts, eig
 - The router's own check (``drt::check_drc`` over the whole tile, as invoked there) reads 567
   markers on ``6_final`` itself, which its detailed route left at 0, so its absolute count is
   not comparable with sign-off's; on the two-pass ``8_eco`` it reads 761, with corner spacings
-  up from 41 to 234. The difference, 193, matches sign-off's 191.
+  up from 41 to 234. The difference, 193, is about sign-off's 191.
 - Neighbours ROUTED instead of FIXED in the second pass (clock nets FIXED): the wires of 1,103
   held nets came back with an encoding other than before the route, for 40 routed nets (their
   geometry was not compared), and the session then stopped on those nets. Not kept.
 
-The flow goes back to the one-pass route (its state at cdcea9b), whose routing check passed
-and whose deck markers (69 on 36 windows) stay open under ``kf_tile:drc``.
+The flow goes back to the one-pass route (its state at cdcea9b, with the shorter later rounds).
+An earlier line of this record said that the one-pass route's sign-off passed the routing
+check; it did not (188 corner spacings, read again from that run's log).
+
+The tile's ECOs with it (flow 32d924b): first ECO 539 nets, 878 s and 11 violations, then 22
+nets in 148 s to 0; second ECO 156 nets, 570 s and 3, then 6 nets in 83 s to 0; every held
+wire unchanged. Extraction: setup +3.2 ps at SS, hold +9.6 ps at FF. Sign-off (``-j 14``):
+``SIGNOFF FAIL kf_tile (not signed off): 25 passed; failed: routing; open: drc``, with 193
+corner spacings (69 on M2, 121 on M3, 3 on M4) and 4 end-of-line faults in the routing check,
+and 23 M2.S.6 and 49 M3.S.6 markers in the deck on 36 of 128 windows.
+

@@ -6,10 +6,10 @@
 # in detail, and their wires are written out by name for the ECO to encode into its own
 # database, where every other wire was never touched.
 #
-# Known fault: the router keeps no corner-to-corner spacing (the deck's M2.S.6 and M3.S.6)
-# against the held special wiring; the tile's sign-off found 69 such markers at ECO wires. A
-# second pass with the near neighbours as FIXED regular wires made it worse (191 corner
-# spacings that the router's own check sees), and with them ROUTED 1,103 held wires came back
+# Known fault: the router keeps no corner-to-corner spacing against the held special wiring;
+# the tile's sign-off found about 190 corner spacings at ECO wires in its routing check and
+# about 70 markers (M2.S.6, M3.S.6) in the deck. A second pass with the near neighbours as
+# FIXED regular wires left them as they were, and with them ROUTED 1,103 held wires came back
 # changed for 40 routed nets; neither is kept (runs/tile_clock_eco.rst).
 set dir $::env(ECO_ROUTE_DIR)
 source flow/common/wire_types.tcl

@@ -25,13 +25,12 @@ run TG (flow of commit 1408b1b), whose databases were lost with a build machine.
 were built again with the current flow: the tile as run TH, the block as run BK on TH's views
 (runs/tile_clock_eco.rst, runs/block_closure.rst).
 
-- TH is routed and through both ECOs with 0 routing violations, setup +3.2 ps at SS and hold
-  +9.5 ps at FF. Its sign-off failed on corner-to-corner spacing at wires that the ECOs routed:
-  with the ECO route holding every other net as special wiring (flow cdcea9b) the deck found
-  69 markers and sign-off's routing check none; with a second pass that checks the routed
-  wires against their neighbours as FIXED wires (flow 1082333), the deck found 74 and the
-  routing check 191. The flow is back to the first form; the cause is not yet found
-  (runs/tile_clock_eco.rst).
+- TH is routed and through both ECOs with 0 routing violations by the router's count, setup
+  +3.2 ps at SS and hold +9.6 ps at FF. Its sign-off (flow 32d924b) failed on corner-to-corner
+  spacing at wires that the ECOs routed: 193 in the routing check and 72 deck markers on 36 of
+  128 windows; every other check passed. The ECO route holds the untouched wires as special
+  wiring, and the router keeps no such spacing against them; a second pass with the neighbours
+  as FIXED wires changed nothing (runs/tile_clock_eco.rst).
 - BK is routed and through both ECOs on TH's routed views, setup +48.7 ps at SS and hold
   +10.5 ps at FF. Its sign-off passed the static drop (0.65% on VDD, 0.68% on VSS against the
   block's 1.5% share; estimates, since the SRAMs' power is typical-only) and failed routing: 3
@@ -58,7 +57,7 @@ Closed since the last landing:
 Open, each in `signoff/pending` with its figure and cause:
 
 - both levels' sign-off on the current flow: the tile's ECO routing leaves corner-spacing
-  markers at its wires (69 in the deck with the flow's route), and the block waits for a
+  spacing faults at its wires (193 in sign-off's routing check), and the block waits for a
   signed-off tile;
 - the tile's clock tree: 81.8 ps at SS against 80 after the balance; three attempts are listed
   in the row, and the mend is a tree built on parasitics that include the port net's route;
@@ -117,8 +116,8 @@ stays 16: two rows of eight give the block outline of about 2.5:1 and the 24-cyc
   from an input delay of 0; slews at the tile's inputs still differ from flat timing by up to
   about 14 ps.
 - The ECO route holds every untouched wire as special wiring in a session of its own, and the
-  router keeps no corner-to-corner spacing against it: the deck found 69 markers at the tile's
-  ECO wires on 36 of 128 windows (about 245 over the whole tile if they are spread alike).
+  router keeps no corner-to-corner spacing against it: sign-off's routing check found 193 at
+  the tile's ECO wires, and the deck 72 markers on 36 of 128 windows.
 - The ECO route's check of the held wires compares raw wire encodings; a wire
   encoded anew with the same geometry would count as changed.
 - The tile's hold repair at global route cannot reach the 10 ps margin on a few scan inputs
