@@ -308,12 +308,13 @@ and fix of each change.
    * - TH (ECOs)
      - kf_tile
      - both ECOs on TH's routed tile with the clock balance and the held ECO route; sign-off
-       run (flow cdcea9b): all but drc pass
+       run (flow cdcea9b): routing and drc fail, the rest passes
      - +3.3
      - 0
      - +9.4
      - 0
-     - router 0; deck: 69 corner-spacing markers at ECO wires on 36 of 128 windows
+     - router 0; sign-off routing check: 188 corner spacings, 4 end-of-line; deck: 69 markers
+       at ECO wires on 36 of 128 windows
      - not read (the flow's figure counts the fill cells)
      - `tile_clock_eco <tile_clock_eco.rst>`__
    * - BL
@@ -336,6 +337,18 @@ and fix of each change.
      - +9.5
      - 0
      - router 0; sign-off routing check: 191 corner spacings, 8 end-of-line; deck: 74 markers
+       on 36 of 128 windows
+     - not read
+     - `tile_clock_eco <tile_clock_eco.rst>`__
+   * - TH (ECOs again)
+     - kf_tile
+     - both ECOs again with the flow's one-pass ECO route and shorter later rounds (flow
+       32d924b); sign-off run: routing fails, drc open
+     - +3.2
+     - 0
+     - +9.6
+     - 0
+     - router 0; sign-off routing check: 193 corner spacings, 4 end-of-line; deck: 72 markers
        on 36 of 128 windows
      - not read
      - `tile_clock_eco <tile_clock_eco.rst>`__
