@@ -282,5 +282,6 @@ nets in 148 s to 0; second ECO 156 nets, 570 s and 3, then 6 nets in 83 s to 0; 
 wire unchanged. Extraction: setup +3.2 ps at SS, hold +9.6 ps at FF. Sign-off (``-j 14``):
 ``SIGNOFF FAIL kf_tile (not signed off): 25 passed; failed: routing; open: drc``, with 193
 corner spacings (69 on M2, 121 on M3, 3 on M4) and 4 end-of-line faults in the routing check,
-and 23 M2.S.6 and 49 M3.S.6 markers in the deck on 36 of 128 windows.
+and 23 M2.S.6 and 49 M3.S.6 markers in the deck on 36 of 128 windows. The clock check on this
+``8_eco``: 81.9 ps at SS (FAIL), 55.8 ps at FF.
 
