@@ -84,7 +84,7 @@ SRAMs' typical-only Liberty are estimates.
 | block latency at the sustained rate | at most 448 cycles | 361 | bench `test=sustained`, 3ecfcf0 |
 | coverage, lines and branches | at least 90% | tile 99.88% and 99.82%, block 99.9% and 99.9% | TG; block `--only coverage`, 3ecfcf0 |
 | mutants caught | 26 of 30, 14 of 20 in control | tile 28 and 20; block 26 and 16 | TG; block `--only mutants`, 3ecfcf0 |
-| tile timing at 943 ps | slack >= 0 at every corner | setup +6.7 ps at SS, hold +9.0 ps at FF (TG, signed off); TH after its ECOs: sign-off's slack check passed | TG, flow 1408b1b; TH, flow cdcea9b |
+| tile timing at 943 ps | slack >= 0 at every corner | setup +6.7 ps at SS, hold +9.0 ps at FF (TG, signed off); TH after its ECOs: sign-off's slack check passed, +3.2 ps and +9.6 ps | TG, flow 1408b1b; TH, flow 32d924b |
 | block timing at 943 ps | slack >= 0 at every corner | setup +31.4 ps at SS, hold +14.4 ps at FF (func and shift) (BH); BK on TH's routed views: sign-off's slack check passed, flow figures +48.7 ps and +10.5 ps | BH, flow 1408b1b; BK, flow cdcea9b |
 | tile die area | at most 11,700 um2 | 11,660.5 um2 | TG |
 | block die area | at most 255,000 um2 | 247,844 um2 (749.95 x 330.48 um) | BH |
@@ -95,7 +95,7 @@ SRAMs' typical-only Liberty are estimates.
 | block clock insertion, skew | at most 595 ps, 100 ps | 578.4 ps, 121.0 ps at SS (miss); 414.6 ps, 111.1 ps at FF (miss) | `checks/clock_tree.tcl` on BK after its ECOs, flow cdcea9b |
 | static drop | tile 0.5%, block 1.5% | tile 0.38% (VDD) and 0.35% (VSS); block 0.65% (VDD) and 0.68% (VSS), estimates | TH, BK sign-off runs, flow cdcea9b |
 | tile power on the workload | none | 10.22 mW at TT | TG |
-| DRC, LVS | nothing beyond a stock block's | both clean outside the stock rules (tile 36 of 128 windows, block 510 of 2,550) | TG, BH |
+| DRC, LVS | nothing beyond a stock block's | TG and BH clean outside the stock rules; TH (miss): 72 corner-spacing markers (M2.S.6, M3.S.6) on 36 of 128 windows and 193 corner spacings in the routing check, at ECO wires; BK (miss): 494 corner-spacing markers, 2 M4.W.3 and 2 M5.S.2 on 510 of 2,550 windows; LVS passed on TH and BK | TG, BH; TH, flow 32d924b; BK, flow cdcea9b |
 | flat timing against the tile models | within 10 ps | 28.7 ps at SS with the derated models (miss; 68.6 ps before) | `make check-flat` on BH and TG2, 12e88cd |
 
 The tile is about twice its first planned cell count (24,000), mostly from the third
