@@ -132,6 +132,4 @@ dict for {name net} $route {
 }
 close $handle
 file rename -force $dir/wires.tcl.partial $dir/wires.tcl
-# No held net is cleared in this session (route_cleared_nets reads the list).
-close [open $dir/reopened.txt w]
 puts "eco_route: $written of [dict size $route] nets routed and written"

@@ -195,24 +195,11 @@ proc route_cleared_nets {stage setup route_setup args} {
   set iterations [expr {$at < 0 ? 64 : [lindex $args $at+1]}]
   set plain [expr {$at < 0 ? $args : [lreplace $args $at $at+1]}]
   set released {}
-  set routed_all $names
+  set first [llength $names]
   for {set round 1} {1} {incr round} {
     set round_iterations [expr {$round == 1 ? min($iterations, $::eco_first_iterations) : $iterations}]
     set dir [file rootname $report]_route$round
     eco_route_session $stage $dir $names $setup $route_setup {*}$plain -droute_end_iter $round_iterations
-    # Held nets that the session had to clear for a pin's access are routed nets now.
-    set handle [open $dir/reopened.txt]
-    set reopened [split [string trim [read $handle]] \n]
-    close $handle
-    foreach name $reopened {
-      set wire [[$block findNet $name] getWire]
-      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-      dict unset before $name
-      lappend names $name
-      lappend routed_all $name
-      lappend released $name
-    }
-    if {[llength $reopened]} { puts "$stage: the route session cleared [llength $reopened] held nets for pin access: $reopened" }
     set routed [encode_routed_wires $stage $block $dir]
     set violations [violation_count $report]
     puts "$stage: round $round, [llength $names] nets, $round_iterations iterations: $routed routed, $violations violations"
@@ -227,7 +214,6 @@ proc route_cleared_nets {stage setup route_setup args} {
       if {[dict exists $before $name]} {
         dict unset before $name
         lappend newly $name
-        lappend routed_all $name
       }
       odb::dbWire_destroy [[$block findNet $name] getWire]
     }
@@ -242,10 +228,10 @@ proc route_cleared_nets {stage setup route_setup args} {
     error "$stage: [llength $moved] held wires changed, first [lindex $moved 0]"
   }
   set held [dict keys $before]
-  puts "$stage: [llength [lsort -unique $routed_all]] nets routed, [llength $released] of them released from the held set;\
+  puts "$stage: [expr {$first + [llength $released]}] nets routed, [llength $released] of them released from the held set;\
     all [llength $held] held wires unchanged, [clock_net_count $block $held] of them clock nets;\
     [violation_count $report] violations"
-  return [llength [lsort -unique $routed_all]]
+  return [expr {$first + [llength $released]}]
 }
 
 proc clock_net_count {block names} {
@@ -293,7 +279,7 @@ proc eco_route_session {stage dir names setup route_setup args} {
     close $handle
     error "$stage: the route session failed ($message):\n[join [lrange $lines end-20 end] \n]"
   }
-  if {![file exists $dir/wires.tcl] || ![file exists $dir/reopened.txt] || ![file exists $report]} {
+  if {![file exists $dir/wires.tcl] || ![file exists $report]} {
     error "$stage: the route session wrote no wires or no violation report, see $dir/route.log"
   }
   file delete $dir/held.def
