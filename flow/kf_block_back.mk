@@ -25,7 +25,7 @@ BACK_IN_gds   = $(BLOCK_CELL_LEFS) $(BLOCK_CELL_GDS) $(TILE_GDS_LEF) $(TILE_GDS)
 BACK_IN_rebind = flow/kf_block/rebind.tcl $(TILE_FINAL_LEF) $(BLOCK_CELL_LEFS)
 BACK_IN_eco   = $(filter-out $(TILE_LEF) $(TILE_LIB_SLOW) $(TILE_LIB_FAST),$(BACK_COMMON)) \
                 $(TILE_FINAL_LEF) $(TILE_FINAL_SLOW) $(TILE_FINAL_FAST) flow/kf_block/eco.tcl flow/common/wire_types.tcl \
-                flow/common/eco_route.tcl flow/kf_block/eco_setup.tcl
+                flow/common/eco_route.tcl flow/common/eco_check.tcl flow/kf_block/eco_setup.tcl
 BACK_IN_eco2  = $(filter-out flow/kf_block/eco.tcl,$(BACK_IN_eco)) flow/kf_block/eco2.tcl
 BACK_IN_picture = flow/kf_block/route_picture.tcl
 

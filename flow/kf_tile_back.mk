@@ -14,9 +14,9 @@ TILE_IN_cts      = $(TILE_BACKEND) flow/kf_tile/cts.tcl flow/common/report.tcl
 TILE_IN_grt      = $(TILE_BACKEND) flow/kf_tile/global_route.tcl flow/common/report.tcl
 TILE_IN_route    = $(TILE_BACKEND) flow/kf_tile/detail_route.tcl flow/kf_tile/band_check.tcl
 TILE_IN_final    = $(TILE_BACKEND) flow/kf_tile/finish.tcl flow/kf_tile/band_check.tcl flow/common/report.tcl
-TILE_IN_eco      = $(TILE_BACKEND) flow/common/wire_types.tcl flow/common/eco_route.tcl flow/kf_tile/eco_setup.tcl \
+TILE_IN_eco      = $(TILE_BACKEND) flow/common/wire_types.tcl flow/common/eco_route.tcl flow/common/eco_check.tcl flow/kf_tile/eco_setup.tcl \
                    flow/kf_tile/clock_balance.tcl flow/kf_tile/eco.tcl flow/kf_tile/band_check.tcl flow/common/report.tcl
-TILE_IN_eco2     = $(TILE_BACKEND) flow/common/wire_types.tcl flow/common/eco_route.tcl flow/kf_tile/eco_setup.tcl \
+TILE_IN_eco2     = $(TILE_BACKEND) flow/common/wire_types.tcl flow/common/eco_route.tcl flow/common/eco_check.tcl flow/kf_tile/eco_setup.tcl \
                    flow/kf_tile/eco2.tcl flow/kf_tile/band_check.tcl flow/common/report.tcl
 TILE_IN_gds      = $(TILE_CELL_LEFS) $(TILE_CELL_GDS) $(TILE_PLATFORM)/KLayout/asap7.lyt \
                    $(FLOW_HOME)/util/def2stream.py $(FLOW_HOME)/util/generate_klayout_tech.py

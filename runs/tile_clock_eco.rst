@@ -285,3 +285,91 @@ corner spacings (69 on M2, 121 on M3, 3 on M4) and 4 end-of-line faults in the r
 and 23 M2.S.6 and 49 M3.S.6 markers in the deck on 36 of 128 windows. The clock check on this
 ``8_eco``: 81.9 ps at SS (FAIL), 55.8 ps at FF.
 
+
+Why the route session misses the corner spacing, and the check in the ECO's database
+--------------------------------------------------------------------------------------
+
+Read on TH's ``8_eco`` of flow 32d924b (scratch scripts, not committed; boxes of a few um
+round sign-off's markers):
+
+- ``drt::check_drc`` on the ECO's database as it stands reports the corner spacings that
+  sign-off reports (for example ``_00030_`` against ``net7348`` on M3 at (73.28, 107.02) um).
+- In a fresh session on the same database with every net but the ECO's turned into special
+  wiring of the same boxes (as the route session does), the same check reports none. With the
+  same nets kept as regular wires of type FIXED instead, it reports them again.
+- The route session's own database, written after its route, reports none either, and the
+  routed net's boxes and the held net's boxes there are the same, box for box, as in the ECO's
+  database after the wires came back. So neither the DEF round trip nor the encoding changes a
+  wire: the router's check builds corners only on regular wires, and so neither the router nor
+  its check sees a corner against special wiring.
+
+Trials, each on five routed nets of the tile cleared and routed again (the nets at five of
+sign-off's markers; four to eight threads, so the times compare only roughly):
+
+.. list-table::
+   :header-rows: 1
+
+   * - held nets near the routed ones
+     - route session
+     - markers at routed nets in the ECO's database after the round
+   * - all special wiring (the flow until now)
+     - 89 s
+     - 6
+   * - regular ROUTED wires within 2 um of the routed nets' pins (5,571 nets), guides removed
+     - stopped after 7 minutes of the first iteration, 501 markers there, 14 GB
+     - not read
+   * - regular FIXED wires within 1 um (4,486 nets)
+     - stopped after 3.5 minutes of the first iteration, 652 markers there, 16 GB
+     - not read
+   * - special wiring with stand-in boxes beyond each held end (the corner rule's length, 1 nm
+       wider than the wire), so that the plain spacing keeps the routed wire off the corner zone
+     - 428 s, 99 markers at the end
+     - 38
+   * - special wiring; then the nets that the check names beside the routed ones as regular
+       FIXED wires, a round at a time
+     - 89, 161 and 153 s
+     - 6, 1, 0
+
+The false markers between regular and special wiring (about 500 for a few thousand regular
+nets) make the second and third unusable, and the stand-ins push the routed wires into real
+faults. The flow now checks every round (``route_cleared_nets`` in
+``flow/common/wire_types.tcl``, the check in ``flow/common/eco_check.tcl``): after each round
+the routed wires are checked in the ECO's database by ``drt::check_drc`` on the squares of a
+15 um grid that they touch (one box over the whole tile took the check session past 40 GB),
+and the nets at its markers are routed again in the next round. The route session's own count
+is no longer the measure.
+
+How the nets that a marker names beside the routed ones are held in the next round was tried
+on the tile's first ECO (539 nets):
+
+.. code-block:: text
+
+   every held net at a marker as a FIXED regular wire, twelve iterations a round:
+   eco: round 1, 539 nets: 539 routed, router 11 violations, check 162 markers at routed nets, 0 held nets as FIXED wires
+   eco: round 2, 108 nets: 108 routed, router 39 violations, check 58 markers at routed nets, 129 held nets as FIXED wires
+   eco: round 3, 49 nets: 49 routed, router 54 violations, check 40 markers at routed nets, 157 held nets as FIXED wires
+   eco: round 4, 47 nets: 47 routed, router 43 violations, check 34 markers at routed nets, 149 held nets as FIXED wires
+   the same, with the later rounds stopped after the first iteration:
+   eco: round 2, 108 nets: 108 routed, router 277 violations, check 293 markers at routed nets, 129 held nets as FIXED wires
+
+With FIXED wires beside special wiring, the router's iterations went to false markers between
+them (round 2: 755 after the first iteration, 39 after the twelfth), and moved the routed nets
+round them into new corners; a single iteration left the routed nets' own faults.
+
+A third mode released every held signal net that a marker named (clock nets stayed held as
+FIXED wires) and routed it again with the routed nets from the second round on, so that the
+router saw both as regular wires:
+
+.. code-block:: text
+
+   eco: round 1, 539 nets: 539 routed, router 11 violations, check 162 markers at routed nets, 0 held nets as FIXED wires
+   eco: 237 nets at the markers cleared for the next round, 129 of them held until now: ...
+   eco: round 2, 237 nets: 237 routed, router 3 violations, check 167 markers at routed nets, 0 held nets as FIXED wires
+
+The released nets were routed as blind to their own neighbours as the first round's, and the
+count did not fall. That run was stopped too. The flow keeps the first mode (FIXED wires for
+the held nets at markers, twelve iterations, release of held signal nets only from the fourth
+round), which narrowed the fault most, with four rounds: it does not end it, and both levels'
+sign-off stays open on it (``signoff/pending``). What would end it is a router that keeps the
+corner rule against fixed wiring, or a route session that holds the neighbours as regular wires
+without the false markers; neither has been found.

@@ -6,11 +6,10 @@
 # in detail, and their wires are written out by name for the ECO to encode into its own
 # database, where every other wire was never touched.
 #
-# Known fault: the router keeps no corner-to-corner spacing against the held special wiring;
-# the tile's sign-off found about 190 corner spacings at ECO wires in its routing check and
-# about 70 markers (M2.S.6, M3.S.6) in the deck. A second pass with the near neighbours as
-# FIXED regular wires left them as they were, and with them ROUTED 1,103 held wires came back
-# changed for 40 routed nets; neither is kept (runs/tile_clock_eco.rst).
+# The router keeps no corner-to-corner spacing against the held special wiring, so each round's
+# wires are checked in the ECO's database by the router's own check (eco_check.tcl), and a net
+# at a marker comes back here in the next round with the nets that the marker named held as
+# FIXED regular wires (visible.txt; route_cleared_nets in wire_types.tcl).
 set dir $::env(ECO_ROUTE_DIR)
 source flow/common/wire_types.tcl
 # The level's libraries, thread count, routing layers and adjustments (written by the ECO).
@@ -63,13 +62,25 @@ proc hold_wire {net wire} {
 set held 0
 set shapes 0
 set held_clocks 0
+# The nets that the last round's check named beside the routed ones stay regular wires, FIXED,
+# which the router neither rips up nor routes but checks corner spacing against.
+set handle [open $dir/visible.txt]
+set visible {}
+foreach name [split [string trim [read $handle]] \n] { dict set visible $name 1 }
+close $handle
+set fixed 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [set wire [$net getWire]] eq "NULL"} continue
+  if {[dict exists $visible [$net getName]]} {
+    $net setWireType FIXED
+    incr fixed
+    continue
+  }
   incr shapes [hold_wire $net $wire]
   incr held
   if {[$net getSigType] eq "CLOCK"} { incr held_clocks }
 }
-puts "eco_route: $held nets held as special wiring ($held_clocks clock nets, $shapes shapes), [dict size $route] nets to route"
+puts "eco_route: $held nets held as special wiring ($held_clocks clock nets, $shapes shapes), $fixed held as FIXED wires, [dict size $route] nets to route"
 
 # ROUTE
 source $dir/route_setup.tcl

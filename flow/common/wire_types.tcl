@@ -156,15 +156,32 @@ proc compare_wire_signatures {block before} {
 # other wire is special wiring, and the routed nets' wires come back by name and are encoded
 # here. No other wire of this database is written, and the record shows them unchanged.
 #
-# Where a round leaves violations, the nets that the report names, routed or held, are cleared
-# and routed in the next round with every other wire held, up to three rounds; the first round
-# stops at twelve iterations.
+# The router keeps no corner-to-corner spacing (M2.S.6, M3.S.6) against special wiring: its
+# check builds corners only on regular wires. Held as regular wires in the route session, all
+# near neighbours instead drew about 500 false markers against the special wiring and took
+# minutes a pass. So each round's wires are checked here, where every wire is regular, by the
+# router's own check (drt::check_drc) in a session of its own around the routed nets
+# (eco_check.tcl). A routed net at a marker is routed again in the next round, and the held
+# nets that the markers named so far stay regular FIXED wires in the route session, which the
+# router sees whole and leaves alone. From the fourth round on, a held signal net (not a clock
+# net) at a marker is released and routed again with the rest, and reported. Up to four rounds
+# of twelve iterations each.
 #
-# setup: script for the route session that reads the level's libraries and LEFs; route_setup:
-# its routing layers and global-route adjustments; args: detailed_route's arguments, which
-# must name -output_drc. Returns the number of nets routed.
-set eco_first_iterations 12
-set eco_rounds 3
+# Measured on the tile's first ECO (runs/tile_clock_eco.rst): 162, 58, 40 and 34 markers in
+# four rounds. Beside special wiring the router finds false markers at the FIXED wires that it
+# cannot mend, and its later iterations move the routed nets round them into new corners; with
+# one iteration a round the routed nets' own faults stayed (162 to 293 markers), and releasing
+# every held signal net at a marker from the second round on routed more nets blind (162 to
+# 167). So the rounds narrow the fault but do not end it.
+#
+# setup: script for the route and check sessions that reads the level's libraries and LEFs;
+# route_setup: its routing layers and global-route adjustments; args: detailed_route's
+# arguments, which must name -output_drc (its -droute_end_iter is replaced by eco_iterations).
+# That report is written at the end with the check's markers at routed nets. Returns the
+# number of nets routed.
+set eco_iterations 12
+set eco_rounds 4
+set eco_release_round 4
 proc route_cleared_nets {stage setup route_setup args} {
   set block [ord::get_db_block]
   set at [lsearch -exact $args -output_drc]
@@ -192,46 +209,57 @@ proc route_cleared_nets {stage setup route_setup args} {
     ([clock_net_count $block $kept] clock nets)"
 
   set at [lsearch -exact $args -droute_end_iter]
-  set iterations [expr {$at < 0 ? 64 : [lindex $args $at+1]}]
   set plain [expr {$at < 0 ? $args : [lreplace $args $at $at+1]}]
+  set routed_all $names
   set released {}
-  set first [llength $names]
+  set visible {}
   for {set round 1} {1} {incr round} {
-    set round_iterations [expr {$round == 1 ? min($iterations, $::eco_first_iterations) : $iterations}]
     set dir [file rootname $report]_route$round
-    eco_route_session $stage $dir $names $setup $route_setup {*}$plain -droute_end_iter $round_iterations
+    eco_route_session $stage $dir $names $setup $route_setup [dict keys $visible] {*}$plain -droute_end_iter $::eco_iterations
     set routed [encode_routed_wires $stage $block $dir]
-    set violations [violation_count $report]
-    puts "$stage: round $round, [llength $names] nets, $round_iterations iterations: $routed routed, $violations violations"
     if {$routed != [llength $names]} { error "$stage: [expr {[llength $names] - $routed}] nets were not routed" }
-    if {!$violations || $round == $::eco_rounds} break
-    # The next round routes only the nets that the report names, routed or held; the round's
-    # other nets keep their new wires, held with the rest.
-    set named [nets_at_violations $block $report]
-    if {![llength $named]} break
+    set markers [eco_check_session $stage $dir $block $routed_all $setup]
+    puts "$stage: round $round, [llength $names] nets: $routed routed, router [violation_count $report] violations,\
+      check [llength $markers] markers at routed nets, [dict size $visible] held nets as FIXED wires"
+    if {![llength $markers] || $round == $::eco_rounds} break
+    set again {}
     set newly {}
-    foreach name $named {
-      if {[dict exists $before $name]} {
-        dict unset before $name
-        lappend newly $name
+    foreach marker $markers {
+      foreach name [lindex $marker 3] {
+        if {$name in $routed_all} {
+          dict set again $name 1
+        } elseif {[dict exists $before $name]} {
+          set net [$block findNet $name]
+          if {$round + 1 >= $::eco_release_round && [$net getSigType] ne "CLOCK"} {
+            dict unset before $name
+            dict unset visible $name
+            dict set again $name 1
+            lappend newly $name
+          } else {
+            dict set visible $name 1
+          }
+        }
       }
-      odb::dbWire_destroy [[$block findNet $name] getWire]
     }
     lappend released {*}$newly
-    set names $named
-    puts "$stage: [llength $named] nets at the violations cleared for the next round, [llength $newly] of them\
-      held until now ([clock_net_count $block $newly] clock nets): $newly"
+    lappend routed_all {*}$newly
+    set names [dict keys $again]
+    foreach name $names {
+      odb::dbWire_destroy [[$block findNet $name] getWire]
+    }
+    puts "$stage: [llength $names] nets at the markers cleared for the next round, [llength $newly] of them held\
+      until now: $newly"
   }
+  write_markers $report $markers
 
   set moved [compare_wire_signatures $block $before]
   if {[llength $moved]} {
     error "$stage: [llength $moved] held wires changed, first [lindex $moved 0]"
   }
-  set held [dict keys $before]
-  puts "$stage: [expr {$first + [llength $released]}] nets routed, [llength $released] of them released from the held set;\
-    all [llength $held] held wires unchanged, [clock_net_count $block $held] of them clock nets;\
-    [violation_count $report] violations"
-  return [expr {$first + [llength $released]}]
+  puts "$stage: [llength $routed_all] nets routed in $round rounds, [llength $released] of them released from the held set;\
+    all [dict size $before] held wires unchanged, [clock_net_count $block [dict keys $before]] of them clock nets;\
+    [llength $markers] markers left at routed nets"
+  return [llength $routed_all]
 }
 
 proc clock_net_count {block names} {
@@ -242,30 +270,14 @@ proc clock_net_count {block names} {
   return $count
 }
 
-# Routed nets that a router report names at a violation.
-proc nets_at_violations {block report} {
-  set handle [open $report]
-  set text [read $handle]
-  close $handle
-  set found {}
-  foreach {-> sources} [regexp -all -inline {srcs:([^\n]*)} $text] {
-    foreach {-> name} [regexp -all -inline {net:(\S+)} $sources] {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} { set net [$block findNet [string map {\\ ""} $name]] }
-      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-      dict set found [$net getName] 1
-    }
-  }
-  return [dict keys $found]
-}
-
-# One route session on a DEF of this database with the named nets' wires cleared.
-proc eco_route_session {stage dir names setup route_setup args} {
+# One route session on a DEF of this database with the named nets' wires cleared, and the
+# visible nets held as FIXED regular wires.
+proc eco_route_session {stage dir names setup route_setup visible args} {
   set report [lindex $args [lsearch -exact $args -output_drc]+1]
   file delete -force $dir $report
   file mkdir $dir
   foreach {file text} [list nets.txt [join $names \n] setup.tcl $setup route_setup.tcl $route_setup \
-                         drt_args.tcl $args] {
+                         drt_args.tcl $args visible.txt [join $visible \n]] {
     set handle [open $dir/$file w]
     puts $handle $text
     close $handle
@@ -284,6 +296,133 @@ proc eco_route_session {stage dir names setup route_setup args} {
   }
   file delete $dir/held.def
   puts "$stage: route session took [expr {[clock seconds] - $started}] s, log $dir/route.log"
+}
+
+# The router's check, in a session of its own on this database, over the squares of a 15 um
+# grid that a routed net's pins or wires touch, each grown by 1 um (one box over the whole tile
+# took the check session past 40 GB). Returns the markers that name a routed net and whose
+# centre lies in their square: {type layer {x0 y0 x1 y1} nets}, in database units.
+set eco_check_square 15
+set eco_check_pad 1
+proc eco_check_session {stage dir block names setup} {
+  set units [$block getDbUnitsPerMicron]
+  set square [expr {$::eco_check_square * $units}]
+  set pad [expr {$::eco_check_pad * $units}]
+  set squares {}
+  foreach name $names {
+    foreach rect [net_rects [$block findNet $name]] {
+      lassign $rect x0 y0 x1 y1
+      for {set i [expr {$x0 / $square}]} {$i <= $x1 / $square} {incr i} {
+        for {set j [expr {$y0 / $square}]} {$j <= $y1 / $square} {incr j} {
+          dict set squares $i,$j 1
+        }
+      }
+    }
+  }
+  set boxes {}
+  foreach key [lsort [dict keys $squares]] {
+    lassign [split $key ,] i j
+    lappend boxes [list [expr {$i * $square - $pad}] [expr {$j * $square - $pad}] \
+                     [expr {($i + 1) * $square + $pad}] [expr {($j + 1) * $square + $pad}]]
+  }
+  set handle [open $dir/check_boxes.txt w]
+  puts $handle [join $boxes \n]
+  close $handle
+  file copy -force $dir/setup.tcl $dir/check_setup.tcl
+  write_db $dir/check.odb
+  set started [clock seconds]
+  if {[catch {exec env ECO_ROUTE_DIR=$dir openroad -no_init -no_splash -exit flow/common/eco_check.tcl \
+                >& $dir/check.log} message]} {
+    error "$stage: the check session failed ($message), see $dir/check.log"
+  }
+  file delete $dir/check.odb
+  set markers {}
+  set index 0
+  foreach box $boxes {
+    set file $dir/check_$index.rpt
+    if {![file exists $file]} { error "$stage: the check session wrote no $file, see $dir/check.log" }
+    lassign $box bx0 by0 bx1 by1
+    foreach marker [read_markers $file $units] {
+      lassign $marker type layer mbox nets
+      lassign $mbox x0 y0 x1 y1
+      set cx [expr {($x0 + $x1) / 2.0}]
+      set cy [expr {($y0 + $y1) / 2.0}]
+      if {$cx < $bx0 + $pad || $cx >= $bx1 - $pad || $cy < $by0 + $pad || $cy >= $by1 - $pad} continue
+      set named 0
+      foreach name $nets {
+        if {$name in $names} { set named 1 }
+      }
+      if {$named} { lappend markers $marker }
+    }
+    incr index
+  }
+  puts "$stage: check session on [llength $boxes] squares took [expr {[clock seconds] - $started}] s, log $dir/check.log"
+  return [lsort -unique $markers]
+}
+
+# A net's pins and wire shapes, {x0 y0 x1 y1} each, in database units.
+proc net_rects {net} {
+  set rects {}
+  foreach iterm [$net getITerms] {
+    set b [$iterm getBBox]
+    lappend rects [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
+  }
+  foreach bterm [$net getBTerms] {
+    set b [$bterm getBBox]
+    lappend rects [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set paths [odb::dbWirePathItr]
+    $paths begin $wire
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set b [[$path_shape cget -shape] getBox]
+        lappend rects [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
+      }
+    }
+  }
+  return $rects
+}
+
+# A router report's markers: {type layer {x0 y0 x1 y1} nets}, the box in database units. A
+# marker that cannot be read stops the ECO.
+proc read_markers {file units} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set markers {}
+  set parts [regexp -all -inline {violation type:[^\n]*\n\s*srcs:[^\n]*\n\s*bbox[^\n]*} $text]
+  if {[llength $parts] != [regexp -all -line {^\s*violation type:} $text]} {
+    error "read_markers: [llength $parts] of [regexp -all -line {^\s*violation type:} $text] markers in $file could be read"
+  }
+  foreach part $parts {
+    if {![regexp {violation type:\s*([^\n]*)\n\s*srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
+            $part -> type sources x0 y0 x1 y1 layer]} {
+      error "read_markers: marker not read in $file: $part"
+    }
+    set nets {}
+    foreach {-> name} [regexp -all -inline {net:(\S+)} $sources] {
+      lappend nets [string map {\\ ""} $name]
+    }
+    lappend markers [list [string trim $type] $layer \
+      [lmap v [list $x0 $y0 $x1 $y1] {expr {round($v * $units)}}] $nets]
+  }
+  return $markers
+}
+
+# The markers in the router's report format, so that the ECO and its log count them as before.
+proc write_markers {file markers} {
+  set handle [open $file w]
+  foreach marker $markers {
+    lassign $marker type layer box nets
+    puts $handle "violation type: $type"
+    puts $handle "\tsrcs: [join [lmap name $nets {string cat net: $name}] { }]"
+    puts $handle "\tbbox = ([join [lrange $box 0 1] {, }]) - ([join [lrange $box 2 3] {, }]) on Layer $layer (database units)"
+  }
+  close $handle
 }
 
 # Encoding by name. A block via that this database lacks is made from its boxes.

@@ -60,6 +60,10 @@ fi
 # The ECO route's comparison of the wires it held, on two wires drawn on the placed tile.
 CHECK_ODB=$tile expect_fail held_wires openroad_run tests/flow/held_wires_bad.tcl
 
+# A CORNER SPACING AT A ROUTED WIRE
+# The ECO route's own check after each round, on two wires drawn on the placed tile.
+CHECK_ODB=$tile CHECK_OUT=$out/eco_check expect_fail eco_check openroad_run tests/flow/eco_check_bad.tcl
+
 # MISSING ROUTED LEVELS
 mkdir -p "$out/empty"
 CHECK_BLOCK_OUT=$out/empty CHECK_TILE_OUT=$out/empty CHECK_TILE_LIB=$out/empty/kf_tile.lib \
