@@ -28,9 +28,13 @@ were built again with the current flow: the tile as run TH, the block as run BK 
 - TH is routed and through both ECOs with 0 routing violations by the router's count, setup
   +3.2 ps at SS and hold +9.6 ps at FF. Its sign-off (flow 32d924b) failed on corner-to-corner
   spacing at wires that the ECOs routed: 193 in the routing check and 72 deck markers on 36 of
-  128 windows; every other check passed. The ECO route holds the untouched wires as special
-  wiring, and the router keeps no such spacing against them; a second pass with the neighbours
-  as FIXED wires changed nothing (runs/tile_clock_eco.rst).
+  128 windows; every other check passed. The cause is now found: the ECO route session holds
+  the untouched wires as special wiring, and the router's check builds corners only on regular
+  wires, so it neither keeps nor reports them there. Since ec2ccec each round's wires are
+  checked in the ECO's own database, where the check does see them, and the nets at its
+  markers are routed again: on the first ECO the markers went from 162 to 34 in four rounds,
+  narrowed but not ended (runs/tile_clock_eco.rst). TH has not yet been through both ECOs and
+  sign-off with it; the figures above are those of flow 32d924b.
 - BK is routed and through both ECOs on TH's routed views, setup +48.7 ps at SS and hold
   +10.5 ps at FF. Its sign-off passed the static drop (0.65% on VDD, 0.68% on VSS against the
   block's 1.5% share; estimates, since the SRAMs' power is typical-only) and failed routing: 3
@@ -41,8 +45,11 @@ were built again with the current flow: the tile as run TH, the block as run BK 
   at FF; a routing-only partial run of sign-off found 1 corner spacing at an ECO wire and none
   of BK's shorts against the tiles. BL's full sign-off run has not been started.
 
-Closed since the last landing:
+Closed or narrowed in the last two landings:
 
+- the cause of the ECO route's corner-spacing faults (the router's check sees no corner against
+  special wiring), and a check of each round's wires in the ECO's own database with the router's
+  check, whose markers' nets are routed again (ec2ccec; narrowed, not ended);
 - ECO routing touches only the nets that an ECO changes, in a session of its own with every
   other wire held (flow/common/eco_route.tcl); the tile's first ECO (553 nets) took 31 minutes
   where the old route had not finished in 80, and the record shows every held wire unchanged,
@@ -57,8 +64,9 @@ Closed since the last landing:
 Open, each in `signoff/pending` with its figure and cause:
 
 - both levels' sign-off on the current flow: the tile's ECO routing leaves corner-spacing
-  spacing faults at its wires (193 in sign-off's routing check), and the block waits for a
-  signed-off tile;
+  faults at its wires (193 in sign-off's routing check with flow 32d924b; the per-round check
+  of ec2ccec narrows them, 34 left at the first ECO's routed nets after four rounds), and the
+  block waits for a signed-off tile;
 - the tile's clock tree: 81.8 ps at SS against 80 after the balance; three attempts are listed
   in the row, and the mend is a tree built on parasitics that include the port net's route;
 - the block's clock tree: 115.7 ps at SS and 109.7 ps at FF against 100 on BL (121.0 and 111.1
