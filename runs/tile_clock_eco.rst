@@ -367,9 +367,24 @@ router saw both as regular wires:
    eco: round 2, 237 nets: 237 routed, router 3 violations, check 167 markers at routed nets, 0 held nets as FIXED wires
 
 The released nets were routed as blind to their own neighbours as the first round's, and the
-count did not fall. That run was stopped too. The flow keeps the first mode (FIXED wires for
-the held nets at markers, twelve iterations, release of held signal nets only from the fourth
-round), which narrowed the fault most, with four rounds: it does not end it, and both levels'
-sign-off stays open on it (``signoff/pending``). What would end it is a router that keeps the
-corner rule against fixed wiring, or a route session that holds the neighbours as regular wires
-without the false markers; neither has been found.
+count did not fall. That run was stopped too.
+
+The false markers between regular and special wiring do no harm if the router may not move the
+regular wires. Since they already have their wires, the router's first three iterations (in
+which, on a database with routed nets, it routes only the nets without a wire and rips up no
+other) leave them alone, and the later ones are not run. On the five-net trial, with every held
+net of 40 terminals or fewer within 1 um of a routed net's terminals kept as a regular wire
+(4,483 nets) and three iterations (six threads, beside another run): the router's count stayed
+at about 650 false markers, no regular wire changed, and the ECO's check found 1 marker at the
+routed nets, against 6 with all special wiring; 22 minutes. The one left sits at a pin whose
+only access the two held neighbours close, and routing that neighbour again clears it (the
+five-net trial of the FIXED mode, above).
+
+This is the flow now (``flow/common/eco_route.tcl``, ``route_cleared_nets``): near nets
+regular, three iterations, the ECO's check after each round, the routed nets at its markers
+and the held signal nets that its markers name routed again in the next round (held clock nets
+stay held, as regular wires), up to four rounds. On the tile's first ECO the first try
+stopped on a pin without an access point (DRT-1231, the SE pin of
+``u_fit.u_rz.u_predicted.g_entry[2].u_entry.q[6]``, net ``net7799`` of 30 terminals), as the
+FIXED-neighbour trial of flow 1082333 had: nets on SE pins now stay special wiring, and a
+session that stops on such a pin is run again with that pin's net special.

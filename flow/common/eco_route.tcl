@@ -1,15 +1,16 @@
 # ECO ROUTE SESSION
 # Started by route_cleared_nets (wire_types.tcl) in a session of its own, on the DEF that the
-# ECO wrote with the changed nets' wires cleared. Every other routed net is held: its wire is
-# turned into special wiring of the same shapes, which the routers see as fixed obstacles and
-# neither rip up nor check among themselves. Only the changed nets are then routed, globally and
-# in detail, and their wires are written out by name for the ECO to encode into its own
-# database, where every other wire was never touched.
+# ECO wrote with the changed nets' wires cleared. Every other routed net is held: far from the
+# changed nets its wire is turned into special wiring of the same shapes, which the routers see
+# as fixed obstacles and neither rip up nor check among themselves; near them it stays a regular
+# wire that the router does not rip up (NEAR NETS). Only the changed nets are then routed,
+# globally and in detail, and their wires are written out by name for the ECO to encode into
+# its own database, where every other wire was never touched.
 #
-# The router keeps no corner-to-corner spacing against the held special wiring, so each round's
-# wires are checked in the ECO's database by the router's own check (eco_check.tcl), and a net
-# at a marker comes back here in the next round with the nets that the marker named held as
-# FIXED regular wires (visible.txt; route_cleared_nets in wire_types.tcl).
+# The router keeps no corner-to-corner spacing against special wiring, so the held nets near the
+# nets to route stay regular wires (NEAR NETS below), and each round's wires are checked in the
+# ECO's database by the router's own check (eco_check.tcl; route_cleared_nets in
+# wire_types.tcl).
 set dir $::env(ECO_ROUTE_DIR)
 source flow/common/wire_types.tcl
 # The level's libraries, thread count, routing layers and adjustments (written by the ECO).
@@ -59,28 +60,113 @@ proc hold_wire {net wire} {
   return $count
 }
 
-set held 0
-set shapes 0
-set held_clocks 0
-# The nets that the last round's check named beside the routed ones stay regular wires, FIXED,
-# which the router neither rips up nor routes but checks corner spacing against.
+# NEAR NETS
+# The router's check builds corners only on regular wires. So a held net with a shape within
+# 1 um of a terminal of a net to route, or named by the last round's check (visible.txt), stays
+# a regular ROUTED wire here: the router sees it whole, and since it already has its wire, the
+# router's first three iterations (the only ones run, -droute_end_iter 3) route only the nets
+# without one and rip up no other. Nets with more than 40 terminals (clock trunks, the scan
+# enable, resets) are held as special wiring even when near, since one of their many pins
+# without an access point stops the router (DRT-1231); so do the nets on scan enable pins, and
+# any net whose pin stopped an earlier try (special.txt). Every other net is special wiring.
+set units [$block getDbUnitsPerMicron]
+set margin [expr {1 * $units}]
+set bin [expr {4 * $margin}]
+set near_bins {}
+dict for {name net} $route {
+  foreach iterm [$net getITerms] {
+    set b [$iterm getBBox]
+    set x0 [expr {[$b xMin] - $margin}]; set y0 [expr {[$b yMin] - $margin}]
+    set x1 [expr {[$b xMax] + $margin}]; set y1 [expr {[$b yMax] + $margin}]
+    for {set i [expr {$x0 / $bin}]} {$i <= $x1 / $bin} {incr i} {
+      for {set j [expr {$y0 / $bin}]} {$j <= $y1 / $bin} {incr j} {
+        dict lappend near_bins $i,$j [list $x0 $y0 $x1 $y1]
+      }
+    }
+  }
+}
+proc near_box {x0 y0 x1 y1} {
+  for {set i [expr {$x0 / $::bin}]} {$i <= $x1 / $::bin} {incr i} {
+    for {set j [expr {$y0 / $::bin}]} {$j <= $y1 / $::bin} {incr j} {
+      if {![dict exists $::near_bins $i,$j]} continue
+      foreach r [dict get $::near_bins $i,$j] {
+        lassign $r a b c d
+        if {$x0 <= $c && $x1 >= $a && $y0 <= $d && $y1 >= $b} { return 1 }
+      }
+    }
+  }
+  return 0
+}
+# A wire's boxes and via points, sorted: its geometry, whatever its encoding.
+proc wire_geometry {wire} {
+  set boxes {}
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set point [$path_shape cget -point]
+        lappend boxes [list via [$point getX] [$point getY]]
+      } else {
+        set box [$shape getBox]
+        lappend boxes [list [[$shape getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return [lsort $boxes]
+}
+proc is_near {wire} {
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set box [[$path_shape cget -shape] getBox]
+      if {[near_box [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} { return 1 }
+    }
+  }
+  return 0
+}
+# The scan flops' SE pins have few access points, and the router found none for one of them on
+# the tile with its neighbours fixed (DRT-1231): nets on SE pins stay special wiring.
+proc on_scan_enable {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SE"} { return 1 }
+  }
+  return 0
+}
 set handle [open $dir/visible.txt]
 set visible {}
 foreach name [split [string trim [read $handle]] \n] { dict set visible $name 1 }
 close $handle
-set fixed 0
+# Nets held as special wiring even when near: those with a pin that stopped an earlier try.
+set handle [open $dir/special.txt]
+set forced {}
+foreach name [split [string trim [read $handle]] \n] { dict set forced $name 1 }
+close $handle
+
+set held 0
+set shapes 0
+set held_clocks 0
+set near {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [set wire [$net getWire]] eq "NULL"} continue
-  if {[dict exists $visible [$net getName]]} {
-    $net setWireType FIXED
-    incr fixed
+  set name [$net getName]
+  if {[llength [$net getITerms]] <= 40 && ![dict exists $forced $name] && ![on_scan_enable $net]
+      && ([dict exists $visible $name] || [is_near $wire])} {
+    dict set near $name [wire_geometry $wire]
     continue
   }
   incr shapes [hold_wire $net $wire]
   incr held
   if {[$net getSigType] eq "CLOCK"} { incr held_clocks }
 }
-puts "eco_route: $held nets held as special wiring ($held_clocks clock nets, $shapes shapes), $fixed held as FIXED wires, [dict size $route] nets to route"
+puts "eco_route: $held nets held as special wiring ($held_clocks clock nets, $shapes shapes), [dict size $near] near nets\
+  held as regular wires, [dict size $route] nets to route"
 
 # ROUTE
 source $dir/route_setup.tcl
@@ -132,6 +218,14 @@ proc rule_name {rule} {
   if {$rule eq "NULL" || $rule eq ""} { return {} }
   return [list [[$rule getNonDefaultRule] getName] [[$rule getLayer] getName]]
 }
+
+set changed 0
+dict for {name signature} $near {
+  set wire [[$block findNet $name] getWire]
+  if {$wire eq "NULL" || [wire_geometry $wire] ne $signature} { incr changed }
+}
+if {$changed} { error "eco_route: $changed near nets held as regular wires were changed by the router" }
+puts "eco_route: all [dict size $near] near nets unchanged"
 
 set handle [open $dir/wires.tcl.partial w]
 set written 0

@@ -157,31 +157,27 @@ proc compare_wire_signatures {block before} {
 # here. No other wire of this database is written, and the record shows them unchanged.
 #
 # The router keeps no corner-to-corner spacing (M2.S.6, M3.S.6) against special wiring: its
-# check builds corners only on regular wires. Held as regular wires in the route session, all
-# near neighbours instead drew about 500 false markers against the special wiring and took
-# minutes a pass. So each round's wires are checked here, where every wire is regular, by the
-# router's own check (drt::check_drc) in a session of its own around the routed nets
-# (eco_check.tcl). A routed net at a marker is routed again in the next round, and the held
-# nets that the markers named so far stay regular FIXED wires in the route session, which the
-# router sees whole and leaves alone. From the fourth round on, a held signal net (not a clock
-# net) at a marker is released and routed again with the rest, and reported. Up to four rounds
-# of twelve iterations each.
+# check builds corners only on regular wires. So in the route session the held nets near the
+# nets to route stay regular wires, which the router's first three iterations, the only ones
+# run, neither rip up nor route (eco_route.tcl), and each round's wires are checked here, where
+# every wire is regular, by the router's own check (drt::check_drc) in a session of its own
+# round the routed nets (eco_check.tcl). A routed net at a marker is routed again in the next
+# round; so is a held signal net that a marker names beside it, released from the held set and
+# named in the log, since with both fixed a pin's last access may be closed; a held clock net
+# at a marker stays held, as a regular wire in the session (visible.txt). Up to four rounds.
 #
-# Measured on the tile's first ECO (runs/tile_clock_eco.rst): 162, 58, 40 and 34 markers in
-# four rounds. Beside special wiring the router finds false markers at the FIXED wires that it
-# cannot mend, and its later iterations move the routed nets round them into new corners; with
-# one iteration a round the routed nets' own faults stayed (162 to 293 markers), and releasing
-# every held signal net at a marker from the second round on routed more nets blind (162 to
-# 167). So the rounds narrow the fault but do not end it.
+# Earlier modes, measured on the tile's first ECO (runs/tile_clock_eco.rst): with every held net
+# special wiring and the nets at markers FIXED in the next round, 162, 58, 40 and 34 markers in
+# four rounds of twelve iterations (the router chased false markers between FIXED and special
+# wiring); releasing held nets with all else special routed them blind (162, then 167).
 #
 # setup: script for the route and check sessions that reads the level's libraries and LEFs;
 # route_setup: its routing layers and global-route adjustments; args: detailed_route's
 # arguments, which must name -output_drc (its -droute_end_iter is replaced by eco_iterations).
 # That report is written at the end with the check's markers at routed nets. Returns the
 # number of nets routed.
-set eco_iterations 12
+set eco_iterations 3
 set eco_rounds 4
-set eco_release_round 4
 proc route_cleared_nets {stage setup route_setup args} {
   set block [ord::get_db_block]
   set at [lsearch -exact $args -output_drc]
@@ -220,7 +216,7 @@ proc route_cleared_nets {stage setup route_setup args} {
     if {$routed != [llength $names]} { error "$stage: [expr {[llength $names] - $routed}] nets were not routed" }
     set markers [eco_check_session $stage $dir $block $routed_all $setup]
     puts "$stage: round $round, [llength $names] nets: $routed routed, router [violation_count $report] violations,\
-      check [llength $markers] markers at routed nets, [dict size $visible] held nets as FIXED wires"
+      check [llength $markers] markers at routed nets, [dict size $visible] held clock nets at markers"
     if {![llength $markers] || $round == $::eco_rounds} break
     set again {}
     set newly {}
@@ -230,7 +226,7 @@ proc route_cleared_nets {stage setup route_setup args} {
           dict set again $name 1
         } elseif {[dict exists $before $name]} {
           set net [$block findNet $name]
-          if {$round + 1 >= $::eco_release_round && [$net getSigType] ne "CLOCK"} {
+          if {[$net getSigType] ne "CLOCK"} {
             dict unset before $name
             dict unset visible $name
             dict set again $name 1
@@ -271,25 +267,46 @@ proc clock_net_count {block names} {
 }
 
 # One route session on a DEF of this database with the named nets' wires cleared, and the
-# visible nets held as FIXED regular wires.
+# visible nets held as regular wires. When the router stops on a pin without an access point
+# (DRT-1231) of a held net, that net is held as special wiring and the session is run again,
+# up to five times; ::eco_forced keeps such nets for the later rounds.
+set eco_forced {}
 proc eco_route_session {stage dir names setup route_setup visible args} {
+  set block [ord::get_db_block]
   set report [lindex $args [lsearch -exact $args -output_drc]+1]
-  file delete -force $dir $report
-  file mkdir $dir
-  foreach {file text} [list nets.txt [join $names \n] setup.tcl $setup route_setup.tcl $route_setup \
-                         drt_args.tcl $args visible.txt [join $visible \n]] {
-    set handle [open $dir/$file w]
-    puts $handle $text
-    close $handle
-  }
-  write_def $dir/held.def
-  set started [clock seconds]
-  if {[catch {exec env ECO_ROUTE_DIR=$dir openroad -no_init -no_splash -exit flow/common/eco_route.tcl \
-                >& $dir/route.log} message]} {
+  for {set try 1} {1} {incr try} {
+    file delete -force $dir $report
+    file mkdir $dir
+    foreach {file text} [list nets.txt [join $names \n] setup.tcl $setup route_setup.tcl $route_setup \
+                           drt_args.tcl $args visible.txt [join $visible \n] special.txt [join $::eco_forced \n]] {
+      set handle [open $dir/$file w]
+      puts $handle $text
+      close $handle
+    }
+    write_def $dir/held.def
+    set started [clock seconds]
+    if {![catch {exec env ECO_ROUTE_DIR=$dir openroad -no_init -no_splash -exit flow/common/eco_route.tcl \
+                   >& $dir/route.log} message]} break
     set handle [open $dir/route.log]
-    set lines [split [read $handle] \n]
+    set log [read $handle]
     close $handle
-    error "$stage: the route session failed ($message):\n[join [lrange $lines end-20 end] \n]"
+    set net "NULL"
+    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin]} {
+      # The database keeps the escapes of the names' brackets; the log may or may not.
+      set inst [$block findInst [file dirname $pin]]
+      if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ ""} [file dirname $pin]]] }
+      if {$inst ne "NULL"} {
+        set iterm [$inst findITerm [file tail $pin]]
+        if {$iterm ne "NULL"} { set net [$iterm getNet] }
+      }
+    }
+    if {$net eq "NULL" || [$net getName] in $names || [$net getName] in $::eco_forced || $try == 5} {
+      set lines [split $log \n]
+      error "$stage: the route session failed ($message):\n[join [lrange $lines end-20 end] \n]"
+    }
+    lappend ::eco_forced [$net getName]
+    puts "$stage: the router stopped on pin $pin without an access point; its net [$net getName] is held as\
+      special wiring and the session run again"
   }
   if {![file exists $dir/wires.tcl] || ![file exists $report]} {
     error "$stage: the route session wrote no wires or no violation report, see $dir/route.log"
