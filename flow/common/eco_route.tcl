@@ -219,13 +219,25 @@ proc rule_name {rule} {
   return [list [[$rule getNonDefaultRule] getName] [[$rule getLayer] getName]]
 }
 
-set changed 0
+# A near net whose wire the router changed all the same comes back with the routed nets, and
+# the ECO names it as released (changed.txt); a changed clock net stops the ECO.
+set changed {}
 dict for {name signature} $near {
-  set wire [[$block findNet $name] getWire]
-  if {$wire eq "NULL" || [wire_geometry $wire] ne $signature} { incr changed }
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [wire_geometry $wire] ne $signature} {
+    if {$wire eq "NULL" || [$net getSigType] eq "CLOCK"} {
+      error "eco_route: near net $name ([$net getSigType]) was changed by the router"
+    }
+    lappend changed $name
+    dict set route $name $net
+  }
 }
-if {$changed} { error "eco_route: $changed near nets held as regular wires were changed by the router" }
-puts "eco_route: all [dict size $near] near nets unchanged"
+puts "eco_route: [expr {[dict size $near] - [llength $changed]}] of [dict size $near] near nets unchanged,\
+  changed: $changed"
+set handle [open $dir/changed.txt w]
+puts $handle [join $changed \n]
+close $handle
 
 set handle [open $dir/wires.tcl.partial w]
 set written 0

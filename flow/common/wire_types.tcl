@@ -212,8 +212,22 @@ proc route_cleared_nets {stage setup route_setup args} {
   for {set round 1} {1} {incr round} {
     set dir [file rootname $report]_route$round
     eco_route_session $stage $dir $names $setup $route_setup [dict keys $visible] {*}$plain -droute_end_iter $::eco_iterations
+    # Near nets that the router changed come back too, released from the held set.
+    set handle [open $dir/changed.txt]
+    set changed [split [string trim [read $handle]] \n]
+    close $handle
+    foreach name $changed {
+      if {![dict exists $before $name]} { error "$stage: changed net $name was not held" }
+      dict unset before $name
+      odb::dbWire_destroy [[$block findNet $name] getWire]
+      lappend released $name
+      lappend routed_all $name
+    }
+    if {[llength $changed]} { puts "$stage: [llength $changed] held nets changed by the router, released: $changed" }
     set routed [encode_routed_wires $stage $block $dir]
-    if {$routed != [llength $names]} { error "$stage: [expr {[llength $names] - $routed}] nets were not routed" }
+    if {$routed != [llength $names] + [llength $changed]} {
+      error "$stage: [expr {[llength $names] + [llength $changed] - $routed}] nets were not routed"
+    }
     set markers [eco_check_session $stage $dir $block $routed_all $setup]
     puts "$stage: round $round, [llength $names] nets: $routed routed, router [violation_count $report] violations,\
       check [llength $markers] markers at routed nets, [dict size $visible] held clock nets at markers"
