@@ -164,7 +164,7 @@ proc compare_wire_signatures {block before} {
 # round the routed nets (eco_check.tcl). A routed net at a marker is routed again in the next
 # round; so is a held signal net that a marker names beside it, released from the held set and
 # named in the log, since with both fixed a pin's last access may be closed; a held clock net
-# at a marker stays held, as a regular wire in the session (visible.txt). Up to four rounds.
+# at a marker stays held, as a regular wire in the session (visible.txt). Up to six rounds.
 #
 # Earlier modes, measured on the tile's first ECO (runs/tile_clock_eco.rst): with every held net
 # special wiring and the nets at markers FIXED in the next round, 162, 58, 40 and 34 markers in
@@ -177,7 +177,7 @@ proc compare_wire_signatures {block before} {
 # That report is written at the end with the check's markers at routed nets. Returns the
 # number of nets routed.
 set eco_iterations 3
-set eco_rounds 4
+set eco_rounds 6
 proc route_cleared_nets {stage setup route_setup args} {
   set block [ord::get_db_block]
   set at [lsearch -exact $args -output_drc]

@@ -8,7 +8,8 @@
 #   1. the free registers' tree is delayed at its root by whole buffers, as far as that
 #      narrows the spread of all registers;
 #   2. a clock gate whose branch is the latest loses its trim buffer, and one whose branch is
-#      the earliest gains one, while that narrows the spread.
+#      the earliest gains one, while that narrows the spread;
+#   3. the earliest leaf buffers gain a trim buffer each (balance_leaves, below).
 # Every change is one buffer ahead of one pin of the tree; the nets that change are listed in
 # ::balance_nets for the ECO's route.
 
@@ -90,7 +91,7 @@ proc balance_remove {block buffer} {
   lappend ::balance_nets [$in getName]
 }
 
-proc clock_balance {block root_pin trim_cell tolerance} {
+proc clock_balance {block root_pin trim_cell tolerance {leaf_cell ""} {leaf_span 0}} {
   set ::balance_nets {}
   set gate_of [balance_gate_of $block]
   balance_report balance_before $gate_of
@@ -159,7 +160,108 @@ proc clock_balance {block root_pin trim_cell tolerance} {
     }
     incr changes
   }
+  # 3. Leaf trims.
+  set leaves 0
+  if {$leaf_cell ne ""} {
+    set leaves [balance_leaves $block $gate_of $leaf_cell $leaf_span]
+  }
   set ::balance_nets [lsort -unique $::balance_nets]
-  puts "balance: $added buffers at the free registers' root, $changes trim changes, [llength $::balance_nets] clock nets to route"
+  puts "balance: $added buffers at the free registers' root, $changes trim changes, $leaves leaf trims, [llength $::balance_nets] clock nets to route"
   balance_report balance_after $gate_of
+}
+
+# 3. Trims ahead of leaf buffers. After the gates' trims, the spread is set by the branches
+# that hold no trim to take out against the earliest leaves (run TH: 75.8 ps predicted from
+# steps 1 and 2 alone). The earliest leaf buffers, those whose registers all come before
+# `latest - span`, each get one trim buffer at their input, in one pass, as long as the leaf's
+# latest register stays within the spread after the step, and only those that start before
+# every other register (the floor), since no other can lower the spread. The step is measured
+# on the first leaf. If the measured spread does not narrow by 2 ps, the trims come out again.
+proc balance_leaves {block gate_of cell span} {
+  # Leaf buffer of each register: the buffer that drives its clock pin.
+  set leaf_of {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isClocked]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} continue
+      set leaf [$driver getInst]
+      if {[string match BUF* [[$leaf getMaster] getName]]} {
+        dict set leaf_of [string map {\\ ""} [$inst getName]] [$leaf getName]
+      }
+    }
+  }
+  set arrivals [balance_register_arrivals SS]
+  set all [dict values $arrivals]
+  set low [tcl::mathfunc::min {*}$all]
+  set high [tcl::mathfunc::max {*}$all]
+  set before [expr {$high - $low}]
+  set bound [expr {$high - $span}]
+  set leaves {}
+  dict for {reg at} $arrivals {
+    set leaf [expr {[dict exists $leaf_of $reg] ? [dict get $leaf_of $reg] : ""}]
+    dict lappend leaves $leaf $at
+  }
+  # Leaves early enough: every register of the leaf before the bound.
+  set early {}
+  dict for {leaf times} $leaves {
+    if {$leaf eq ""} continue
+    if {[tcl::mathfunc::max {*}$times] < $bound} {
+      lappend early [list $leaf [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+    }
+  }
+  # Only leaves that start before every register not on such a leaf can lower the spread.
+  set floor $high
+  dict for {leaf times} $leaves {
+    if {$leaf ne "" && [lsearch -index 0 $early $leaf] >= 0} continue
+    set floor [expr {min($floor, [tcl::mathfunc::min {*}$times])}]
+  }
+  set early [lsort -real -index 1 [lmap entry $early {expr {[lindex $entry 1] < $floor ? $entry : [continue]}}]]
+  if {![llength $early]} {
+    puts "balance: no leaf buffer before [format %.1f $bound] ps, no leaf trims"
+    return 0
+  }
+  set nets_before $::balance_nets
+  # The step, measured on the earliest leaf.
+  lassign [lindex $early 0] first first_low first_high
+  balance_insert $block $first/A $cell clkleaf
+  set added [list [balance_driver $block $first]]
+  set moved [dict get [balance_register_arrivals SS] [lindex [dict keys [dict filter $leaf_of value $first]] 0]]
+  set step [expr {$moved - [dict get $arrivals [lindex [dict keys [dict filter $leaf_of value $first]] 0]]}]
+  puts [format "balance: leaf trim %s, %.1f ps at SS" $cell $step]
+  foreach entry [lrange $early 1 end] {
+    lassign $entry leaf leaf_low leaf_high
+    if {$leaf_high + $step + 1.0 > $high} continue
+    balance_insert $block $leaf/A $cell clkleaf
+    lappend added [balance_driver $block $leaf]
+  }
+  set all [dict values [balance_register_arrivals SS]]
+  set after [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]
+  if {$after > $before - 2.0} {
+    foreach trim $added {
+      balance_remove $block $trim
+    }
+    # The leaves' input nets are as they were, and keep their wires.
+    set ::balance_nets $nets_before
+    puts [format "balance: %d leaf trims gave %.1f ps against %.1f ps, taken out" [llength $added] $after $before]
+    return 0
+  }
+  puts [format "balance: %d leaf trims, spread at SS %.1f to %.1f ps" [llength $added] $before $after]
+  return [llength $added]
+}
+
+# The buffer that drives a pin's instance's input A.
+proc balance_driver {block inst_name} {
+  return [[[[[[$block findInst $inst_name] findITerm A] getNet] getFirstOutput] getInst] getName]
+}
+
+# Register clock arrivals (mean of early and late) in ps at a corner, by register name.
+proc balance_register_arrivals {corner} {
+  lassign [::clock_arrival::measure clk_core] name pins means
+  set arrivals {}
+  dict for {pin corners} $pins {
+    dict set arrivals [sta::get_full_name [$pin instance]] [expr {[dict get $corners $corner] * 1e12}]
+  }
+  return $arrivals
 }

@@ -53,7 +53,10 @@ global_route -start_incremental
 # The two trees below the clock port are balanced again on the extraction, ahead of the
 # repairs, which then see the clock as it will stand (clock_balance.tcl).
 source flow/kf_tile/clock_balance.tcl
-clock_balance $block clkbuf_regs_0_clk_core/A $trim_buffer $trim_tolerance
+# Leaf trims (BUFx2, the smallest step) go ahead of leaf buffers whose registers all come more
+# than 40 ps (the balance's mean of early and late) before the latest register; the check's
+# measure, earliest early to latest late, adds about 28 ps of derates to that at SS.
+clock_balance $block clkbuf_regs_0_clk_core/A $trim_buffer $trim_tolerance BUFx2_ASAP7_75t_L 40
 
 # SCAN OUTPUTS
 # Each chain's last flop also drives logic from its QN, so a buffer is put between that net
