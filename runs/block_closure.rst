@@ -390,3 +390,14 @@ between ``net2658`` and ``net5394`` at (6.433, 129.537) um, the ECO route's open
 tile's record). The 15 shorts and spacings against the tiles' obstructions of BK are gone.
 The full sign-off run of BL was not started: it takes about two hours and needs a signed-off
 tile.
+
+Block, run BM
+~~~~~~~~~~~~~
+
+The build folder came back empty, and the block was built again with BL's flow on the
+global-route views of the rebuilt tile (run TI, whose databases to ``5_1_grt`` and detailed route
+repeat TH's). Detailed route (seven threads, 1 h 6 min, beside the tile's route at ten threads)
+ended at 5 violations, against BL's 1, with the same flow files; the cause of the difference was
+not looked for. ``6_final`` (its own extraction): setup +49.8 ps at SS, hold +37.8 ps at SS and
+-2.1 ps at FF (total -4.0 ps), before the ECOs' hold repair. The ECOs, which take the routed
+tile's views, and sign-off have not been run.

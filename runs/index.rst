@@ -352,3 +352,27 @@ and fix of each change.
        on 36 of 128 windows
      - not read
      - `tile_clock_eco <tile_clock_eco.rst>`__
+   * - TI
+     - kf_tile
+     - TH's flow to ``6_final``, rebuilt from an empty build folder (route repeated TH's pass
+       for pass); both ECOs with near nets regular, the per-round check, up to six rounds and
+       the leaf-trim step of the clock balance at a 40 ps span (aa2154c); running at this
+       landing
+     - not read
+     - not read
+     - not read
+     - 0
+     - router 0 after the ninth pass of detailed route; ECO figures not read
+     - not read
+     - `tile_clock_eco <tile_clock_eco.rst>`__, run TI
+   * - BM
+     - kf_block
+     - BL's flow rebuilt from an empty build folder on TI's global-route views; routed and
+       ``6_final``; ECOs wait for TI's views
+     - +49.8 (``6_final``)
+     - 0
+     - -2.1 (``6_final``, before the ECO's hold repair)
+     - 0
+     - router 5 after detailed route
+     - not read
+     - `block_closure <block_closure.rst>`__

@@ -388,3 +388,58 @@ stopped on a pin without an access point (DRT-1231, the SE pin of
 ``u_fit.u_rz.u_predicted.g_entry[2].u_entry.q[6]``, net ``net7799`` of 30 terminals), as the
 FIXED-neighbour trial of flow 1082333 had: nets on SE pins now stay special wiring, and a
 session that stops on such a pin is run again with that pin's net special.
+
+Near nets on the tile's first ECO
+---------------------------------
+
+With that flow (commits de5bb79 and e034d8e), on TH's ``6_final``, eight threads for the ECO
+and ten for its route sessions, read from the ECO's log (``^eco:`` lines):
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - nets routed
+     - near nets held as regular wires
+     - near nets the router changed
+     - the check's markers at routed nets
+   * - 1
+     - 539
+     - 15,479
+     - 1 (``_04387_``, released to the next round)
+     - 42 (162 with all held wires special)
+   * - 2
+     - 57
+     - 8,598
+     - 0
+     - 17
+   * - 3
+     - 15 (3 of them released held nets: ``net7805``, ``_05806_``, ``net7266``)
+     - not read
+     - not read
+     - not read
+
+The first round's route session took 1,318 s and its check about 3 minutes. The run ended in
+the third round, when the build machine was replaced and its build folder lost; the second ECO,
+the views and sign-off were not reached.
+
+Tile rebuilt, and trims at the leaves (run TI)
+----------------------------------------------
+
+The build folder came back empty, and the tile was built again from the committed files. Its
+detailed route repeated TH's pass for pass (22,115, 6,694, 6,040, 458, 69, 31, 28, 28 and 0
+violations after the ninth pass, ten threads), so its ``6_final`` is TH's.
+
+Two changes go into its ECOs (aa2154c), and the run from ``6_final`` on is named TI:
+
+- a third step of the clock balance (``balance_leaves`` in ``flow/kf_tile/clock_balance.tcl``):
+  a BUFx2 trim ahead of each leaf buffer whose registers all come more than 40 ps (the
+  balance's mean of early and late at SS) before the latest register and that starts before
+  every register on no such leaf. The step is measured on the first such leaf. If the spread
+  does not narrow by 2 ps, the trims come out again and their nets keep their wires. This is
+  the offline choice of session scripts on TH's ``6_final`` (69.0 ps predicted for the check
+  with 148 leaf trims, 76.1 ps on the estimate of the changed nets) made a step of the flow.
+  Its code paths were run on the tree of ``5_1_grt`` without parasitics and a 12 ps span: 18
+  trims for 1.9 ps, taken out; without the floor rule, 78 trims for 3.2 ps. Its effect on the
+  extraction is read in the ECO's log (``balance:`` lines).
+- up to six check rounds in the ECO route instead of four.

@@ -54,9 +54,11 @@ global_route -start_incremental
 # repairs, which then see the clock as it will stand (clock_balance.tcl).
 source flow/kf_tile/clock_balance.tcl
 # Leaf trims (BUFx2, the smallest step) go ahead of leaf buffers whose registers all come more
-# than 40 ps (the balance's mean of early and late) before the latest register; the check's
-# measure, earliest early to latest late, adds about 28 ps of derates to that at SS.
-clock_balance $block clkbuf_regs_0_clk_core/A $trim_buffer $trim_tolerance BUFx2_ASAP7_75t_L 40
+# than 25 ps (the balance's mean of early and late) before the latest register. The check's
+# measure, earliest early to latest late, reads about 44 ps more than that spread at SS: run
+# TI's first ECO ended steps 1 and 2 at a 38.1 ps spread, and the check read 81.9 ps on TH
+# after the same steps. A 40 ps span found no leaf to trim.
+clock_balance $block clkbuf_regs_0_clk_core/A $trim_buffer $trim_tolerance BUFx2_ASAP7_75t_L 25
 
 # SCAN OUTPUTS
 # Each chain's last flop also drives logic from its QN, so a buffer is put between that net

@@ -21,29 +21,29 @@ pins at the west end.
 ## State
 
 **Neither level is signed off on the current flow.** The last `SIGNOFF PASS` of the tile is
-run TG (flow of commit 1408b1b), whose databases were lost with a build machine. Both levels
-were built again with the current flow: the tile as run TH, the block as run BK on TH's views
-(runs/tile_clock_eco.rst, runs/block_closure.rst).
+run TG (flow of commit 1408b1b), whose databases were lost with a build machine. The build
+folder came back empty once more, and both levels are being built again from the committed
+files: the tile's detailed route repeated TH's pass for pass (0 violations after the ninth), and
+its ECOs run as run TI with the per-round check, near nets held as regular wires and up to six
+rounds (aa2154c; runs/tile_clock_eco.rst). The block is routed again as run BM on the tile's
+global-route views (5 router violations left for its ECO; setup +49.8 ps at SS, hold -2.1 ps at
+FF before the ECO); its ECOs wait for TI's views.
 
-- TH is routed and through both ECOs with 0 routing violations by the router's count, setup
-  +3.2 ps at SS and hold +9.6 ps at FF. Its sign-off (flow 32d924b) failed on corner-to-corner
+- TH (flow 32d924b) was routed and through both ECOs with 0 routing violations by the router's
+  count, setup +3.2 ps at SS and hold +9.6 ps at FF. Its sign-off failed on corner-to-corner
   spacing at wires that the ECOs routed: 193 in the routing check and 72 deck markers on 36 of
-  128 windows; every other check passed. The cause is now found: the ECO route session holds
-  the untouched wires as special wiring, and the router's check builds corners only on regular
-  wires, so it neither keeps nor reports them there. Since ec2ccec each round's wires are
-  checked in the ECO's own database, where the check does see them, and the nets at its
-  markers are routed again: on the first ECO the markers went from 162 to 34 in four rounds,
-  narrowed but not ended (runs/tile_clock_eco.rst). TH has not yet been through both ECOs and
-  sign-off with it; the figures above are those of flow 32d924b.
-- BK is routed and through both ECOs on TH's routed views, setup +48.7 ps at SS and hold
-  +10.5 ps at FF. Its sign-off passed the static drop (0.65% on VDD, 0.68% on VSS against the
-  block's 1.5% share; estimates, since the SRAMs' power is typical-only) and failed routing: 3
-  corner spacings at ECO wires, and 15 shorts and spacings where the routed tile's abstract
-  reaches 0.6 um further north than the global-route abstract that the block was built on.
-  The block has been built again as run BL on a tile abstract whose obstructions cover the
-  whole die at every stage (08adf86), and through both ECOs: setup +49.5 ps at SS, hold +10.8 ps
-  at FF; a routing-only partial run of sign-off found 1 corner spacing at an ECO wire and none
-  of BK's shorts against the tiles. BL's full sign-off run has not been started.
+  128 windows; every other check passed. The cause: the ECO route session held the untouched
+  wires as special wiring, and the router's check builds corners only on regular wires. With
+  the near nets regular (de5bb79), the first ECO's markers at routed nets went 162 (all special)
+  to 42 in the first round and 17 in the second, before the machine was lost in the third.
+- The tile's clock balance has a third step, trims ahead of the earliest leaf buffers (aa2154c).
+  In TI's first ECO its 40 ps span found no leaf: steps 1 and 2 left a 38.1 ps spread on the
+  balance's own measure, which reads about 44 ps below the check's. The span is now 25 ps, for
+  the next ECO run; TI's ECOs run with 40 ps and so keep the clock check's old figure.
+- BL (on TH's routed views, flow 1082333) was through both ECOs, setup +49.5 ps at SS, hold
+  +10.8 ps at FF; a routing-only partial run of sign-off found 1 corner spacing at an ECO wire.
+  BK's sign-off passed the static drop (0.65% on VDD, 0.68% on VSS against the block's 1.5%
+  share; estimates, since the SRAMs' power is typical-only).
 
 Closed or narrowed in the last two landings:
 
@@ -77,7 +77,8 @@ Open, each in `signoff/pending` with its figure and cause:
 Release 1.0 is not declared: it waits for sign-off runs of both levels on the current flow.
 
 CI (`.ci/run`, `make test`) passed from a clean clone with an empty HOME at 4f24346, in about 9
-minutes at low priority beside the routing runs. The later commits change documents only.
+minutes at low priority beside the routing runs. It has not run since; the later commits
+change the back-end flow's ECO stages, a check's self-test and documents, none of which CI runs.
 
 ## Targets and results
 
