@@ -76,9 +76,9 @@ Open, each in `signoff/pending` with its figure and cause:
 
 Release 1.0 is not declared: it waits for sign-off runs of both levels on the current flow.
 
-CI (`.ci/run`, `make test`) passed from a clean clone with an empty HOME at 4f24346, in about 9
-minutes at low priority beside the routing runs. It has not run since; the later commits
-change the back-end flow's ECO stages, a check's self-test and documents, none of which CI runs.
+CI (`.ci/run`, `make test`) passed from a clean clone with an empty HOME at 79481ee, in about
+16 minutes at low priority beside the tile's ECO. CI does not run the back-end flow or the
+checks' self-test.
 
 ## Targets and results
 
