@@ -443,3 +443,52 @@ Two changes go into its ECOs (aa2154c), and the run from ``6_final`` on is named
   trims for 1.9 ps, taken out; without the floor rule, 78 trims for 3.2 ps. Its effect on the
   extraction is read in the ECO's log (``balance:`` lines).
 - up to six check rounds in the ECO route instead of four.
+
+TI's first ECO, round by round (read from its log and the check's reports; ``6_final`` is
+TH's, so rounds 1 and 2 repeat the lost run's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - nets routed
+     - route session (s)
+     - the check's markers at routed nets
+     - of them
+   * - 1
+     - 540
+     - 1,909
+     - 42
+     - 13 corner spacings, 24 shorts, 3 end-of-line keep-outs, 2 spacings
+   * - 2
+     - 57
+     - 1,710
+     - 17
+     - 4 corner spacings, 8 shorts, 4 end-of-line, 1 spacing
+   * - 3
+     - 15
+     - 1,146
+     - 17
+     - 4 corner spacings, 10 shorts, 3 end-of-line keep-outs
+   * - 4
+     - 16
+     - 1,039
+     - 12
+     - 2 corner spacings, 10 shorts
+
+The check session took 221 to 241 s a round. The rounds stall on ten shorts that come back at
+the same nets and places in rounds 2 to 4:
+
+- eight on M3 between a routed net and VDD or VSS (for example ``_08303_`` at (69.300, 15.913)
+  um). Each lies where a supply rail (M1 and M2, y = 15.921 to 15.939 um there) crosses an M5
+  stripe (x = 69.132 to 69.444 um), that is at the grid's via stack from M2 to M5, whose M3
+  enclosure the routed wire crosses. The tile's detailed route makes none of these. The route
+  session, which reads the held wiring from a DEF (``held.def``), appears not to see the stack's
+  M3 metal; this was read from the markers and the grid's shapes in ``6_final``, and the
+  session's own database was not yet read to confirm it.
+- two on M2 between a routed net and a held signal net (``u_fit.u_rz.p11[13]`` with
+  ``net16840``, ``u_fit.u_rz.p11[14]`` with ``net16772``), which the rounds do not release.
+
+So more rounds do not end the faults; the next change is at the session's view of the grid's
+via stacks and at the held nets of persistent shorts. The remaining rounds, the second ECO, the
+views and sign-off of TI had not finished when this was written.
