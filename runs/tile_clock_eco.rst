@@ -483,12 +483,15 @@ the same nets and places in rounds 2 to 4:
   um). Each lies where a supply rail (M1 and M2, y = 15.921 to 15.939 um there) crosses an M5
   stripe (x = 69.132 to 69.444 um), that is at the grid's via stack from M2 to M5, whose M3
   enclosure the routed wire crosses. The tile's detailed route makes none of these. The route
-  session, which reads the held wiring from a DEF (``held.def``), appears not to see the stack's
-  M3 metal; this was read from the markers and the grid's shapes in ``6_final``, and the
-  session's own database was not yet read to confirm it.
+  session's DEF (``held.def`` of round 6) carries the stack: VIA23 and VIA34 at (69.288,
+  15.930) um, whose M3 rectangles span y = 15.913 to 15.947 um, the marker's height. So the
+  session sees the metal; the router leaves the short after the three iterations that it is
+  allowed, among its own hundreds of false markers against special wiring (693 in round 4), and
+  makes the same route again each round.
 - two on M2 between a routed net and a held signal net (``u_fit.u_rz.p11[13]`` with
   ``net16840``, ``u_fit.u_rz.p11[14]`` with ``net16772``), which the rounds do not release.
 
-So more rounds do not end the faults; the next change is at the session's view of the grid's
-via stacks and at the held nets of persistent shorts. The remaining rounds, the second ECO, the
+So more rounds do not end the faults. Candidates for the next change: a net at the same marker
+in two rounds routed in a session of its own with more iterations, and the held nets of a
+persistent short released. The remaining rounds, the second ECO, the
 views and sign-off of TI had not finished when this was written.
