@@ -36,6 +36,9 @@ FF before the ECO); its ECOs wait for TI's views.
   wires as special wiring, and the router's check builds corners only on regular wires. With
   the near nets regular (de5bb79), the first ECO's markers at routed nets went 162 (all special)
   to 42 in the first round and 17 in the second, before the machine was lost in the third.
+  Rebuilt as TI with up to six rounds: 42, 17, 17, 12 and 14 markers in five rounds, stalled
+  on ten shorts that the router repeats at the same places each round (runs/tile_clock_eco.rst);
+  more rounds do not end them.
 - The tile's clock balance has a third step, trims ahead of the earliest leaf buffers (aa2154c).
   In TI's first ECO its 40 ps span found no leaf: steps 1 and 2 left a 38.1 ps spread on the
   balance's own measure, which reads about 44 ps below the check's. The span is now 25 ps, for
