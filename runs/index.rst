@@ -362,7 +362,8 @@ and fix of each change.
      - not read
      - not read
      - 0
-     - router 0 after the ninth pass of detailed route; ECO figures not read
+     - router 0 after the ninth pass of detailed route; first ECO's check: 42, 17, 17, 12, 14
+       markers at routed nets in five rounds
      - not read
      - `tile_clock_eco <tile_clock_eco.rst>`__, run TI
    * - BM
