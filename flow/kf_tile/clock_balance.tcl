@@ -39,12 +39,10 @@ proc balance_gate_of {block} {
 # Register clock arrivals in ps at a corner (the mean of early and late), by gate; "free" for
 # the registers on no gate.
 proc balance_arrivals {gate_of corner} {
-  lassign [::clock_arrival::measure clk_core] name pins means
   set groups {}
-  dict for {pin corners} $pins {
-    set inst [sta::get_full_name [$pin instance]]
+  dict for {inst at} [balance_register_arrivals $corner] {
     set gate [expr {[dict exists $gate_of $inst] ? [dict get $gate_of $inst] : "free"}]
-    dict lappend groups $gate [expr {[dict get $corners $corner] * 1e12}]
+    dict lappend groups $gate $at
   }
   return $groups
 }
@@ -163,7 +161,7 @@ proc clock_balance {block root_pin trim_cell tolerance {leaf_cell ""} {leaf_span
   # 3. Leaf trims.
   set leaves 0
   if {$leaf_cell ne ""} {
-    set leaves [balance_leaves $block $gate_of $leaf_cell $leaf_span]
+    set leaves [balance_leaves $block $leaf_cell $leaf_span]
   }
   set ::balance_nets [lsort -unique $::balance_nets]
   puts "balance: $added buffers at the free registers' root, $changes trim changes, $leaves leaf trims, [llength $::balance_nets] clock nets to route"
@@ -177,7 +175,7 @@ proc clock_balance {block root_pin trim_cell tolerance {leaf_cell ""} {leaf_span
 # latest register stays within the spread after the step, and only those that start before
 # every other register (the floor), since no other can lower the spread. The step is measured
 # on the first leaf. If the measured spread does not narrow by 2 ps, the trims come out again.
-proc balance_leaves {block gate_of cell span} {
+proc balance_leaves {block cell span} {
   # Leaf buffer of each register: the buffer that drives its clock pin.
   set leaf_of {}
   foreach inst [$block getInsts] {
@@ -198,10 +196,13 @@ proc balance_leaves {block gate_of cell span} {
   set high [tcl::mathfunc::max {*}$all]
   set before [expr {$high - $low}]
   set bound [expr {$high - $span}]
+  # Arrivals by leaf, and one register of each leaf to measure the step on.
   set leaves {}
+  set register_of {}
   dict for {reg at} $arrivals {
     set leaf [expr {[dict exists $leaf_of $reg] ? [dict get $leaf_of $reg] : ""}]
     dict lappend leaves $leaf $at
+    dict set register_of $leaf $reg
   }
   # Leaves early enough: every register of the leaf before the bound.
   set early {}
@@ -227,8 +228,8 @@ proc balance_leaves {block gate_of cell span} {
   lassign [lindex $early 0] first first_low first_high
   balance_insert $block $first/A $cell clkleaf
   set added [list [balance_driver $block $first]]
-  set moved [dict get [balance_register_arrivals SS] [lindex [dict keys [dict filter $leaf_of value $first]] 0]]
-  set step [expr {$moved - [dict get $arrivals [lindex [dict keys [dict filter $leaf_of value $first]] 0]]}]
+  set reg [dict get $register_of $first]
+  set step [expr {[dict get [balance_register_arrivals SS] $reg] - [dict get $arrivals $reg]}]
   puts [format "balance: leaf trim %s, %.1f ps at SS" $cell $step]
   foreach entry [lrange $early 1 end] {
     lassign $entry leaf leaf_low leaf_high
