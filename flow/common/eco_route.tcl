@@ -68,7 +68,8 @@ proc hold_wire {net wire} {
 # without one and rip up no other. Nets with more than 40 terminals (clock trunks, the scan
 # enable, resets) are held as special wiring even when near, since one of their many pins
 # without an access point stops the router (DRT-1231); so do the nets on scan enable pins, and
-# any net whose pin stopped an earlier try (special.txt). Every other net is special wiring.
+# any net whose pin stopped an earlier try (special.txt), and every clock net in a round's
+# second session (clocks_special.txt). Every other net is special wiring.
 set units [$block getDbUnitsPerMicron]
 set margin [expr {1 * $units}]
 set bin [expr {4 * $margin}]
@@ -148,6 +149,12 @@ set handle [open $dir/special.txt]
 set forced {}
 foreach name [split [string trim [read $handle]] \n] { dict set forced $name 1 }
 close $handle
+# In a round's second session (nets at markers in two rounds running, more iterations, which
+# rip up nets at markers), every clock net is special wiring, so that none can be changed.
+set handle [open $dir/clocks_special.txt]
+set clocks_special [string trim [read $handle]]
+close $handle
+if {$clocks_special ni {0 1}} { error "eco_route: clocks_special.txt reads '$clocks_special'" }
 
 set held 0
 set shapes 0
@@ -157,6 +164,7 @@ foreach net [$block getNets] {
   if {[$net isSpecial] || [set wire [$net getWire]] eq "NULL"} continue
   set name [$net getName]
   if {[llength [$net getITerms]] <= 40 && ![dict exists $forced $name] && ![on_scan_enable $net]
+      && !($clocks_special && [$net getSigType] eq "CLOCK")
       && ([dict exists $visible $name] || [is_near $wire])} {
     dict set near $name [wire_geometry $wire]
     continue

@@ -166,6 +166,19 @@ proc compare_wire_signatures {block before} {
 # named in the log, since with both fixed a pin's last access may be closed; a held clock net
 # at a marker stays held, as a regular wire in the session (visible.txt). Up to six rounds.
 #
+# A routed net at a marker in two rounds running is routed in a second session of the round, on
+# its own, after the other nets of the round are back: the first three iterations keep to the
+# global route's guides and price fixed shapes as low as routed ones, and on the tile's first
+# ECO (run TI) the same eight shorts against the supply grid's via stacks came back round after
+# round. The second session runs eco_persistent_iterations iterations, which leave the guides
+# and rip up nets at markers, so every clock net is special wiring there and cannot be changed;
+# a signal net that it changes comes back as released, or, if routed earlier, routed again.
+#
+# The router's reports and the check name a net as the database does, with the escapes of the
+# brackets in its name kept (u_fit.u_rz.p11\[13\]); markers are matched to the database's nets by
+# that name (marker_net_name). Until this was so, markers at nets with brackets in their names
+# were dropped from the count and their held neighbours never released.
+#
 # Earlier modes, measured on the tile's first ECO (runs/tile_clock_eco.rst): with every held net
 # special wiring and the nets at markers FIXED in the next round, 162, 58, 40 and 34 markers in
 # four rounds of twelve iterations (the router chased false markers between FIXED and special
@@ -177,6 +190,7 @@ proc compare_wire_signatures {block before} {
 # That report is written at the end with the check's markers at routed nets. Returns the
 # number of nets routed.
 set eco_iterations 3
+set eco_persistent_iterations 10
 set eco_rounds 6
 proc route_cleared_nets {stage setup route_setup args} {
   set block [ord::get_db_block]
@@ -209,27 +223,56 @@ proc route_cleared_nets {stage setup route_setup args} {
   set routed_all $names
   set released {}
   set visible {}
+  set persistent {}
+  set previous {}
   for {set round 1} {1} {incr round} {
-    set dir [file rootname $report]_route$round
-    eco_route_session $stage $dir $names $setup $route_setup [dict keys $visible] {*}$plain -droute_end_iter $::eco_iterations
-    # Near nets that the router changed come back too, released from the held set.
-    set handle [open $dir/changed.txt]
-    set changed [split [string trim [read $handle]] \n]
-    close $handle
-    foreach name $changed {
-      if {![dict exists $before $name]} { error "$stage: changed net $name was not held" }
-      dict unset before $name
-      odb::dbWire_destroy [[$block findNet $name] getWire]
-      lappend released $name
-      lappend routed_all $name
-    }
-    if {[llength $changed]} { puts "$stage: [llength $changed] held nets changed by the router, released: $changed" }
-    set routed [encode_routed_wires $stage $block $dir]
-    if {$routed != [llength $names] + [llength $changed]} {
-      error "$stage: [expr {[llength $names] + [llength $changed] - $routed}] nets were not routed"
+    set routed 0
+    set sessions {}
+    if {[llength $names]} { lappend sessions $names 0 }
+    if {[llength $persistent]} { lappend sessions $persistent 1 }
+    foreach {session_nets late} $sessions {
+      set dir [file rootname $report]_route$round[expr {$late ? "b" : ""}]
+      if {$late} {
+        foreach name $session_nets {
+          odb::dbWire_destroy [[$block findNet $name] getWire]
+        }
+        set iterations $::eco_persistent_iterations
+        puts "$stage: round $round, [llength $session_nets] nets at markers in two rounds running routed on their own,\
+          $iterations iterations, every clock net special wiring: $session_nets"
+      } else {
+        set iterations $::eco_iterations
+      }
+      eco_route_session $stage $dir $session_nets $setup $route_setup [dict keys $visible] $late \
+        {*}$plain -droute_end_iter $iterations
+      # Nets that the router changed though not asked to come back too: held ones released from
+      # the held set, ones routed in an earlier session routed again.
+      set handle [open $dir/changed.txt]
+      set changed [split [string trim [read $handle]] \n]
+      close $handle
+      set newly {}
+      foreach name $changed {
+        if {[dict exists $before $name]} {
+          dict unset before $name
+          lappend released $name
+          lappend routed_all $name
+          lappend newly $name
+        } elseif {$name ni $routed_all} {
+          error "$stage: changed net $name was neither held nor routed"
+        }
+        odb::dbWire_destroy [[$block findNet $name] getWire]
+      }
+      if {[llength $changed]} {
+        puts "$stage: [llength $changed] nets changed by the router though not asked, [llength $newly] of them held\
+          until now and released: $changed"
+      }
+      set count [encode_routed_wires $stage $block $dir]
+      if {$count != [llength $session_nets] + [llength $changed]} {
+        error "$stage: [expr {[llength $session_nets] + [llength $changed] - $count}] nets were not routed"
+      }
+      incr routed $count
     }
     set markers [eco_check_session $stage $dir $block $routed_all $setup]
-    puts "$stage: round $round, [llength $names] nets: $routed routed, router [violation_count $report] violations,\
+    puts "$stage: round $round, [llength $names] + [llength $persistent] nets: $routed routed,\
       check [llength $markers] markers at routed nets, [dict size $visible] held clock nets at markers"
     if {![llength $markers] || $round == $::eco_rounds} break
     set again {}
@@ -253,12 +296,19 @@ proc route_cleared_nets {stage setup route_setup args} {
     }
     lappend released {*}$newly
     lappend routed_all {*}$newly
-    set names [dict keys $again]
+    # A net at a marker in this round and the last goes to the round's second session, and keeps
+    # its wire through the first.
+    set names {}
+    set persistent {}
+    foreach name [dict keys $again] {
+      if {$name in $previous} { lappend persistent $name } else { lappend names $name }
+    }
+    set previous [dict keys $again]
     foreach name $names {
       odb::dbWire_destroy [[$block findNet $name] getWire]
     }
-    puts "$stage: [llength $names] nets at the markers cleared for the next round, [llength $newly] of them held\
-      until now: $newly"
+    puts "$stage: [llength $previous] nets at the markers cleared for the next round, [llength $persistent] of them\
+      at markers in the last round too, [llength $newly] of them held until now: $newly"
   }
   write_markers $report $markers
 
@@ -285,14 +335,15 @@ proc clock_net_count {block names} {
 # (DRT-1231) of a held net, that net is held as special wiring and the session is run again,
 # up to five times; ::eco_forced keeps such nets for the later rounds.
 set eco_forced {}
-proc eco_route_session {stage dir names setup route_setup visible args} {
+proc eco_route_session {stage dir names setup route_setup visible clocks_special args} {
   set block [ord::get_db_block]
   set report [lindex $args [lsearch -exact $args -output_drc]+1]
   for {set try 1} {1} {incr try} {
     file delete -force $dir $report
     file mkdir $dir
     foreach {file text} [list nets.txt [join $names \n] setup.tcl $setup route_setup.tcl $route_setup \
-                           drt_args.tcl $args visible.txt [join $visible \n] special.txt [join $::eco_forced \n]] {
+                           drt_args.tcl $args visible.txt [join $visible \n] special.txt [join $::eco_forced \n] \
+                           clocks_special.txt $clocks_special] {
       set handle [open $dir/$file w]
       puts $handle $text
       close $handle
@@ -375,6 +426,8 @@ proc eco_check_session {stage dir block names setup} {
     lassign $box bx0 by0 bx1 by1
     foreach marker [read_markers $file $units] {
       lassign $marker type layer mbox nets
+      set nets [lmap name $nets {marker_net_name $block $name}]
+      lset marker 3 $nets
       lassign $mbox x0 y0 x1 y1
       set cx [expr {($x0 + $x1) / 2.0}]
       set cy [expr {($y0 + $y1) / 2.0}]
@@ -389,6 +442,18 @@ proc eco_check_session {stage dir block names setup} {
   }
   puts "$stage: check session on [llength $boxes] squares took [expr {[clock seconds] - $started}] s, log $dir/check.log"
   return [lsort -unique $markers]
+}
+
+# A marker's net by its database name. The router writes the name as the database holds it,
+# escapes of brackets included; a name that the database does not hold as written is tried
+# without escapes and with its brackets escaped, and stops the ECO if still not found.
+proc marker_net_name {block name} {
+  set plain [string map {\\ ""} $name]
+  foreach candidate [list $name $plain [string map {[ \\[ ] \\]} $plain]] {
+    set net [$block findNet $candidate]
+    if {$net ne "NULL"} { return [$net getName] }
+  }
+  error "marker_net_name: net $name of a marker is not in the database"
 }
 
 # A net's pins and wire shapes, {x0 y0 x1 y1} each, in database units.
@@ -436,7 +501,7 @@ proc read_markers {file units} {
     }
     set nets {}
     foreach {-> name} [regexp -all -inline {net:(\S+)} $sources] {
-      lappend nets [string map {\\ ""} $name]
+      lappend nets $name
     }
     lappend markers [list [string trim $type] $layer \
       [lmap v [list $x0 $y0 $x1 $y1] {expr {round($v * $units)}}] $nets]
