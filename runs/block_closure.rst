@@ -401,3 +401,19 @@ ended at 5 violations, against BL's 1, with the same flow files; the cause of th
 not looked for. ``6_final`` (its own extraction): setup +49.8 ps at SS, hold +37.8 ps at SS and
 -2.1 ps at FF (total -4.0 ps), before the ECOs' hold repair. The ECOs, which take the routed
 tile's views, and sign-off have not been run.
+
+Block, run BN
+~~~~~~~~~~~~~
+
+The build folder came back empty again. The block was built with BL's flow on the global-route
+views of the tile's run TJ, whose global route did not repeat TH's (runs/tile_clock_eco.rst), so
+BN is not BM. Detailed route (seven threads beside the tile's at ten, 56 min) ended at 2
+violations. ``6_final`` (its own extraction): setup +49.9 ps at SS, hold +55.6 ps at SS and
+-1.7 ps at FF (total -2.8 ps), before the ECOs' hold repair.
+
+``checks/clock_tree.tcl`` at SS on this ``6_final``, with its own extraction and TJ's
+global-route model (not the sign-off inputs; read to size the block's clock work): insertion
+595.9 ps against 595 and skew 143.2 ps against 100. Earliest sink the SRAM clock pin
+``u_fifo.u_odd.u_macro/rclk`` at 452.7 ps early; latest tile 5's registers, 304.2 ps to its
+``clk_core`` pin and 291.7 ps inside by the model. The ECOs, which take the routed tile's
+views, and sign-off have not been run.

@@ -495,3 +495,45 @@ So more rounds do not end the faults. Candidates for the next change: a net at t
 in two rounds routed in a session of its own with more iterations, and the held nets of a
 persistent short released. The remaining rounds, the second ECO, the
 views and sign-off of TI had not finished when this was written.
+
+Names with brackets, and a second session for repeated markers (run TJ)
+-----------------------------------------------------------------------
+
+Reading TI's two persistent M2 shorts against held nets (``u_fit.u_rz.p11[13]``,
+``u_fit.u_rz.p11[14]``) showed why the rounds never released those nets: the database holds
+their names with the brackets escaped (``u_fit.u_rz.p11\[13\]``; read with ``findNet`` on
+``3_place.odb``, where the unescaped name finds nothing), and the ECO's reader of the check's
+reports took the escapes out. A name so changed matched neither the held set nor the routed
+nets, so a marker whose only routed net had brackets in its name was dropped from the count, and
+a held neighbour with brackets was never released. TI's per-round counts (42, 17, 17, 12, 14)
+therefore left out every marker at such nets.
+
+Two changes (85cc91f, ``flow/common/wire_types.tcl`` and ``flow/common/eco_route.tcl``):
+
+- the check's markers are matched to the database's nets by the name that the database holds
+  (``marker_net_name``), and a marker's net that the database does not hold stops the ECO;
+- a routed net at a marker in two rounds running is routed in a second session of the round,
+  on its own, after the round's other nets are back in the database: ten router iterations in
+  place of three, so that the router may leave the global route's guides and rip up nets at
+  markers, with every clock net held as special wiring so that none can change. A signal net
+  that this session changes comes back released, or routed again if it was routed before.
+
+Run TJ is the tile rebuilt from an empty build folder with this flow and the clock balance's
+leaf span at 25 ps (79481ee). The flow files up to ``6_final`` are TH's and TI's, but this time
+the stages did not repeat TH's: after the tree they agree (49,815 cells, 5,460 hold buffers),
+while global route's repair differs (481 buffers inserted and setup left short in its first
+round, 25 hold buffers), ending at 52,308 cells (TH 52,904), 65.76%, setup +9.1 ps at SS and
+hold +4.9 ps at FF (TH -1.2 ps and about +0). The cause was not found; the build machine was a
+new one. Detailed route (ten threads) took 17 passes to 0 violations (21,740, 6,544, 5,969,
+470, 59, 22, 15, 15, then 1 or 2 until the last). ``6_final``: setup +8.9 ps at SS, hold
++6.1 ps at FF.
+
+TJ's first ECO, from its log:
+
+- clock balance: 55.0 ps on the balance's own measure before, 32.9 ps after, with a BUFx4 at
+  the free registers' root and one trim removed; the leaf step found no leaf buffer before
+  259.1 ps, so no leaf trims;
+- 106 new or resized cells, 293 nets to route, 51,743 routed nets held (1,036 clock nets);
+- round 1: route session 1,811 s, one held net changed by the router and released
+  (``_23827_``), check 227 s on 40 squares: 12 markers at routed nets; 20 nets cleared for
+  round 2, 8 of them held until then.
