@@ -523,7 +523,7 @@ leaf span at 25 ps (79481ee). The flow files up to ``6_final`` are TH's and TI's
 the stages did not repeat TH's: after the tree they agree (49,815 cells, 5,460 hold buffers),
 while global route's repair differs (481 buffers inserted and setup left short in its first
 round, 25 hold buffers), ending at 52,308 cells (TH 52,904), 65.76%, setup +9.1 ps at SS and
-hold +4.9 ps at FF (TH -1.2 ps and about +0). The cause was not found; the build machine was a
+hold +4.9 ps at FF (TH: setup -1.2 ps). The cause was not found; the build machine was a
 new one. Detailed route (ten threads) took 17 passes to 0 violations (21,740, 6,544, 5,969,
 470, 59, 22, 15, 15, then 1 or 2 until the last). ``6_final``: setup +8.9 ps at SS, hold
 +6.1 ps at FF.
