@@ -417,3 +417,34 @@ global-route model (not the sign-off inputs; read to size the block's clock work
 ``u_fifo.u_odd.u_macro/rclk`` at 452.7 ps early; latest tile 5's registers, 304.2 ps to its
 ``clk_core`` pin and 291.7 ps inside by the model. The ECOs, which take the routed tile's
 views, and sign-off have not been run.
+
+Where BN's clock skew comes from. Each sink's early and late clock arrival at SS was read on the
+same ``6_final`` (own extraction, TJ's global-route model; an analysis session, not a flow step):
+
+.. list-table::
+   :header-rows: 1
+
+   * - sinks
+     - early (ps)
+     - late (ps)
+   * - the sixteen tiles' ``clk_core`` pins
+     - 249.5 to 261.2
+     - 290.4 to 304.2
+   * - inside a tile, by its model (clock tree path, rising edge)
+     - +206.3
+     - +291.7
+   * - the five SRAMs' clock pins
+     - 452.7 to 484.3
+     - 517.3 to 554.6
+   * - the top's registers in the core domain (collector, dispatcher, FIFO, registers, reset
+       synchronizer)
+     - 459.3 to 489.1
+     - 529.3 to 566.0
+
+So the tiles' registers alone span 455.8 (tile 15 early) to 595.9 ps (tile 5 late), 140.1 ps,
+with the check's definition (earliest early to latest late): 85.4 ps of it is the model's own
+early-to-late difference (the tile's register spread and its 5% derates), about 42 ps the 5% derates on the 250 to 304 ps from the block's
+clock port to the tiles' pins, and 11.7 ps the spread between tiles. Balancing the top's
+sinks against the tiles cannot bring the check under 100 ps while those two terms stand: it
+needs less insertion from the port to the tiles' pins (the derate term scales with it) and a
+smaller early-to-late difference inside the tile.
