@@ -534,6 +534,42 @@ TJ's first ECO, from its log:
   the free registers' root and one trim removed; the leaf step found no leaf buffer before
   259.1 ps, so no leaf trims;
 - 106 new or resized cells, 293 nets to route, 51,743 routed nets held (1,036 clock nets);
-- round 1: route session 1,811 s, one held net changed by the router and released
-  (``_23827_``), check 227 s on 40 squares: 12 markers at routed nets; 20 nets cleared for
-  round 2, 8 of them held until then.
+- rounds, from the ``^eco:`` lines and the check's reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - nets routed (first session + second)
+     - route sessions (s)
+     - the check's markers at routed nets
+     - notes
+   * - 1
+     - 293 + 0
+     - 1,811
+     - 12
+     - one held net changed by the router and released (``_23827_``); shorts against VDD or VSS
+       on M3 at the grid's via stacks on ``net16229``, ``net7706``, ``net5435``, ``_05911_``
+   * - 2
+     - 20 + 0
+     - 1,047
+     - 14
+     - the same supply shorts on ``net16229``, ``net7706``, ``_05911_``; six nets at markers in
+       both rounds
+   * - 3
+     - 2 + 6
+     - 473 + 926
+     - 8
+     - second session, ten iterations: 2,244 near nets held as regular wires, none changed;
+       the router's own count 702 after the first iteration and 516 from the fourth to the
+       tenth (its markers against special wiring); the shorts on ``net16229`` and ``net7706``
+       are gone, ``_05911_``'s against VDD stays
+   * - 4
+     - 3 + 3
+     - 496 + 668
+     - 7
+     - left: ``_05911_`` against VDD (M3, at the via stack at x = 4.488 um, y = 127.710 um),
+       an end-of-line keep-out of ``net16212`` against itself on M4 at (35.093, 87.792) um
+       (rounds 2 to 4), and corner spacings between ``net16212`` and held neighbours
+
+The check sessions took 204 to 231 s a round.
