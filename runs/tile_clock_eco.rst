@@ -572,4 +572,26 @@ TJ's first ECO, from its log:
        an end-of-line keep-out of ``net16212`` against itself on M4 at (35.093, 87.792) um
        (rounds 2 to 4), and corner spacings between ``net16212`` and held neighbours
 
-The check sessions took 204 to 231 s a round.
+   * - 5
+     - 2 + 2
+     - 416 + 578
+     - 5
+     - ``net16212``'s end-of-line fault gone; a held net beside it released (``_02808_``);
+       ``_05911_``'s short stays. The router's own report at the end of the second session
+       lists that short: it sees the via stack and leaves the short after ten iterations
+   * - 6
+     - 1 + 2
+     - not read
+     - 4
+     - left: three shorts on M3 against VDD or VSS on ``_02808_`` (routed in the first session,
+       three iterations) and ``_05911_``'s
+
+``_05911_``'s short lies at the input of ``place7314`` (BUFx2), placed at (4.428, 127.710) um
+right under the grid's via stack at (4.488, 127.710) um, whose M3 bar spans x = 4.344 to
+4.632 um: any M3 from that pin southwards crosses it. The tile's own detailed route reached the
+pin another way; in the ECO's sessions the held wires round it leave no other way, and no
+iteration may move them.
+
+The first ECO ended with 310 nets routed in six rounds, 17 of them released from the held set,
+all 51,726 held wires unchanged (1,036 clock nets among them) and 4 markers left at routed nets.
+The check sessions took 201 to 231 s a round.
