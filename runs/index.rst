@@ -377,3 +377,29 @@ and fix of each change.
      - router 5 after detailed route
      - not read
      - `block_closure <block_closure.rst>`__
+   * - TJ
+     - kf_tile
+     - rebuilt from an empty build folder on a new build machine with flow 85cc91f (TH's flow to
+       ``6_final``; global route did not repeat TH's); first ECO with markers matched by database
+       names and second sessions of ten iterations; second ECO, views and sign-off running at
+       this landing
+     - +8.9 (``6_final``)
+     - 0
+     - +6.1 (``6_final``)
+     - 0
+     - router 0 after 17 passes of detailed route; first ECO's check: 12, 14, 8, 7, 5, 4 markers
+       at routed nets in six rounds, 4 left (shorts against the supply's via stacks)
+     - not read
+     - `tile_clock_eco <tile_clock_eco.rst>`__, run TJ
+   * - BN
+     - kf_block
+     - BL's flow rebuilt from an empty build folder on TJ's global-route views; routed and
+       ``6_final``; ECOs wait for TJ's views
+     - +49.9 (``6_final``)
+     - 0
+     - -1.7 (``6_final``, before the ECO's hold repair)
+     - 0
+     - router 2 after detailed route
+     - not read
+     - `block_closure <block_closure.rst>`__, run BN
+

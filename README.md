@@ -22,34 +22,34 @@ pins at the west end.
 
 **Neither level is signed off on the current flow.** The last `SIGNOFF PASS` of the tile is
 run TG (flow of commit 1408b1b), whose databases were lost with a build machine. The build
-folder came back empty once more, and both levels are being built again from the committed
-files: the tile's detailed route repeated TH's pass for pass (0 violations after the ninth), and
-its ECOs run as run TI with the per-round check, near nets held as regular wires and up to six
-rounds (aa2154c; runs/tile_clock_eco.rst). The block is routed again as run BM on the tile's
-global-route views (5 router violations left for its ECO; setup +49.8 ps at SS, hold -2.1 ps at
-FF before the ECO); its ECOs wait for TI's views.
+folder came back empty again, and both levels were built once more from the committed files on
+a new build machine. This time the tile's global route did not repeat TH's (52,308 cells and
+setup +9.1 ps at SS, against 52,904 and -1.2 ps; cause not found), so the runs are new: the
+tile is run TJ (flow 85cc91f), the block run BN on TJ's global-route views
+(runs/index.rst).
 
-- TH (flow 32d924b) was routed and through both ECOs with 0 routing violations by the router's
-  count, setup +3.2 ps at SS and hold +9.6 ps at FF. Its sign-off failed on corner-to-corner
-  spacing at wires that the ECOs routed: 193 in the routing check and 72 deck markers on 36 of
-  128 windows; every other check passed. The cause: the ECO route session held the untouched
-  wires as special wiring, and the router's check builds corners only on regular wires. With
-  the near nets regular (de5bb79), the first ECO's markers at routed nets went 162 (all special)
-  to 42 in the first round and 17 in the second, before the machine was lost in the third.
-  Rebuilt as TI with up to six rounds: 42, 17, 17, 12 and 14 markers in five rounds, stalled
-  on ten shorts that the router repeats at the same places each round (runs/tile_clock_eco.rst);
-  more rounds do not end them.
-- The tile's clock balance has a third step, trims ahead of the earliest leaf buffers (aa2154c).
-  In TI's first ECO its 40 ps span found no leaf: steps 1 and 2 left a 38.1 ps spread on the
-  balance's own measure, which reads about 44 ps below the check's. The span is now 25 ps, for
-  the next ECO run; TI's ECOs run with 40 ps and so keep the clock check's old figure.
-- BL (on TH's routed views, flow 1082333) was through both ECOs, setup +49.5 ps at SS, hold
-  +10.8 ps at FF; a routing-only partial run of sign-off found 1 corner spacing at an ECO wire.
-  BK's sign-off passed the static drop (0.65% on VDD, 0.68% on VSS against the block's 1.5%
-  share; estimates, since the SRAMs' power is typical-only).
+- TJ: detailed route to 0 violations in 17 passes; `6_final` setup +8.9 ps at SS, hold +6.1 ps
+  at FF. Its first ECO (flow 85cc91f: markers matched to nets by their database names, and nets
+  at markers in two rounds running routed in a second session of ten iterations) ended after six
+  rounds with 4 markers at routed nets (12, 14, 8, 7, 5, 4), all shorts on M3 against the
+  supply grid's via stacks; every held wire unchanged, 1,036 clock nets among them
+  (runs/tile_clock_eco.rst). The ECO's reader had taken the escapes out of bracketed net names,
+  so the earlier runs' counts (TI: 42, 17, 17, 12, 14) left out every marker at such nets.
+- TJ's clock balance in the first ECO: 55.0 ps to 32.9 ps on the balance's own measure; the
+  leaf step (25 ps span) found no leaf to trim. The clock check has not yet been read on TJ.
+- BN: routed with 2 router violations; `6_final` setup +49.9 ps at SS, hold -1.7 ps at FF before
+  the ECOs. Its clock check before the ECOs reads 143.2 ps at SS; by sink, the tiles' registers
+  alone span 140.1 ps, 85.4 ps of it the tile model's own early-to-late clock path and about
+  42 ps the derates on the top's 250 to 304 ps to the tiles' pins (runs/block_closure.rst), so
+  no balance of the top's sinks can pass the check. The block's ECOs wait for TJ's views.
+- Next for the ECO route: ten router iterations in every session, and held signal nets within
+  half a micron of a repeated marker released; written and being tried on TJ's `6_final`
+  beside this run, not yet committed to the flow.
 
-Closed or narrowed in the last two landings:
+Closed or narrowed in the last landings:
 
+- the ECO check's markers are matched to nets by their database names (85cc91f), and a
+  second route session with more iterations ends most repeated shorts (TJ);
 - the cause of the ECO route's corner-spacing faults (the router's check sees no corner against
   special wiring), and a check of each round's wires in the ECO's own database with the router's
   check, whose markers' nets are routed again (ec2ccec; narrowed, not ended);
@@ -66,21 +66,21 @@ Closed or narrowed in the last two landings:
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- both levels' sign-off on the current flow: the tile's ECO routing leaves corner-spacing
-  faults at its wires (193 in sign-off's routing check with flow 32d924b; the per-round check
-  of ec2ccec narrows them, 34 left at the first ECO's routed nets after four rounds), and the
-  block waits for a signed-off tile;
+- both levels' sign-off on the current flow: the tile's ECO routing leaves faults at its wires
+  (193 corner spacings in sign-off's routing check on TH; TJ's first ECO ends at 4 supply
+  shorts by the ECO's own check), and the block waits for a signed-off tile;
 - the tile's clock tree: 81.8 ps at SS against 80 after the balance; three attempts are listed
   in the row, and the mend is a tree built on parasitics that include the port net's route;
 - the block's clock tree: 115.7 ps at SS and 109.7 ps at FF against 100 on BL (121.0 and 111.1
-  on BK), insertion 576.5 ps within 595;
+  on BK), insertion 576.5 ps within 595; 143.2 ps on BN before its ECOs, and the tile model's
+  own early-to-late span (85.4 ps) leaves the top too little of the limit;
 - flat timing against the tile models (28.7 ps against 10 on BH); not run on TH and BK, whose
   sign-off runs did not pass.
 
 Release 1.0 is not declared: it waits for sign-off runs of both levels on the current flow.
 
-CI (`.ci/run`, `make test`) passed from a clean clone with an empty HOME at 79481ee, in about
-16 minutes at low priority beside the tile's ECO. CI does not run the back-end flow or the
+CI (`.ci/run`, `make test`) passed from a clean clone with an empty HOME at 85cc91f, in about
+11 minutes at low priority beside the tile's ECO. CI does not run the back-end flow or the
 checks' self-test.
 
 ## Targets and results
