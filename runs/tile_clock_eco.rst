@@ -592,6 +592,15 @@ right under the grid's via stack at (4.488, 127.710) um, whose M3 bar spans x = 
 pin another way; in the ECO's sessions the held wires round it leave no other way, and no
 iteration may move them.
 
+``checks/clock_tree.tcl`` on TJ's ``7_eco`` with the ECO's own extraction (``7_eco.spef``, not
+sign-off's): insertion 308.0 ps and skew 78.1 ps at SS (limit 80), 194.9 ps and 52.8 ps at FF.
+
 The first ECO ended with 310 nets routed in six rounds, 17 of them released from the held set,
 all 51,726 held wires unchanged (1,036 clock nets among them) and 4 markers left at routed nets.
 The check sessions took 201 to 231 s a round.
+
+TJ's second ECO (slews of the first ECO's extraction): 41 new or resized cells, 128 nets to
+route, 51,910 routed nets held (1,039 clock nets); round 1: route session 1,484 s, check 170 s
+on 29 squares, 9 markers at routed nets. Its later rounds, the views and sign-off were still
+running at this landing.
+

@@ -36,7 +36,11 @@ tile is run TJ (flow 85cc91f), the block run BN on TJ's global-route views
   (runs/tile_clock_eco.rst). The ECO's reader had taken the escapes out of bracketed net names,
   so the earlier runs' counts (TI: 42, 17, 17, 12, 14) left out every marker at such nets.
 - TJ's clock balance in the first ECO: 55.0 ps to 32.9 ps on the balance's own measure; the
-  leaf step (25 ps span) found no leaf to trim. The clock check has not yet been read on TJ.
+  leaf step (25 ps span) found no leaf to trim. `checks/clock_tree.tcl` on the first ECO's
+  database with its own extraction (not sign-off's) reads 78.1 ps at SS and 52.8 ps at FF
+  against 80, insertion 308.0 ps: within the limit, without the plan's margin.
+- TJ's second ECO (128 nets) was in its second round at this landing (9 markers after the
+  first); its views, the tile's sign-off and the block's ECOs have not been run.
 - BN: routed with 2 router violations; `6_final` setup +49.9 ps at SS, hold -1.7 ps at FF before
   the ECOs. Its clock check before the ECOs reads 143.2 ps at SS; by sink, the tiles' registers
   alone span 140.1 ps, 85.4 ps of it the tile model's own early-to-late clock path and about
