@@ -604,3 +604,11 @@ route, 51,910 routed nets held (1,039 clock nets); round 1: route session 1,484 
 on 29 squares, 9 markers at routed nets. Its later rounds, the views and sign-off were still
 running at this landing.
 
+The mend for the next run (fadcd4f) was tried beside TJ's second ECO on a copy of TJ's
+``6_final``, with ten iterations in the first round's session as well: each iteration after the
+third took about 8 minutes at ten threads over the router's 1,338 markers, most of them its false
+ones against special wiring, and the try was stopped in the fifth iteration. The committed mend
+therefore keeps three iterations in the first round. ``held_nets_near`` was read on TJ's
+``7_eco`` at the last two shorts: at a margin of 0.5 um it found 93 nets, long wires among them;
+at 0.1 um, 15 signal and 3 clock nets besides the routed ones.
+

@@ -46,9 +46,12 @@ tile is run TJ (flow 85cc91f), the block run BN on TJ's global-route views
   alone span 140.1 ps, 85.4 ps of it the tile model's own early-to-late clock path and about
   42 ps the derates on the top's 250 to 304 ps to the tiles' pins (runs/block_closure.rst), so
   no balance of the top's sinks can pass the check. The block's ECOs wait for TJ's views.
-- Next for the ECO route: ten router iterations in every session, and held signal nets within
-  half a micron of a repeated marker released; written and being tried on TJ's `6_final`
-  beside this run, not yet committed to the flow.
+- Next for the ECO route (fadcd4f, not yet run; TJ's ECOs run flow 85cc91f): ten router
+  iterations in the first session of every round after the first and twenty in the second,
+  held signal nets within 0.1 um of a repeated marker released, and a held clock net that the
+  router changes held as special wiring with the session run again. A try with ten iterations
+  in the first round too was stopped: there each iteration took 8 minutes over the router's
+  1,338 markers, most of them false ones against special wiring.
 
 Closed or narrowed in the last landings:
 
@@ -83,8 +86,8 @@ Open, each in `signoff/pending` with its figure and cause:
 
 Release 1.0 is not declared: it waits for sign-off runs of both levels on the current flow.
 
-CI (`.ci/run`, `make test`) passed from a clean clone with an empty HOME at 85cc91f, in about
-11 minutes at low priority beside the tile's ECO. CI does not run the back-end flow or the
+CI (`.ci/run`, `make test`) passed from a clean clone with an empty HOME at 85cc91f and again
+at f002ac0, in about 11 to 23 minutes at low priority beside the tile's ECO. CI does not run the back-end flow or the
 checks' self-test.
 
 ## Targets and results
