@@ -380,16 +380,17 @@ and fix of each change.
    * - TJ
      - kf_tile
      - rebuilt from an empty build folder on a new build machine with flow 85cc91f (TH's flow to
-       ``6_final``; global route did not repeat TH's); first ECO with markers matched by database
-       names and second sessions of ten iterations; second ECO, views and sign-off running at
-       this landing
-     - +8.9 (``6_final``)
+       ``6_final``; global route did not repeat TH's); both ECOs with markers matched by database
+       names and second sessions of ten iterations; views, GDS, sign-off: SIGNOFF FAIL on slack,
+       lvs and routing (three shorts of one net), every other check passed
+     - -3.9 (sign-off, SS)
+     - -11.4 (sign-off, 6 endpoints)
+     - +10.0 (sign-off, FF)
      - 0
-     - +6.1 (``6_final``)
-     - 0
-     - router 0 after 17 passes of detailed route; first ECO's check: 12, 14, 8, 7, 5, 4 markers
-       at routed nets in six rounds, 4 left (shorts against the supply's via stacks)
-     - not read
+     - first ECO's check: 12, 14, 8, 7, 5, 4 markers at routed nets, second's 9, 5, 0; sign-off:
+       deck clean outside the stock rules on 36 windows, routing check 3 M3 shorts against the
+       supply
+     - 7,301.1
      - `tile_clock_eco <tile_clock_eco.rst>`__, run TJ
    * - BN
      - kf_block

@@ -600,9 +600,42 @@ all 51,726 held wires unchanged (1,036 clock nets among them) and 4 markers left
 The check sessions took 201 to 231 s a round.
 
 TJ's second ECO (slews of the first ECO's extraction): 41 new or resized cells, 128 nets to
-route, 51,910 routed nets held (1,039 clock nets); round 1: route session 1,484 s, check 170 s
-on 29 squares, 9 markers at routed nets. Its later rounds, the views and sign-off were still
-running at this landing.
+route, 51,910 routed nets held (1,039 clock nets); 9, 5 and 0 markers at routed nets in three
+rounds (the third with a second session of ten iterations for two nets), 133 nets routed, 5 of
+them released (one with brackets in its name, ``u_fit.u_rz.p01_next\[13\]``, which the earlier
+reader would have missed), all 51,905 held wires unchanged, 1,039 of them clock nets. The ECO's
+own timing: setup -3.9 ps at SS, hold +10.0 ps at FF.
+
+TJ's sign-off run (``signoff run signoff/kf_tile.toml --record``, flow 85cc91f, 14 jobs, 9
+minutes), from its log::
+
+  FAIL  slack        29 of 30 items passed
+        fail setup/func/SS: -0.003914 ns (at least 0), u_fit.u_rz.u_predicted.g_slice[2].select[4]$_DFF_P_/QN
+        to u_fit.u_rz.u_na.q[10]$_DFF_P_/D; 6 of 11980 endpoints miss, by 0.01139 ns in all
+  FAIL  lvs          6 of 7 items passed
+        fail shorts: 1 shorts: VDD to VSS to _02808_
+  FAIL  drc          3 of 4 items passed
+        fail pending/*: nothing fails under the pending row kf_tile:drc: remove the row
+        note: the deck ran on 36 of the die's 128 windows; --seed draws others
+  OPEN  routing      4 of 6 items passed
+        fail rules/Short/M3: 3 ... VDD and _02808_ at 34.101 115.830 um, VDD and _02808_ at
+        34.101 116.370 um, VSS and _02808_ at 33.849 111.780 um
+  SIGNOFF FAIL kf_tile (not signed off): 23 passed; failed: drc, lvs, slack; open: routing
+
+Every other check passed (clocks, electrical, corners, parasitics, ir, power, gatesim, rtl,
+mutants, coverage and the rest). So the corner spacings of TH (193 in the routing check, 72
+deck markers) are gone: the deck found nothing outside the stock rules on its 36 windows, and the
+routing check only the three shorts of ``_02808_``, the net that the first ECO released in its
+fifth round and routed in its sixth and last with three iterations. ``_05911_``'s short, left by
+the first ECO, is not among them: the second ECO resized ``place7314`` (BUFx2 to BUFx3) and so
+routed ``_05911_`` again, clean by its check. The path through that net is the one that misses
+setup: the launching register
+is free and its QN drives ``_05911_``, the capturing registers sit behind the clock gate of
+``u_fit.u_rz.u_na``, about 58 ps earlier (0.2988 ns launch, 0.2414 ns capture at SS), and the
+ECOs' setup repair only resizes.
+
+``make check-clock-tile`` on TJ with sign-off's extraction: insertion 308.0 ps and skew 78.1 ps
+at SS, 194.8 ps and 52.8 ps at FF, PASS against 80 (no margin to the plan's 50 ps budget).
 
 The mend for the next run (fadcd4f) was tried beside TJ's second ECO on a copy of TJ's
 ``6_final``, with ten iterations in the first round's session as well: each iteration after the

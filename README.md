@@ -31,16 +31,20 @@ tile is run TJ (flow 85cc91f), the block run BN on TJ's global-route views
 - TJ: detailed route to 0 violations in 17 passes; `6_final` setup +8.9 ps at SS, hold +6.1 ps
   at FF. Its first ECO (flow 85cc91f: markers matched to nets by their database names, and nets
   at markers in two rounds running routed in a second session of ten iterations) ended after six
-  rounds with 4 markers at routed nets (12, 14, 8, 7, 5, 4), all shorts on M3 against the
-  supply grid's via stacks; every held wire unchanged, 1,036 clock nets among them
-  (runs/tile_clock_eco.rst). The ECO's reader had taken the escapes out of bracketed net names,
-  so the earlier runs' counts (TI: 42, 17, 17, 12, 14) left out every marker at such nets.
-- TJ's clock balance in the first ECO: 55.0 ps to 32.9 ps on the balance's own measure; the
-  leaf step (25 ps span) found no leaf to trim. `checks/clock_tree.tcl` on the first ECO's
-  database with its own extraction (not sign-off's) reads 78.1 ps at SS and 52.8 ps at FF
-  against 80, insertion 308.0 ps: within the limit, without the plan's margin.
-- TJ's second ECO (128 nets) was in its second round at this landing (9 markers after the
-  first); its views, the tile's sign-off and the block's ECOs have not been run.
+  rounds with 4 markers at routed nets (12, 14, 8, 7, 5, 4), its second after three (9, 5, 0);
+  every held wire unchanged, about 1,040 clock nets among them (runs/tile_clock_eco.rst). The
+  ECO's reader had taken the escapes out of bracketed net names, so the earlier runs' counts
+  (TI: 42, 17, 17, 12, 14) left out every marker at such nets.
+- **TJ's sign-off: SIGNOFF FAIL, close to a pass.** The corner spacings of TH are gone (deck
+  clean outside the stock rules on its 36 windows; routing check without corner spacing). Left:
+  three M3 shorts of one net, `_02808_`, against VDD and VSS at the grid's via stacks (routing,
+  and lvs, since they join VDD and VSS), and setup -3.9 ps at SS on 6 endpoints (slack), on a
+  path from a free register into gated ones whose first net the first ECO routed round a via
+  stack. Every other check passed. The drc row of `signoff/pending` is removed, as sign-off
+  asked; the others are in it with their causes.
+- TJ's tile clock check on sign-off's extraction: 78.1 ps at SS and 52.8 ps at FF against 80,
+  insertion 308.0 ps: a pass, without the plan's margin (the first ECO's balance took its own
+  measure from 55.0 to 32.9 ps; the leaf step found no leaf to trim).
 - BN: routed with 2 router violations; `6_final` setup +49.9 ps at SS, hold -1.7 ps at FF before
   the ECOs. Its clock check before the ECOs reads 143.2 ps at SS; by sink, the tiles' registers
   alone span 140.1 ps, 85.4 ps of it the tile model's own early-to-late clock path and about
@@ -55,6 +59,9 @@ tile is run TJ (flow 85cc91f), the block run BN on TJ's global-route views
 
 Closed or narrowed in the last landings:
 
+- the tile's corner-spacing faults at ECO wires (TJ: none in sign-off's routing check or deck);
+- the tile's clock check: 78.1 ps at SS against 80 on TJ (was 81.8 to 82.0 on TH), without the
+  plan's margin;
 - the ECO check's markers are matched to nets by their database names (85cc91f), and a
   second route session with more iterations ends most repeated shorts (TJ);
 - the cause of the ECO route's corner-spacing faults (the router's check sees no corner against
@@ -73,11 +80,9 @@ Closed or narrowed in the last landings:
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- both levels' sign-off on the current flow: the tile's ECO routing leaves faults at its wires
-  (193 corner spacings in sign-off's routing check on TH; TJ's first ECO ends at 4 supply
-  shorts by the ECO's own check), and the block waits for a signed-off tile;
-- the tile's clock tree: 81.8 ps at SS against 80 after the balance; three attempts are listed
-  in the row, and the mend is a tree built on parasitics that include the port net's route;
+- both levels' sign-off on the current flow: TJ fails on three supply shorts of one ECO-routed
+  net and -3.9 ps of setup (above), and the block's ECOs and sign-off wait for a signed-off
+  tile;
 - the block's clock tree: 115.7 ps at SS and 109.7 ps at FF against 100 on BL (121.0 and 111.1
   on BK), insertion 576.5 ps within 595; 143.2 ps on BN before its ECOs, and the tile model's
   own early-to-late span (85.4 ps) leaves the top too little of the limit;
@@ -103,18 +108,18 @@ SRAMs' typical-only Liberty are estimates.
 | block latency at the sustained rate | at most 448 cycles | 361 | bench `test=sustained`, 3ecfcf0 |
 | coverage, lines and branches | at least 90% | tile 99.88% and 99.82%, block 99.9% and 99.9% | TG; block `--only coverage`, 3ecfcf0 |
 | mutants caught | 26 of 30, 14 of 20 in control | tile 28 and 20; block 26 and 16 | TG; block `--only mutants`, 3ecfcf0 |
-| tile timing at 943 ps | slack >= 0 at every corner | setup +6.7 ps at SS, hold +9.0 ps at FF (TG, signed off); TH after its ECOs: sign-off's slack check passed, +3.2 ps and +9.6 ps | TG, flow 1408b1b; TH, flow 32d924b |
+| tile timing at 943 ps | slack >= 0 at every corner | setup +6.7 ps at SS, hold +9.0 ps at FF (TG, signed off); TJ after its ECOs: setup -3.9 ps at SS on 6 endpoints (miss), hold +10.0 ps at FF | TG, flow 1408b1b; TJ sign-off run, flow 85cc91f |
 | block timing at 943 ps | slack >= 0 at every corner | setup +31.4 ps at SS, hold +14.4 ps at FF (func and shift) (BH); BK on TH's routed views: sign-off's slack check passed, flow figures +48.7 ps and +10.5 ps | BH, flow 1408b1b; BK, flow cdcea9b |
 | tile die area | at most 11,700 um2 | 11,660.5 um2 | TG |
 | block die area | at most 255,000 um2 | 247,844 um2 (749.95 x 330.48 um) | BH |
 | tile cells | about 50,000 placed | 50,101 after the ECOs (TG); 52,904 after global route (TH) | TG; TH, 730ce0c |
 | top cells | about 11,000 | 10,893 (BH); 11,407 after global route (BJ) | BH; BJ, 730ce0c |
 | SLVT share | at most 25% of cells | tile 1.5%, block top 8.4% | TG, BH |
-| tile clock insertion, skew | at most 350 ps, 80 ps | 318.3 ps, 81.8 ps at SS (miss); 199.9 ps, 55.8 ps at FF | `checks/clock_tree.tcl` on TH after its ECOs, flow cdcea9b |
+| tile clock insertion, skew | at most 350 ps, 80 ps | 308.0 ps, 78.1 ps at SS; 194.8 ps, 52.8 ps at FF | `make check-clock-tile` on TJ after its ECOs, sign-off's extraction, flow 85cc91f |
 | block clock insertion, skew | at most 595 ps, 100 ps | 578.4 ps, 121.0 ps at SS (miss); 414.6 ps, 111.1 ps at FF (miss) | `checks/clock_tree.tcl` on BK after its ECOs, flow cdcea9b |
-| static drop | tile 0.5%, block 1.5% | tile 0.38% (VDD) and 0.35% (VSS); block 0.65% (VDD) and 0.68% (VSS), estimates | TH, BK sign-off runs, flow cdcea9b |
-| tile power on the workload | none | 10.22 mW at TT | TG |
-| DRC, LVS | nothing beyond a stock block's | TG and BH clean outside the stock rules; TH (miss): 72 corner-spacing markers (M2.S.6, M3.S.6) on 36 of 128 windows and 193 corner spacings in the routing check, at ECO wires; BK (miss): 494 corner-spacing markers, 2 M4.W.3 and 2 M5.S.2 on 510 of 2,550 windows; LVS passed on TH and BK | TG, BH; TH, flow 32d924b; BK, flow cdcea9b |
+| static drop | tile 0.5%, block 1.5% | tile 0.378% (VDD) and 0.344% (VSS); block 0.65% (VDD) and 0.68% (VSS), estimates | TJ sign-off run, flow 85cc91f; BK sign-off run, flow cdcea9b |
+| tile power on the workload | none | 10.22 mW at TT (TG); 10.62 mW (TJ) | TG; TJ |
+| DRC, LVS | nothing beyond a stock block's | TG and BH clean outside the stock rules; TJ: deck clean outside the stock rules on 36 of 128 windows, 3 M3 shorts of one ECO-routed net against VDD and VSS in the routing check, which LVS reads as a VDD-to-VSS short (miss); TH (miss): 72 corner-spacing markers and 193 corner spacings at ECO wires; BK (miss): 494 corner-spacing markers, 2 M4.W.3 and 2 M5.S.2 on 510 of 2,550 windows; LVS passed on TH and BK | TG, BH; TJ, flow 85cc91f; TH, flow 32d924b; BK, flow cdcea9b |
 | flat timing against the tile models | within 10 ps | 28.7 ps at SS with the derated models (miss; 68.6 ps before) | `make check-flat` on BH and TG2, 12e88cd |
 
 The tile is about twice its first planned cell count (24,000), mostly from the third
