@@ -1,5 +1,5 @@
 Tile run TH: clock skew on the routed tile, ECO routing held, and the ECOs
-=========================================================================
+==========================================================================
 
 Run TH is the tile of ``runs/block_closure.rst`` (hold margin 10 ps from the tree on, a second
 setup and hold round at global route), routed with ten threads to 0 violations. This record
