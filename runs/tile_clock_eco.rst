@@ -645,3 +645,8 @@ therefore keeps three iterations in the first round. ``held_nets_near`` was read
 ``7_eco`` at the last two shorts: at a margin of 0.5 um it found 93 nets, long wires among them;
 at 0.1 um, 15 signal and 3 clock nets besides the routed ones.
 
+
+``runs/kf_tile_route.png`` is TJ's routed tile after both ECOs, written by ``make
+tile-route-picture`` (``flow/common/picture.tcl``): rows of standard cells with the M5 and M6
+grid, the reserved M6 band open across the middle third, the chain pins on the west and east
+edges and the south edge's clock, reset and scan pins.
