@@ -650,3 +650,8 @@ at 0.1 um, 15 signal and 3 clock nets besides the routed ones.
 tile-route-picture`` (``flow/common/picture.tcl``): rows of standard cells with the M5 and M6
 grid, the reserved M6 band open across the middle third, the chain pins on the west and east
 edges and the south edge's clock, reset and scan pins.
+
+With ``signoff/pending`` updated (the drc row removed, lvs and slack rows added), a partial run on
+the same databases, ``signoff run signoff/kf_tile.toml --only slack,lvs,routing,drc``, read drc
+PASS (3 of 3 items, 36 windows) and slack, lvs and routing OPEN under their rows: SIGNOFF PARTIAL.
+A whole run was not repeated.

@@ -41,7 +41,8 @@ tile is run TJ (flow 85cc91f), the block run BN on TJ's global-route views
   and lvs, since they join VDD and VSS), and setup -3.9 ps at SS on 6 endpoints (slack), on a
   path from a free register into gated ones whose first net the first ECO routed round a via
   stack. Every other check passed. The drc row of `signoff/pending` is removed, as sign-off
-  asked; the others are in it with their causes.
+  asked, and lvs and slack rows added; a partial run on the same databases then read drc PASS
+  and the other three OPEN under their rows (a whole run was not repeated).
 - TJ's tile clock check on sign-off's extraction: 78.1 ps at SS and 52.8 ps at FF against 80,
   insertion 308.0 ps: a pass, without the plan's margin (the first ECO's balance took its own
   measure from 55.0 to 32.9 ps; the leaf step found no leaf to trim).
