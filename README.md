@@ -132,17 +132,19 @@ stays 16: two rows of eight give the block outline of about 2.5:1 and the 24-cyc
 
 - The tile's clock tree is balanced on estimated wires, and the clock port's net is routed
   round congestion, 160 um where the estimate has 78 um: the gated registers come about 30 ps
-  after the free ones. The ECO's balance on the extraction brings the check from 101.4 ps to
-  81.8 ps against 80 (TH); better trim choices predicted 69 to 76 ps and were not put in the
-  flow.
+  after the free ones. The ECO's balance on the extraction brings the check to 78.1 ps against
+  80 (TJ), without the plan's margin, and it leaves free registers about 58 ps after some gated
+  ones, which is where TJ's setup miss lies.
 - The block's clock check counts the SRAMs' clock pins with the registers. In BH they were the
   earliest sinks, about 115 ps ahead of the tiles' registers; the tree now aims them 60 ps later.
 - The tile models carry the derates on their check arcs as a fixed correction a pin, measured
   from an input delay of 0; slews at the tile's inputs still differ from flat timing by up to
   about 14 ps.
-- The ECO route holds every untouched wire as special wiring in a session of its own, and the
-  router keeps no corner-to-corner spacing against it: sign-off's routing check found 193 at
-  the tile's ECO wires, and the deck 72 markers on 36 of 128 windows.
+- The ECO route holds every untouched wire in a session of its own, near ones as regular wires
+  and the rest as special wiring, against which the router's check keeps no corner spacing; each
+  round's wires are checked afterwards in the ECO's own database. The router still leaves shorts
+  against the supply grid's via stacks within few iterations (three on TJ's last net routed),
+  and its own count carries hundreds of false markers against the special wiring.
 - The ECO route's check of the held wires compares raw wire encodings; a wire
   encoded anew with the same geometry would count as changed.
 - The tile's hold repair at global route cannot reach the 10 ps margin on a few scan inputs
