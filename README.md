@@ -143,7 +143,7 @@ stays 16: two rows of eight give the block outline of about 2.5:1 and the 24-cyc
 - The ECO route holds every untouched wire in a session of its own, near ones as regular wires
   and the rest as special wiring, against which the router's check keeps no corner spacing; each
   round's wires are checked afterwards in the ECO's own database. The router still leaves shorts
-  against the supply grid's via stacks within few iterations (three on TJ's last net routed),
+  against the supply grid's via stacks within few iterations (three, on one net, in TJ),
   and its own count carries hundreds of false markers against the special wiring.
 - The ECO route's check of the held wires compares raw wire encodings; a wire
   encoded anew with the same geometry would count as changed.
