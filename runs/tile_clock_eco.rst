@@ -655,3 +655,13 @@ With ``signoff/pending`` updated (the drc row removed, lvs and slack rows added)
 the same databases, ``signoff run signoff/kf_tile.toml --only slack,lvs,routing,drc``, read drc
 PASS (3 of 3 items, 36 windows) and slack, lvs and routing OPEN under their rows: SIGNOFF PARTIAL.
 A whole run was not repeated.
+
+A trial of the committed mend (fadcd4f) on a copy of TJ's ``6_final``, beside the landing and not
+finished: its first round repeated TJ's exactly (293 nets, 1,792 s, one held net released, 12
+markers at the same nets), as the fixed thread count should give. Its second round ran ten
+iterations (router's count 1,052 after the first, 832 after the tenth, most of them false ones
+against special wiring) in 2,244 s, against TJ's 1,047 s with three, and left 7 markers at routed
+nets against TJ's 14. Seven markers repeated from the first round, and 34 held signal nets lay
+within 0.1 um of them and were released for the third round, which was stopped at the session's
+end. So the mend halves the second round's markers at twice its time; whether the releases end
+the repeated shorts was not seen.

@@ -56,7 +56,10 @@ tile is run TJ (flow 85cc91f), the block run BN on TJ's global-route views
   held signal nets within 0.1 um of a repeated marker released, and a held clock net that the
   router changes held as special wiring with the session run again. A try with ten iterations
   in the first round too was stopped: there each iteration took 8 minutes over the router's
-  1,338 markers, most of them false ones against special wiring.
+  1,338 markers, most of them false ones against special wiring. A trial of fadcd4f on TJ's
+  `6_final` repeated TJ's first round exactly and left 7 markers after the second (TJ 14), in
+  2,244 s against 1,047; it released 34 held nets near repeated markers and was stopped before
+  its third round.
 
 Closed or narrowed in the last landings:
 
