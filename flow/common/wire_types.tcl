@@ -321,7 +321,7 @@ proc route_cleared_nets {stage setup route_setup args} {
       set near {}
       foreach name [held_nets_near $block $boxes $margin [dict keys $before]] {
         set net [$block findNet $name]
-        if {[$net getSigType] eq "CLOCK" || [llength [$net getITerms]] > 40 || [dict exists $again $name]} continue
+        if {[$net getSigType] eq "CLOCK" || [llength [$net getITerms]] > 40} continue
         dict unset before $name
         dict unset visible $name
         dict set again $name 1

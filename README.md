@@ -50,7 +50,7 @@ tile is run TJ (flow 85cc91f), the block run BN on TJ's global-route views
   the ECOs. Its clock check before the ECOs reads 143.2 ps at SS; by sink, the tiles' registers
   alone span 140.1 ps, 85.4 ps of it the tile model's own early-to-late clock path and about
   42 ps the derates on the top's 250 to 304 ps to the tiles' pins (runs/block_closure.rst), so
-  no balance of the top's sinks can pass the check. The block's ECOs wait for TJ's views.
+  no balance of the top's sinks can pass the check. The block's ECOs wait for a signed-off tile.
 - Next for the ECO route (fadcd4f, not yet run; TJ's ECOs run flow 85cc91f): ten router
   iterations in the first session of every round after the first and twenty in the second,
   held signal nets within 0.1 um of a repeated marker released, and a held clock net that the
