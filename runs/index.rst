@@ -403,4 +403,15 @@ and fix of each change.
      - router 2 after detailed route
      - not read
      - `block_closure <block_closure.rst>`__, run BN
-
+   * - TJ-trial
+     - kf_tile
+     - the ECO route mend of fadcd4f on a copy of TJ's ``6_final``, first ECO only; stopped
+       before its third round at the session's end
+     - not read
+     - not read
+     - not read
+     - 0
+     - first ECO's check: 12 markers at routed nets after round 1 (TJ's, repeated exactly), 7
+       after round 2 (TJ 14)
+     - not read
+     - `tile_clock_eco <tile_clock_eco.rst>`__, run TJ, last section
