@@ -95,8 +95,8 @@ Open, each in `signoff/pending` with its figure and cause:
 
 Release 1.0 is not declared: it waits for sign-off runs of both levels on the current flow.
 
-CI (`.ci/run`, `make test`) passed from a clean clone with an empty HOME at 85cc91f, f002ac0
-and fa83093, in 11 to 23 minutes at low priority beside the tile's ECOs. CI does not run the
+CI (`.ci/run`, `make test`) passed from a clean clone with an empty HOME at 85cc91f, f002ac0,
+fa83093 and 6fb969e (8 minutes on an idle machine; 11 to 23 beside the tile's ECOs). CI does not run the
 back-end flow or the checks' self-test.
 
 ## Targets and results
