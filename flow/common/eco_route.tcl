@@ -64,8 +64,8 @@ proc hold_wire {net wire} {
 # The router's check builds corners only on regular wires. So a held net with a shape within
 # 1 um of a terminal of a net to route, or named by the last round's check (visible.txt), stays
 # a regular ROUTED wire here: the router sees it whole, and since it already has its wire, the
-# router routes the nets without one and seldom changes it (ECOs of runs TI and TJ: at most one
-# changed a session, of 246 to 15,479 near nets held). Nets with more than 40 terminals (clock trunks, the scan
+# router's first three iterations (the only ones run, -droute_end_iter 3) route only the nets
+# without one and rip up no other. Nets with more than 40 terminals (clock trunks, the scan
 # enable, resets) are held as special wiring even when near, since one of their many pins
 # without an access point stops the router (DRT-1231); so do the nets on scan enable pins, and
 # any net whose pin stopped an earlier try (special.txt), and every clock net in a round's
@@ -235,10 +235,6 @@ dict for {name signature} $near {
   set wire [$net getWire]
   if {$wire eq "NULL" || [wire_geometry $wire] ne $signature} {
     if {$wire eq "NULL" || [$net getSigType] eq "CLOCK"} {
-      # The ECO holds such a clock net as special wiring and runs the session again.
-      set handle [open $dir/clock_changed.txt w]
-      puts $handle $name
-      close $handle
       error "eco_route: near net $name ([$net getSigType]) was changed by the router"
     }
     lappend changed $name

@@ -158,30 +158,21 @@ proc compare_wire_signatures {block before} {
 #
 # The router keeps no corner-to-corner spacing (M2.S.6, M3.S.6) against special wiring: its
 # check builds corners only on regular wires. So in the route session the held nets near the
-# nets to route stay regular wires, which the router seldom changes (eco_route.tcl; a signal net
-# that it changes comes back released, a clock net is held as special wiring and the session run
-# again), and each round's wires are checked here, where
+# nets to route stay regular wires, which the router's first three iterations, the only ones
+# run, neither rip up nor route (eco_route.tcl), and each round's wires are checked here, where
 # every wire is regular, by the router's own check (drt::check_drc) in a session of its own
 # round the routed nets (eco_check.tcl). A routed net at a marker is routed again in the next
 # round; so is a held signal net that a marker names beside it, released from the held set and
 # named in the log, since with both fixed a pin's last access may be closed; a held clock net
 # at a marker stays held, as a regular wire in the session (visible.txt). Up to six rounds.
 #
-# The first round's session runs eco_iterations router iterations, the later rounds' first
-# sessions eco_later_iterations. With three, the first ECOs of runs TI and TJ left shorts against
-# the supply grid's via stacks on M3 that came back round after round; the later iterations,
-# which may leave the global route's guides and price fixed shapes higher, ended two of TJ's
-# three in its second sessions (ten iterations), and no near net changed there. Each iteration
-# after the third revisits every marker of the session, most of them the router's false ones
-# against special wiring: on TJ's first round (293 nets, 1,338 markers) that took 8 minutes an
-# iteration at ten threads, against about a minute in the later rounds (2 to 6 nets, 516).
-#
 # A routed net at a marker in two rounds running is routed in a second session of the round, on
-# its own, after the other nets of the round are back, with eco_persistent_iterations iterations
-# and every clock net special wiring; and held signal nets within 0.1 um of such a marker
-# are released (held_nets_near): on TJ's first ECO one short against the supply's via stack
-# stayed through all six rounds at a buffer's input pin under the stack, where the held wires
-# round it left the router no other way out.
+# its own, after the other nets of the round are back: the first three iterations keep to the
+# global route's guides and price fixed shapes as low as routed ones, and on the tile's first
+# ECO (run TI) the same eight shorts against the supply grid's via stacks came back round after
+# round. The second session runs eco_persistent_iterations iterations, which leave the guides
+# and rip up nets at markers, so every clock net is special wiring there and cannot be changed;
+# a signal net that it changes comes back as released, or, if routed earlier, routed again.
 #
 # The router's reports and the check name a net as the database does, with the escapes of the
 # brackets in its name kept (u_fit.u_rz.p11\[13\]); markers are matched to the database's nets by
@@ -195,12 +186,11 @@ proc compare_wire_signatures {block before} {
 #
 # setup: script for the route and check sessions that reads the level's libraries and LEFs;
 # route_setup: its routing layers and global-route adjustments; args: detailed_route's
-# arguments, which must name -output_drc (its -droute_end_iter is replaced by the iteration counts above).
+# arguments, which must name -output_drc (its -droute_end_iter is replaced by eco_iterations).
 # That report is written at the end with the check's markers at routed nets. Returns the
 # number of nets routed.
 set eco_iterations 3
-set eco_later_iterations 10
-set eco_persistent_iterations 20
+set eco_persistent_iterations 10
 set eco_rounds 6
 proc route_cleared_nets {stage setup route_setup args} {
   set block [ord::get_db_block]
@@ -250,7 +240,7 @@ proc route_cleared_nets {stage setup route_setup args} {
         puts "$stage: round $round, [llength $session_nets] nets at markers in two rounds running routed on their own,\
           $iterations iterations, every clock net special wiring: $session_nets"
       } else {
-        set iterations [expr {$round == 1 ? $::eco_iterations : $::eco_later_iterations}]
+        set iterations $::eco_iterations
       }
       eco_route_session $stage $dir $session_nets $setup $route_setup [dict keys $visible] $late \
         {*}$plain -droute_end_iter $iterations
@@ -303,33 +293,6 @@ proc route_cleared_nets {stage setup route_setup args} {
           }
         }
       }
-    }
-    # A marker at a net that was at a marker in the last round too may be held in place by the
-    # held wires round it, which no router iteration can move: held signal nets of at most 40
-    # terminals with a pin or wire within eco_release_margin of such a marker are released too.
-    set boxes {}
-    foreach marker $markers {
-      foreach name [lindex $marker 3] {
-        if {$name in $previous} {
-          lappend boxes [lindex $marker 2]
-          break
-        }
-      }
-    }
-    if {[llength $boxes]} {
-      set margin [expr {round($::eco_release_margin * [$block getDbUnitsPerMicron])}]
-      set near {}
-      foreach name [held_nets_near $block $boxes $margin [dict keys $before]] {
-        set net [$block findNet $name]
-        if {[$net getSigType] eq "CLOCK" || [llength [$net getITerms]] > 40} continue
-        dict unset before $name
-        dict unset visible $name
-        dict set again $name 1
-        lappend newly $name
-        lappend near $name
-      }
-      puts "$stage: [llength $near] held signal nets within $::eco_release_margin um of [llength $boxes] markers\
-        repeated from the last round released: $near"
     }
     lappend released {*}$newly
     lappend routed_all {*}$newly
@@ -402,20 +365,13 @@ proc eco_route_session {stage dir names setup route_setup visible clocks_special
         if {$iterm ne "NULL"} { set net [$iterm getNet] }
       }
     }
-    # A held clock net that the router changed is held as special wiring, and the session run again.
-    if {$net eq "NULL" && [file exists $dir/clock_changed.txt]} {
-      set handle [open $dir/clock_changed.txt]
-      set net [$block findNet [string trim [read $handle]]]
-      close $handle
-      set pin "(clock net changed)"
-    }
     if {$net eq "NULL" || [$net getName] in $names || [$net getName] in $::eco_forced || $try == 5} {
       set lines [split $log \n]
       error "$stage: the route session failed ($message):\n[join [lrange $lines end-20 end] \n]"
     }
     lappend ::eco_forced [$net getName]
-    puts "$stage: the router stopped on pin $pin without an access point, or changed held clock net\
-      [$net getName]; that net is held as special wiring and the session run again"
+    puts "$stage: the router stopped on pin $pin without an access point; its net [$net getName] is held as\
+      special wiring and the session run again"
   }
   if {![file exists $dir/wires.tcl] || ![file exists $report]} {
     error "$stage: the route session wrote no wires or no violation report, see $dir/route.log"
@@ -498,56 +454,6 @@ proc marker_net_name {block name} {
     if {$net ne "NULL"} { return [$net getName] }
   }
   error "marker_net_name: net $name of a marker is not in the database"
-}
-
-# Names among the given nets with a pin or wire shape within margin of one of the boxes
-# ({x0 y0 x1 y1}, database units). A net whose pins' bounding box, grown by 2 um, meets no
-# grown box is passed over without reading its wire.
-# A tenth of a micron is about three M2 or M3 tracks; at half a micron, 93 nets lay near two of
-# TJ's markers, long wires among them (read on TJ's 7_eco); at a tenth, 15 signal and 3 clock nets.
-set eco_release_margin 0.1
-proc held_nets_near {block boxes margin names} {
-  set grown [lmap box $boxes {
-    lassign $box x0 y0 x1 y1
-    list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]
-  }]
-  set reach [expr {2 * [$block getDbUnitsPerMicron]}]
-  set found {}
-  foreach name $names {
-    set net [$block findNet $name]
-    set pins [concat [$net getITerms] [$net getBTerms]]
-    if {![llength $pins]} continue
-    set bx0 {}
-    foreach pin $pins {
-      set b [$pin getBBox]
-      if {$bx0 eq ""} {
-        lassign [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]] bx0 by0 bx1 by1
-      } else {
-        set bx0 [expr {min($bx0, [$b xMin])}]; set by0 [expr {min($by0, [$b yMin])}]
-        set bx1 [expr {max($bx1, [$b xMax])}]; set by1 [expr {max($by1, [$b yMax])}]
-      }
-    }
-    set candidate 0
-    foreach box $grown {
-      lassign $box x0 y0 x1 y1
-      if {$bx0 - $reach <= $x1 && $bx1 + $reach >= $x0 && $by0 - $reach <= $y1 && $by1 + $reach >= $y0} {
-        set candidate 1
-        break
-      }
-    }
-    if {!$candidate} continue
-    set hit 0
-    foreach rect [net_rects $net] {
-      lassign $rect a b c d
-      foreach box $grown {
-        lassign $box x0 y0 x1 y1
-        if {$a <= $x1 && $c >= $x0 && $b <= $y1 && $d >= $y0} { set hit 1; break }
-      }
-      if {$hit} break
-    }
-    if {$hit} { lappend found $name }
-  }
-  return $found
 }
 
 # A net's pins and wire shapes, {x0 y0 x1 y1} each, in database units.

@@ -112,9 +112,13 @@ dict for {net_name pins} $by_net {
 # The first ECO's clock balance delayed the free registers' tree by 23.6 ps at SS, and paths
 # from free to gated registers that carry hold buffers from the earlier rounds then missed setup
 # by up to 5.1 ps on its extraction (three BUFx2 hold buffers, 70 ps, on the worst). Setup is
-# repaired by sizing, threshold swaps and the removal of buffers, which can take such hold
-# buffers out, and hold is repaired again after it.
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering \
+# repaired by sizing, threshold swaps, the removal of buffers, which can take such hold
+# buffers out, and buffering; hold is repaired again after it. With sizing alone (run TJ) no
+# size helped the worst path, from u_fit.u_rz.u_predicted.g_slice[2].select[4] into the
+# registers behind u_fit.u_rz.u_na's clock gate (-3.9 ps at SS in sign-off): the launching free
+# register's clock arrives about 58 ps after the gated capture's, and the path's fanout stages
+# (a BUFx3 driving 14 loads, an OR4x1 driving 13) are where a buffer tree can take time out.
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \
   -skip_gate_cloning -skip_pin_swap
 unset_case_analysis [get_ports $scan_enable_port]
 repair_timing -hold -hold_margin $eco_hold_margin
@@ -166,6 +170,31 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco2: $new_cells new or resized cells, $removed removed, $changed nets rerouted"
+
+# The first ECO's leftover markers (its report holds only markers at the nets it routed). Such a
+# net is routed again here, so that this ECO's rounds and checks see it: run TJ's first ECO left
+# three M3 shorts of _02808_ against the supply's via stacks after its six rounds, and its second
+# ECO, which routed only the nets it changed, never looked at that net again (sign-off routing
+# and lvs failed on them). A clock net at such a marker is not routed again here, since its wire
+# sets the tree's balance; it is named in the log.
+set leftover 0
+foreach marker [read_markers $build/reports/eco_drc.rpt $dbu] {
+  foreach name [lindex $marker 3] {
+    set net [$block findNet [marker_net_name $block $name]]
+    if {[$net isSpecial]} continue
+    if {[$net getSigType] eq "CLOCK"} {
+      puts "eco2: WARNING clock net [$net getName] at a marker the first ECO left is kept as it is"
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    odb::dbWire_destroy $wire
+    incr changed
+    incr leftover
+    puts "eco2: net [$net getName] at a marker the first ECO left ([lindex $marker 0] on [lindex $marker 1]) routed again"
+  }
+}
+puts "eco2: $leftover nets at the first ECO's leftover markers routed again"
 global_route -end_incremental
 # Only the cleared nets are routed, in a session of its own where every other wire is held as
 # special wiring; the others are checked unchanged after it (flow/common/wire_types.tcl).
