@@ -9,16 +9,16 @@ CHECK_BLOCK_DIR ?= build/kf_block
 CHECK_HANDOFF_DIR ?= build/handoff
 
 check_latest = $(firstword $(wildcard $(addprefix $(1)/,$(2))))
-CHECK_TILE_ODB  ?= $(or $(call check_latest,$(CHECK_TILE_DIR),8_eco.odb 7_eco.odb 6_final.odb 5_route.odb 4_cts.odb 3_place.odb),$(CHECK_TILE_DIR)/3_place.odb)
+CHECK_TILE_ODB  ?= $(or $(call check_latest,$(CHECK_TILE_DIR),9_eco.odb 8_eco.odb 7_eco.odb 6_final.odb 5_route.odb 4_cts.odb 3_place.odb),$(CHECK_TILE_DIR)/3_place.odb)
 CHECK_BLOCK_ODB ?= $(or $(call check_latest,$(CHECK_BLOCK_DIR),8_eco.odb 7_eco.odb 6_final.odb 5_route.odb 4_cts.odb 3_place.odb),$(CHECK_BLOCK_DIR)/3_place.odb)
-CHECK_TILE_CTS  ?= $(or $(call check_latest,$(CHECK_TILE_DIR),8_eco.odb 7_eco.odb 6_final.odb 5_route.odb 4_cts.odb),$(CHECK_TILE_DIR)/4_cts.odb)
+CHECK_TILE_CTS  ?= $(or $(call check_latest,$(CHECK_TILE_DIR),9_eco.odb 8_eco.odb 7_eco.odb 6_final.odb 5_route.odb 4_cts.odb),$(CHECK_TILE_DIR)/4_cts.odb)
 CHECK_BLOCK_CTS ?= $(or $(call check_latest,$(CHECK_BLOCK_DIR),8_eco.odb 7_eco.odb 6_final.odb 5_route.odb 4_cts.odb),$(CHECK_BLOCK_DIR)/4_cts.odb)
 
 # The tile's timing models, one for each corner, and sign-off's extracted parasitics, which
 # belong only to the final database (the block's is its ECO's).
 CHECK_TILE_LIB_SS ?= $(CHECK_TILE_DIR)/views/kf_tile_SS.lib
 CHECK_TILE_LIB_FF ?= $(CHECK_TILE_DIR)/views/kf_tile_FF.lib
-check_final_spef = $(if $(or $(findstring 6_final,$(1)),$(findstring 7_eco,$(1)),$(findstring 8_eco,$(1))),$(wildcard build/signoff/$(2)/parasitics/$(3).spef))
+check_final_spef = $(if $(or $(findstring 6_final,$(1)),$(findstring 7_eco,$(1)),$(findstring 8_eco,$(1)),$(findstring 9_eco,$(1))),$(wildcard build/signoff/$(2)/parasitics/$(3).spef))
 
 .PHONY: checks checks-tile checks-block checks-self-test \
         check-slvt-tile check-slvt-block check-tile-outline check-block-outline \

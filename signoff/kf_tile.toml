@@ -8,8 +8,8 @@ tile_build = "build/kf_tile"
 
 [files]
 synth = "$tile_build/1_synth.v"
-odb = "$tile_build/8_eco.odb"
-gds = "$tile_build/8_eco.gds"
+odb = "$tile_build/9_eco.odb"
+gds = "$tile_build/9_eco.gds"
 
 [[mode]]
 name = "func"

@@ -3,7 +3,7 @@ source flow/kf_tile/settings_backend.tcl
 set_thread_count $threads
 
 # CI writes a provisional abstract from the placed tile for the block's early sign-off run.
-set stage [expr {[info exists ::env(ABSTRACT_STAGE)] ? $::env(ABSTRACT_STAGE) : "8_eco"}]
+set stage [expr {[info exists ::env(ABSTRACT_STAGE)] ? $::env(ABSTRACT_STAGE) : "9_eco"}]
 set folder [expr {[info exists ::env(ABSTRACT_FOLDER)] ? $::env(ABSTRACT_FOLDER) : "views"}]
 read_db $build/$stage.odb
 file mkdir $build/$folder

@@ -12,7 +12,7 @@ source flow/common/libraries.tcl
 # The routed tile after its ECO gives the views that the block is signed off with, from its extracted
 # parasitics. The global-route database gives early views that the block is built on while
 # the tile routes, with global-route parasitics; its abstract is the same.
-set view_stage [expr {[info exists ::env(TILE_VIEW_STAGE)] ? $::env(TILE_VIEW_STAGE) : "8_eco"}]
+set view_stage [expr {[info exists ::env(TILE_VIEW_STAGE)] ? $::env(TILE_VIEW_STAGE) : "9_eco"}]
 set view_folder [expr {$view_stage eq "5_1_grt" ? "views_grt" : "views"}]
 read_db $build/$view_stage.odb
 
