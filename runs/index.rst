@@ -415,3 +415,16 @@ and fix of each change.
        after round 2 (TJ 14)
      - not read
      - `tile_clock_eco <tile_clock_eco.rst>`__, run TJ, last section
+   * - TK
+     - kf_tile
+     - TJ through its first ECO; second ECO of 96d6bd9 (the first ECO's leftover markers routed
+       again, setup repair with buffering), third of c418f3d (threshold swaps on the extraction);
+       **SIGNOFF PASS**
+     - +3.0 (sign-off)
+     - 0
+     - +10.0 (sign-off, FF)
+     - 0
+     - second ECO's check: 9, 1, 0 markers at routed nets; sign-off: routing clean, deck clean
+       outside the stock rules on 36 windows, lvs clean
+     - 7,301.1
+     - `tile_clock_eco <tile_clock_eco.rst>`__, run TK

@@ -665,3 +665,77 @@ nets against TJ's 14. Seven markers repeated from the first round, and 34 held s
 within 0.1 um of them and were released for the third round, which was stopped at the session's
 end. So the mend halves the second round's markers at twice its time; whether the releases end
 the repeated shorts was not seen.
+
+The first ECO's leftover markers, and threshold swaps on the extraction (run TK)
+--------------------------------------------------------------------------------
+
+Run TK keeps TJ's tile through its first ECO: the ECO route code went back to that of 85cc91f,
+which made TJ's ``7_eco``, so its stamp matched and ``make`` did not run the first ECO again.
+The mend of fadcd4f (more iterations in later rounds, held neighbours released) was withdrawn
+for time: its trial doubled the second round's route time. Two changes took its place.
+
+Second ECO (flow 96d6bd9). TJ's sign-off found the three M3 shorts of ``_02808_`` that the first
+ECO left after its six rounds; the second ECO routed only the nets it changed, and its checks
+never looked at that net again. Now it reads the first ECO's report of leftover markers and
+routes their signal nets again (a clock net would be kept and named in the log; there was
+none), and its setup repair may buffer. Its log:
+
+.. code-block:: text
+
+   eco2: 39 new or resized cells, 0 removed, 117 nets rerouted
+   eco2: net _02808_ at a marker the first ECO left (Short on M3) routed again
+   eco2: 122 nets to route, 51917 routed nets held (1039 clock nets)
+   eco2: round 1, 122 + 0 nets: 122 routed, check 9 markers at routed nets      (route 1,601 s)
+   eco2: round 2, 8 + 0 nets: 8 routed, check 1 markers at routed nets          (route 890 s)
+   eco2: round 3, 1 + 1 nets: 2 routed, check 0 markers at routed nets          (route 384 s and 1,058 s)
+   eco2: 126 nets routed in 3 rounds, 4 of them released from the held set; all 51913 held wires
+         unchanged, 1039 of them clock nets; 0 markers left at routed nets
+
+Its setup repair (37 endpoints under the 3 ps margin, worst -3.96 ps on the first ECO's
+extraction) made 37 resizes, 32 of them threshold swaps, and one buffer, and reported +3.07 ps.
+The extraction of its result read -5.9 ps at SS on the same path as TJ's (free
+``u_fit.u_rz.u_predicted.g_slice[2].select[4]`` into the registers behind
+``u_fit.u_rz.u_na``'s clock gate, whose clock comes 57 ps earlier), TNS -27.1 ps. The cause:
+every net at a resized cell loses its extracted parasitics inside the repair and is timed by the
+wire-load model, which has no wire (EST-0027 in the log), so a resize there looks faster than it
+is. A whole sign-off run on this database (``8_eco``) read routing and lvs clean but for their
+pending rows, drc PASS, and slack OPEN at -5.9 ps on 9 endpoints.
+
+Third ECO (flow c418f3d, ``flow/kf_tile/eco3.tcl``, ``9_eco``). Threshold swaps only, LVT to
+the SLVT cell of the same footprint, made in the database (``swapMaster``), so that every wire
+and extracted parasitic stays and the timing after each swap is the extraction's. On the worst
+path, each LVT data cell is tried in turn and the best kept, until the worst slack reaches
+3 ps; a swap that took hold below the smaller of 10 ps and its value before would be undone.
+No cell moves and no net is routed:
+
+.. code-block:: text
+
+   eco3: worst setup -5.9 ps at SS, worst hold 10.0 ps; hold floor 10.0 ps
+   eco3: _62321_ MAJx2_ASAP7_75t_L to MAJx2_ASAP7_75t_SL, worst setup -5.9 to 2.5 ps, worst hold 10.0 ps
+   eco3: _54728_ AO21x1_ASAP7_75t_L to AO21x1_ASAP7_75t_SL, worst setup 2.5 to 2.5 ps, worst hold 10.0 ps
+   eco3: _62412_ AND2x2_ASAP7_75t_L to AND2x2_ASAP7_75t_SL, worst setup 2.5 to 2.6 ps, worst hold 10.0 ps
+   eco3: _57927_ AO21x1_ASAP7_75t_L to AO21x1_ASAP7_75t_SL, worst setup 2.6 to 3.0 ps, worst hold 10.0 ps
+   eco3: 4 threshold swaps, worst setup -5.9 to 3.0 ps at SS, worst hold 10.0 ps
+
+Its figures: setup +3.0 ps at SS, hold +19.3 ps at SS and +10.0 ps at FF, 3,600 SLVT cells
+(1.88%).
+
+Sign-off of TK
+~~~~~~~~~~~~~~
+
+``signoff run signoff/kf_tile.toml --out build/signoff/kf_tile -j 9 --record`` on ``9_eco``
+(flow c418f3d), with the tile's routing, lvs and slack rows removed from ``signoff/pending``:
+
+.. code-block:: text
+
+   SIGNOFF PASS kf_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   figures: ... setup_slack_ns=0.003028 hold_slack_ns=0.010015 power_mw=10.624 cell_area_um2=7301.1 ...
+   drop/VDD 0.37843 % (at most 0.5), drop/VSS 0.344 %
+   drc: the deck ran on 36 of the die's 128 windows
+
+``runs/kf_tile_route.png`` is TK's ``9_eco`` (``make tile-route-picture``).
+
+The project's own tile checks on TK (``make checks-tile``, sign-off's extraction): clock
+insertion 308.0 ps and skew 78.1 ps at SS, 194.8 ps and 52.8 ps at FF (PASS against 350 and 80,
+still without the plan's 50 ps budget; the wires of the clock nets are TJ's); SLVT 1,099 of
+52,367 cells (2.1%); outline, utilization 57.5%; scan, 2 chains of 2,963 flops.
