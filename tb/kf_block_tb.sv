@@ -336,7 +336,10 @@ module kf_block_tb;
     stalled = res_valid && !res_ready && !in_reset;
     stalled_last = res_last;
     stalled_data = res_data;
-    if (res_valid && res_ready)
+    // The power-up reset has no falling edge and its flops start at any value: a beat that
+    // shows while it lasts is no result (a random start in the final netlist once showed
+    // res_valid and res_last at the first edge). res_valid high later in it fails above.
+    if (res_valid && res_ready && !(in_reset && core_resets == 0))
       result_beat(in_reset);
 
     if (expect_queue.size() == 0 || in_reset)
