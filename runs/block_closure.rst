@@ -448,3 +448,86 @@ clock port to the tiles' pins, and 11.7 ps the spread between tiles. Balancing t
 sinks against the tiles cannot bring the check under 100 ps while those two terms stand: it
 needs less insertion from the port to the tiles' pins (the derate term scales with it) and a
 smaller early-to-late difference inside the tile.
+
+BN's ECOs and sign-off
+~~~~~~~~~~~~~~~~~~~~~~
+
+Both ECOs ran on TK's routed views (``make kf_block-eco kf_block-gds kf_block-route-picture``,
+flow c418f3d): the first rerouted 8 nets left in violations by the detailed route and routed 14
+in one round, 0 markers, all 13,114 held wires unchanged (302 clock nets); the second found no
+clock pin over 50 ps and no net to route. Its extraction: setup +49.9 ps at SS, hold +28.4 ps at
+SS and +11.7 ps at FF; 10,793 top cells (8.5% SLVT).
+
+The first sign-off run (``-j 12``) was stopped once gate-level simulation failed: from its second
+random start the final netlist showed ``res_valid`` and ``res_last`` at the first clock edge,
+during the power-up reset, and the bench took that beat for a result (``beat 1 without beat
+0``); the synthesised netlist and the other starts passed. The power-up reset has no falling
+edge and the flops start at any value, so the bench now ignores beats during that reset
+(``res_valid`` high there after eight cycles still fails); a partial run then passed gatesim (24
+of 24) and bench (16 of 16). The routing check of the stopped run was clean but for the pending
+row, which was removed with the levels and drc rows.
+
+``signoff run signoff/kf_block.toml --out build/signoff/kf_block -j 14 --record`` (flow
+8beccd1), 51 minutes:
+
+.. code-block:: text
+
+   SIGNOFF FAIL kf_block (not signed off): 28 passed; failed: drc; not applicable: frozen, antenna, rebuilt, faults, record
+   figures: ... power_mw=210.75 setup_slack_ns=0.051827 hold_slack_ns=0.011251 die_area_um2=2.4784e+05 ...
+   fail rule/M4.W.3: 2 of 'M4 vertical width may not be an even integer multiple of its minimum width'
+        at (526.75, 325.07) in kf_block, (526.52, 325.07) in kf_block; stock blocks have none
+   note: the deck ran on 510 of the die's 2550 windows
+
+Levels, lvs, routing, ir, slack (setup +51.8 ps, hold +11.3 ps), mutants and every other check
+passed. The two markers are the two ends of one 228 nm M4 jog of the reset tree's net
+``rsttree_upper_1_net`` (read in the database: M4 from 526.521 to 526.749 um at 325.044 to
+325.092 um, between M3 risers at 526.545 and 526.725 um). The trunk and reset-tree nets carry
+the ``clock_trunk`` rule (double width on M4 to M7, ``flow/kf_block/cts.tcl``); where no other
+shape of the net covers a double-width M4 wire's end, its end edge is 48 nm, an even multiple of
+M4's 24 nm minimum width, which the deck's M4.W.3 forbids. 92 of the 97 nets with a rule have M4
+wires (694 segments); the deck's sample found one such bare jog. BK had the same two markers.
+
+The project's block checks on BN: SLVT 920 of 10,793 cells (8.5%), outline 750.0 x 330.5 um
+(2.27:1, widest channel 9.67 um), PASS. The clock check on sign-off's extraction
+(``make check-clock-block``): insertion 566.0 ps and skew 113.2 ps at SS, 410.4 ps and 111.9 ps
+at FF (FAIL against 100). By sink at SS (an analysis session on the same inputs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - sinks
+     - early (ps)
+     - late (ps)
+   * - the sixteen tiles' ``clk_core`` pins
+     - 244.4 to 256.2
+     - 284.9 to 298.7
+   * - inside a tile, by TK's model (clock tree path, rising edge)
+     - +211.1
+     - +261.0
+   * - the five SRAMs' clock pins
+     - 452.7 to 484.3
+     - 517.3 to 554.6
+   * - the top's registers in the core domain
+     - 459.3 to 489.1
+     - 529.3 to 566.0
+
+The tiles' registers alone span 455.5 to 559.7 ps (104.2 ps), 49.9 ps of it the tile's own
+tree; the rest is the 5% derates on the port-to-pin trunk and the spread between tiles.
+
+Flat timing (``make check-flat``, sign-off's outputs of TK and BN) at SS: ``FLAT_TIMING FAIL
+SS: 8026 slacks on 4304 tile pins compared, largest difference 32.0 ps (limit 10)``, and the
+chains' scan pins in shift mode are timed on the models only. Worst slacks by class, flat against
+models: tile-to-tile setup 339.8 and 359.1 ps, hold 157.0 and 165.6 ps; tile-to-top hold 9.2 and
+28.4 ps; top-to-tile setup 96.6 and 97.8 ps. The largest differences, read in path reports:
+
+- ``cand_in_data[40]`` (tile to tile, setup): flat 23.5 ps worse. The upstream tile's output
+  reaches the pin with a 174 ps slew; the model's setup arcs are scalars taken at a zero input
+  slew (``write_timing_model`` makes scalar check models).
+- ``res_out_data[58]`` (tile to collector, hold): flat 23.5 ps worse. The model has one
+  clock-to-output arc a pin, the longest path's (about 373 ps nominal at this load), and the
+  block times hold with it; the tile's shortest path to that pin is about 345 ps nominal.
+- ``cand_in_valid`` (tile 12, setup): the check reads 517.4 ps flat and 492.9 ps on the model,
+  but the worst flat path through that pin has 484.8 ps. The check takes a pin's slack as the
+  pin property, and in the flat session that property differs from the worst path through the
+  pin by 32.6 ps there; on the tile alone the two agree (287.5 ps). The check's measure is
+  therefore itself in question at such pins.

@@ -428,3 +428,15 @@ and fix of each change.
        outside the stock rules on 36 windows, lvs clean
      - 7,301.1
      - `tile_clock_eco <tile_clock_eco.rst>`__, run TK
+   * - BN (ECOs, sign-off)
+     - kf_block
+     - BN's ECOs on TK's routed views (flow c418f3d), sign-off with the bench fix of 8beccd1;
+       SIGNOFF FAIL on drc only
+     - +51.8 (sign-off)
+     - 0
+     - +11.3 (sign-off)
+     - 0
+     - ECO check 0 markers; sign-off: routing clean, lvs clean, deck 2 M4.W.3 (one bare
+       double-width M4 jog) on 510 of 2,550 windows
+     - not read
+     - `block_closure <block_closure.rst>`__, BN's ECOs and sign-off

@@ -14,90 +14,59 @@ cells a tile and about 11,000 at the top, about 810,000 in all.
 
 <img src="runs/kf_block_route.png" alt="kf_block routed" width="600">
 
-The picture is the block of run BK after its ECOs (runs/block_closure.rst, flow of commit
-cdcea9b): sixteen tiles with their M6 bands open across both rows, and the top's logic, SRAMs and
+The picture is the block of run BN after its ECOs (runs/block_closure.rst, flow of commit
+c418f3d): sixteen tiles with their M6 bands open across both rows, and the top's logic, SRAMs and
 pins at the west end.
 
 ## State
 
-**Neither level is signed off on the current flow.** The last `SIGNOFF PASS` of the tile is
-run TG (flow of commit 1408b1b), whose databases were lost with a build machine. The build
-folder came back empty again, and both levels were built once more from the committed files on
-a new build machine. This time the tile's global route did not repeat TH's (52,308 cells and
-setup +9.1 ps at SS, against 52,904 and -1.2 ps; cause not found), so the runs are new: the
-tile is run TJ (flow 85cc91f), the block run BN on TJ's global-route views
-(runs/index.rst).
+**The tile is signed off: `SIGNOFF PASS kf_tile` on run TK (flow of commit c418f3d).**
+**The block is not signed off:** its run BN on TK's views reads `SIGNOFF FAIL kf_block: 28
+passed; failed: drc` (flow 8beccd1), on two M4.W.3 markers at the ends of one double-width M4
+jog of the reset tree, and two of the project's own checks fail: the block's clock tree and
+flat timing against the tile models. All three stand in `signoff/pending` with figure and cause.
 
-- TJ: detailed route to 0 violations in 17 passes; `6_final` setup +8.9 ps at SS, hold +6.1 ps
-  at FF. Its first ECO (flow 85cc91f: markers matched to nets by their database names, and nets
-  at markers in two rounds running routed in a second session of ten iterations) ended after six
-  rounds with 4 markers at routed nets (12, 14, 8, 7, 5, 4), its second after three (9, 5, 0);
-  every held wire unchanged, about 1,040 clock nets among them (runs/tile_clock_eco.rst). The
-  ECO's reader had taken the escapes out of bracketed net names, so the earlier runs' counts
-  (TI: 42, 17, 17, 12, 14) left out every marker at such nets.
-- **TJ's sign-off: SIGNOFF FAIL, close to a pass.** The corner spacings of TH are gone (deck
-  clean outside the stock rules on its 36 windows; routing check without corner spacing). Left:
-  three M3 shorts of one net, `_02808_`, against VDD and VSS at the grid's via stacks (routing,
-  and lvs, since they join VDD and VSS), and setup -3.9 ps at SS on 6 endpoints (slack), on a
-  path from a free register into gated ones whose first net the first ECO routed round a via
-  stack. Every other check passed. The drc row of `signoff/pending` is removed, as sign-off
-  asked, and lvs and slack rows added; a partial run on the same databases then read drc PASS
-  and the other three OPEN under their rows (a whole run was not repeated).
-- TJ's tile clock check on sign-off's extraction: 78.1 ps at SS and 52.8 ps at FF against 80,
-  insertion 308.0 ps: a pass, without the plan's margin (the first ECO's balance took its own
-  measure from 55.0 to 32.9 ps; the leaf step found no leaf to trim).
-- BN: routed with 2 router violations; `6_final` setup +49.9 ps at SS, hold -1.7 ps at FF before
-  the ECOs. Its clock check before the ECOs reads 143.2 ps at SS; by sink, the tiles' registers
-  alone span 140.1 ps, 85.4 ps of it the tile model's own early-to-late clock path and about
-  42 ps the derates on the top's 250 to 304 ps to the tiles' pins (runs/block_closure.rst), so
-  no balance of the top's sinks can pass the check. The block's ECOs wait for a signed-off tile.
-- Next for the ECO route (fadcd4f, not yet run; TJ's ECOs run flow 85cc91f): ten router
-  iterations in the first session of every round after the first and twenty in the second,
-  held signal nets within 0.1 um of a repeated marker released, and a held clock net that the
-  router changes held as special wiring with the session run again. A try with ten iterations
-  in the first round too was stopped: there each iteration took 8 minutes over the router's
-  1,338 markers, most of them false ones against special wiring. A trial of fadcd4f on TJ's
-  `6_final` repeated TJ's first round exactly and left 7 markers after the second (TJ 14), in
-  2,244 s against 1,047; it released 34 held nets near repeated markers and was stopped before
-  its third round.
+- TK is TJ's tile (flow 85cc91f through the first ECO, kept by its stamp) with two further
+  ECOs (runs/tile_clock_eco.rst, run TK). The second (96d6bd9) routes again the nets at the
+  markers that the first ECO left, which ended TJ's three M3 supply shorts (routing and lvs
+  clean in sign-off), and may buffer in its setup repair. That repair timed nets at resized
+  cells by the wire-load model, so its extraction read -5.9 ps at SS; the third ECO (c418f3d,
+  `flow/kf_tile/eco3.tcl`) makes four LVT-to-SLVT swaps in the database, timed on the
+  extraction with every wire kept, to +3.0 ps.
+- TK's sign-off: `SIGNOFF PASS kf_tile: 27 passed`; setup +3.0 ps at SS, hold +10.0 ps at FF,
+  static drop 0.378% (VDD) and 0.344% (VSS) against 0.5%, 10.62 mW on the workload; the deck
+  ran on 36 of 128 windows. The project's tile checks pass: clock 308.0 ps and 78.1 ps at SS
+  against 350 and 80 (no margin to the plan's 50 ps budget), SLVT 2.1%, outline, scan.
+- BN: the block of the current flow, routed on TJ's global-route views (2 router
+  violations), its ECOs on TK's routed views (14 nets routed again, 0 markers; setup +49.9 ps at
+  SS, hold +11.7 ps at FF on its own extraction). Its first sign-off run was stopped after
+  gate-level simulation failed from one random start: a beat during the power-up reset, which
+  the bench took for a result. The bench now ignores beats during that reset (8beccd1). The
+  whole run then passed every check but drc: levels, routing, lvs, ir, slack (setup +51.8 ps,
+  hold +11.3 ps), mutants (runs/block_closure.rst, run BN). The two drc markers are the bare
+  48 nm line ends of a double-width M4 wire (the trunk rule of `flow/kf_block/cts.tcl`), an even
+  multiple of M4's minimum width, which the deck forbids.
+- The block's clock check on sign-off's extraction: 113.2 ps at SS and 111.9 ps at FF against
+  100, insertion 566.0 ps (miss). The tiles' registers alone span 104.2 ps: 49.9 ps inside the
+  tile and the rest the derates on the 245 to 299 ps to the tiles' pins, so it needs a tighter
+  tile tree and a shorter trunk, which are rebuilds.
+- Flat timing against the tile models: 32.0 ps at SS against 10 (miss), and the chains' scan
+  pins are timed only on the models in shift mode. The models' check arcs are scalars taken at
+  a zero input slew, and a clock-to-output arc has one delay for both min and max analysis, so
+  chain inputs with slow slews read up to 23.5 ps optimistic for setup and tile outputs up to
+  23.5 ps optimistic for hold; the check's own slack at a flat pin differs from the worst path
+  through it at some pins (runs/block_closure.rst).
 
-Closed or narrowed in the last landings:
+Closed in this landing:
 
-- the tile's corner-spacing faults at ECO wires (TJ: none in sign-off's routing check or deck);
-- the tile's clock check: 78.1 ps at SS against 80 on TJ (was 81.8 to 82.0 on TH), without the
-  plan's margin;
-- the ECO check's markers are matched to nets by their database names (85cc91f), and a
-  second route session with more iterations ends most repeated shorts (TJ);
-- the cause of the ECO route's corner-spacing faults (the router's check sees no corner against
-  special wiring), and a check of each round's wires in the ECO's own database with the router's
-  check, whose markers' nets are routed again (ec2ccec; narrowed, not ended);
-- ECO routing touches only the nets that an ECO changes, in a session of its own with every
-  other wire held (flow/common/eco_route.tcl); the tile's first ECO (553 nets) took 31 minutes
-  where the old route had not finished in 80, and the record shows every held wire unchanged,
-  1,034 clock nets among them. Its results are not yet clean (corner spacing, above).
-- the block's static drop (the grid over the SRAMs and the west end), read by sign-off;
-- the tile's clock tree rebalanced on its extraction: 101.4 ps to 81.8 ps at SS against 80
-  (still open, see below), with the cause found: the clock port's net is routed 160 um round
-  congestion where the tree's estimate has 78 um;
-- a scan-out naming fault of the tile's ECO that sign-off's structure check found (two loops
-  and two fighting drivers in the written netlist).
+- the tile's routing and lvs (TJ's supply shorts) and its setup (-3.9 ps on TJ);
+- the block's routing (BK's faults; BN's routing check is clean) and levels (the block reads
+  the signed-off tile); the block's drc is down from 498 markers on BK to 2.
 
-Open, each in `signoff/pending` with its figure and cause:
+Open, each in `signoff/pending` with its figure and cause: the block's drc, clock tree and flat
+timing (above).
 
-- both levels' sign-off on the current flow: TJ fails on three supply shorts of one ECO-routed
-  net and -3.9 ps of setup (above), and the block's ECOs and sign-off wait for a signed-off
-  tile;
-- the block's clock tree: 115.7 ps at SS and 109.7 ps at FF against 100 on BL (121.0 and 111.1
-  on BK), insertion 576.5 ps within 595; 143.2 ps on BN before its ECOs, and the tile model's
-  own early-to-late span (85.4 ps) leaves the top too little of the limit;
-- flat timing against the tile models (28.7 ps against 10 on BH); not run on TH and BK, whose
-  sign-off runs did not pass.
-
-Release 1.0 is not declared: it waits for sign-off runs of both levels on the current flow.
-
-CI (`.ci/run`, `make test`) passed from a clean clone with an empty HOME at 85cc91f, f002ac0,
-fa83093 and 6fb969e (8 minutes on an idle machine; 11 to 23 beside the tile's ECOs). CI does not run the
-back-end flow or the checks' self-test.
+Release 1.0 is not declared yet.
 
 ## Targets and results
 
