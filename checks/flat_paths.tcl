@@ -27,6 +27,15 @@ if {$view eq "flat"} {
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
+# The shift SDC holds scan_en at 1, and a clock gate whose enable is held at 1 passes no clock
+# edge in sta: every register behind one is then unclocked, and the chains' pins through such
+# registers untimed in the flat view (runs BN and TK: every scan pin of every tile). Sign-off
+# times them with the gates open. In shift mode the case is therefore taken off again, in both
+# views, so that the gates pass the clock; this mode reads only the chains' pins, which reach
+# scan inputs and outputs alone.
+if {$::env(FLAT_MODE) eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
 
 # SLACK THROUGH EVERY TILE PIN
 # In the flat view a tile pin is hierarchical. The paths through an input are those through

@@ -76,24 +76,24 @@ SRAMs' typical-only Liberty are estimates.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| tile latency, first beat in to last result beat out | at most 384 cycles | 345 (323 with a free result slot) | TG bench, RTL 4b7343f |
-| block candidate interval at saturation | at most 24 cycles | 14.81 | bench `test=workload`, 3ecfcf0 |
-| block latency at the sustained rate | at most 448 cycles | 361 | bench `test=sustained`, 3ecfcf0 |
-| coverage, lines and branches | at least 90% | tile 99.88% and 99.82%, block 99.9% and 99.9% | TG; block `--only coverage`, 3ecfcf0 |
-| mutants caught | 26 of 30, 14 of 20 in control | tile 28 and 20; block 26 and 16 | TG; block `--only mutants`, 3ecfcf0 |
-| tile timing at 943 ps | slack >= 0 at every corner | setup +6.7 ps at SS, hold +9.0 ps at FF (TG, signed off); TJ after its ECOs: setup -3.9 ps at SS on 6 endpoints (miss), hold +10.0 ps at FF | TG, flow 1408b1b; TJ sign-off run, flow 85cc91f |
-| block timing at 943 ps | slack >= 0 at every corner | setup +31.4 ps at SS, hold +14.4 ps at FF (func and shift) (BH); BK on TH's routed views: sign-off's slack check passed, flow figures +48.7 ps and +10.5 ps | BH, flow 1408b1b; BK, flow cdcea9b |
-| tile die area | at most 11,700 um2 | 11,660.5 um2 | TG |
-| block die area | at most 255,000 um2 | 247,844 um2 (749.95 x 330.48 um) | BH |
-| tile cells | about 50,000 placed | 50,101 after the ECOs (TG); 52,904 after global route (TH) | TG; TH, 730ce0c |
-| top cells | about 11,000 | 10,893 (BH); 11,407 after global route (BJ) | BH; BJ, 730ce0c |
-| SLVT share | at most 25% of cells | tile 1.5%, block top 8.4% | TG, BH |
-| tile clock insertion, skew | at most 350 ps, 80 ps | 308.0 ps, 78.1 ps at SS; 194.8 ps, 52.8 ps at FF | `make check-clock-tile` on TJ after its ECOs, sign-off's extraction, flow 85cc91f |
-| block clock insertion, skew | at most 595 ps, 100 ps | 578.4 ps, 121.0 ps at SS (miss); 414.6 ps, 111.1 ps at FF (miss) | `checks/clock_tree.tcl` on BK after its ECOs, flow cdcea9b |
-| static drop | tile 0.5%, block 1.5% | tile 0.378% (VDD) and 0.344% (VSS); block 0.65% (VDD) and 0.68% (VSS), estimates | TJ sign-off run, flow 85cc91f; BK sign-off run, flow cdcea9b |
-| tile power on the workload | none | 10.22 mW at TT (TG); 10.62 mW (TJ) | TG; TJ |
-| DRC, LVS | nothing beyond a stock block's | TG and BH clean outside the stock rules; TJ: deck clean outside the stock rules on 36 of 128 windows, 3 M3 shorts of one ECO-routed net against VDD and VSS in the routing check, which LVS reads as a VDD-to-VSS short (miss); TH (miss): 72 corner-spacing markers and 193 corner spacings at ECO wires; BK (miss): 494 corner-spacing markers, 2 M4.W.3 and 2 M5.S.2 on 510 of 2,550 windows; LVS passed on TH and BK | TG, BH; TJ, flow 85cc91f; TH, flow 32d924b; BK, flow cdcea9b |
-| flat timing against the tile models | within 10 ps | 28.7 ps at SS with the derated models (miss; 68.6 ps before) | `make check-flat` on BH and TG2, 12e88cd |
+| tile latency, first beat in to last result beat out | at most 384 cycles | 345 at most (205 to 345, mean 287 on the workload) | TK sign-off bench, c418f3d |
+| block candidate interval at saturation | at most 24 cycles | 14.81 | BN sign-off bench `test=workload`, 8beccd1 |
+| block latency at the sustained rate | at most 448 cycles | 361 | BN sign-off bench `test=sustained`, 8beccd1 |
+| coverage, lines and branches | at least 90% | tile 99.88% and 99.82%, block 99.91% and 99.86% | TK, c418f3d; BN, 8beccd1 |
+| mutants caught | 26 of 30, 14 of 20 in control | tile 28 and 20; block 26 and 16 | TK; BN |
+| tile timing at 943 ps | slack >= 0 at every corner | setup +3.0 ps at SS, hold +10.0 ps at FF (func and shift) | TK sign-off, c418f3d |
+| block timing at 943 ps | slack >= 0 at every corner | setup +51.8 ps at SS, hold +11.3 ps at FF (func and shift) | BN sign-off, 8beccd1 |
+| tile die area | at most 11,700 um2 | 11,660.5 um2 (76.302 x 152.820 um) | TK |
+| block die area | at most 255,000 um2 | 247,844 um2 (749.952 x 330.480 um) | BN |
+| tile cells | about 50,000 placed | 52,367 | TK |
+| top cells | about 11,000 | 10,793 | BN |
+| SLVT share | at most 25% of cells | tile 2.1%, block top 8.5% | `make checks` on TK and BN |
+| tile clock insertion, skew | at most 350 ps, 80 ps | 308.0 ps, 78.1 ps at SS; 194.8 ps, 52.8 ps at FF | `make check-clock-tile` on TK, sign-off's extraction, c418f3d |
+| block clock insertion, skew | at most 595 ps, 100 ps | 566.0 ps, 113.2 ps at SS (miss); 410.4 ps, 111.9 ps at FF (miss) | `make check-clock-block` on BN, sign-off's extraction, c418f3d |
+| static drop | tile 0.5%, block 1.5% | tile 0.378% (VDD) and 0.344% (VSS); block 0.652% (VDD) and 0.679% (VSS) at the SRAM `u_collector.u_beat0.u_macro`, estimates | TK sign-off; BN sign-off |
+| power on the workload, TT | none | tile 10.62 mW; block 210.8 mW, 206.4 mW of it the tiles and SRAMs (SRAMs estimates) | TK; BN |
+| DRC, LVS | nothing beyond a stock block's | tile: deck clean outside the stock rules on 36 of 128 windows, LVS and routing clean; block: LVS and routing clean, deck 2 M4.W.3 on 510 of 2,550 windows (one bare double-width M4 jog; patched in 17e54ed, run pending) | TK; BN, 8beccd1 |
+| flat timing against the tile models | within 10 ps | 32.0 ps at SS, 25.8 ps at FF (miss); scan pins untimed in the flat view | `make check-flat` on BN and TK, 8beccd1 |
 
 The tile is about twice its first planned cell count (24,000), mostly from the third
 multiplier per plane and the four-entry smoother gain that the scattering fix needs (DR-21). N
@@ -105,18 +105,34 @@ stays 16: two rows of eight give the block outline of about 2.5:1 and the 24-cyc
 - The tile's clock tree is balanced on estimated wires, and the clock port's net is routed
   round congestion, 160 um where the estimate has 78 um: the gated registers come about 30 ps
   after the free ones. The ECO's balance on the extraction brings the check to 78.1 ps against
-  80 (TJ), without the plan's margin, and it leaves free registers about 58 ps after some gated
-  ones, which is where TJ's setup miss lies.
-- The block's clock check counts the SRAMs' clock pins with the registers. In BH they were the
-  earliest sinks, about 115 ps ahead of the tiles' registers; the tree now aims them 60 ps later.
-- The tile models carry the derates on their check arcs as a fixed correction a pin, measured
-  from an input delay of 0; slews at the tile's inputs still differ from flat timing by up to
-  about 14 ps.
+  80 (TJ, TK), without the plan's margin, and it leaves free registers about 57 ps after some
+  gated ones; TK's setup path there has +3.0 ps, after four SLVT swaps.
+- The tile's setup margin at SS is 3.0 ps (TK). The second ECO's setup repair times the nets at
+  resized cells by the wire-load model, so its own figures are optimistic; the third ECO mends
+  that on the extraction but only by threshold swaps.
+- The block's clock check counts the SRAMs' clock pins with the registers; they are the
+  earliest sinks at SS (452.7 ps early on BN) and rest on the typical-only SRAM model.
+- The tile models' setup and hold arcs are scalars taken at a zero input slew, with the
+  tile's derates added as a fixed correction a pin, and each output has one clock-to-output arc,
+  the longest path's, which the block uses for hold too: against flat timing, chain inputs with
+  slow slews read up to 23.5 ps optimistic for setup, tile outputs up to 23.5 ps optimistic for
+  hold (BN on TK).
+- The flat-timing check takes each pin's slack property, which in the flat session differs
+  from the worst path through the pin by up to 32.6 ps at some pins; its shift-mode view left
+  every scan pin untimed on BN, because a clock gate with its enable held at 1 passes no edge in
+  sta (the check now takes the case off in shift mode; not yet run).
+- The block's double-width trunk and reset-tree wires on M4 get patches at bare line ends
+  shorter than 481 nm (17e54ed); no sign-off run has read the patched layout yet at this
+  writing.
 - The ECO route holds every untouched wire in a session of its own, near ones as regular wires
   and the rest as special wiring, against which the router's check keeps no corner spacing; each
   round's wires are checked afterwards in the ECO's own database. The router still leaves shorts
-  against the supply grid's via stacks within few iterations (three, on one net, in TJ),
-  and its own count carries hundreds of false markers against the special wiring.
+  against the supply grid's via stacks within few iterations; the second ECO routes again the
+  nets at the first ECO's leftover markers, and the router's own count carries hundreds of false
+  markers against the special wiring.
+- The ECO route's test for near held nets (`near_box` in `flow/common/eco_route.tcl`) is written
+  once, in the route session; the mend of fadcd4f that released held neighbours of repeated
+  markers was withdrawn for its route time.
 - The ECO route's check of the held wires compares raw wire encodings; a wire
   encoded anew with the same geometry would count as changed.
 - The tile's hold repair at global route cannot reach the 10 ps margin on a few scan inputs
@@ -172,7 +188,7 @@ Python 3.11. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 | `make test` | the CI checks (this is what `.ci/run` calls) |
 | `make` | both levels through placement |
 | `make -j2 signoff` | every level from a clean checkout to GDS, the sign-off command and the own checks; `-j2` builds the block beside the tile's router |
-| `make tile-eco`, `make kf_block-eco` | each level's last stages: the two ECOs on the routed database (the block's read back on the tile's final abstract) |
+| `make tile-eco`, `make kf_block-eco` | each level's last stages: the ECOs on the routed database (three on the tile, the last of threshold swaps only; two on the block, read back on the tile's final abstract) |
 | `make handoff` | the hand-off views of both levels in `build/handoff/`: GDS, LEF and Liberty of the tile; GDS, LEF, netlists, SPEF and SDC of the block |
 | `make checks` | the project's own checks on the latest databases: SLVT share, outlines, scan shift, clock trees, flat timing, the hand-off LEFs |
 | `python3 model/test_kf_model.py` | model self-test |
