@@ -11,10 +11,13 @@ What the ports and registers do is specified in `Interface <interface.rst>`__, a
 structure, floorplan and budgets in the `Plan <plan.rst>`__. These notes give what the chip
 team needs to place, connect, time and power the block.
 
-The block is not signed off. Its last sign-off run (BH in `Runs <../runs/index.rst>`__) ends
-``SIGNOFF OPEN`` on static drop, mutants and levels, and the tile's last run (TG) ends
-``SIGNOFF PASS``. Every figure below names its run. Figures from the hand-off views are from
-``make handoff`` on the database of run BH. All of them will change with the next rebuild.
+The tile is signed off (run TK in `Runs <../runs/index.rst>`__, ``SIGNOFF PASS``). The block
+is not signed off against every target: its sign-off run BN passed every check of the sign-off
+command but the deck, on two markers at one double-width M4 jog that a patch now covers, and
+its clock skew and the agreement of flat timing with the tile models miss their limits (known
+weaknesses below). Every figure below names its run. Figures from the hand-off views are from
+``make handoff`` on the databases of runs TK and BN. All of them will change with the next
+rebuild.
 
 Hand-off views
 --------------
@@ -28,7 +31,7 @@ nothing here is committed. Each stage is stamped by the content of its scripts a
    * - file
      - content
    * - ``kf_tile/kf_tile.gds``
-     - layout of the routed tile after its second ECO
+     - layout of the routed tile after its third ECO (``9_eco``)
    * - ``kf_tile/kf_tile.lef``
      - abstract of the tile, with M6 left open in the reserved band
    * - ``kf_tile/kf_tile_SS.lib``, ``_TT.lib``, ``_FF.lib``
@@ -51,14 +54,17 @@ nothing here is committed. Each stage is stamped by the content of its scripts a
 
 - The SRAMs are the kit's placeholder macros. They have no layout, so they are empty cells in
   the GDS, and their Liberty is typical only.
-- The kit has one set of extraction rules, so the three SPEF files hold the same extraction. It
-  equals the one that sign-off made for run BH.
+- The kit has one set of extraction rules, so the three SPEF files hold the same extraction,
+  the block's own (``make handoff``), not sign-off's.
 - The block's netlists instantiate ``kf_tile`` and the SRAMs as cells. A timing run of the block
   reads the tile's Liberty at the same corner.
 - ``make check-handoff-lef`` reads both abstracts as the chip reads them and fails on a pin off
   its edge or layer, an east pin that does not match its west twin, a band under a third of
-  the tile's M6 tracks, or a shape above M7 that is not supply. On the hand-off of run BH it
-  passes.
+  the tile's M6 tracks, or a shape above M7 that is not supply. On the hand-off of runs TK and
+  BN it passes: the tile 76.302 x 152.820 um with 132 twin pins matched and M6 open from
+  50.848 to 101.920 um (797 of 2,388 tracks, 33.4%); the block 749.952 x 330.480 um, top
+  obstruction M7, VDD and VSS each with 30 pins on M8 and 207 on M9, M6 open in both bands
+  (795 tracks each).
 
 Outline and pins
 ----------------
@@ -157,38 +163,39 @@ the 5% late derate.
      - run
    * - tile, clock pin to any flop
      - 350 ps
-     - 287.2 ps
-     - 177.9 ps
-     - TG
+     - 308.0 ps
+     - 194.8 ps
+     - TK
    * - tile skew
      - 80 ps
-     - 80.6 ps (miss)
-     - 52.3 ps
-     - TG
+     - 78.1 ps
+     - 52.8 ps
+     - TK
    * - block, ``clk_core`` pin to any flop
      - 595 ps
-     - 574.8 ps
-     - 395.7 ps
-     - BH
+     - 566.0 ps
+     - 410.4 ps
+     - BN
    * - block skew
      - 100 ps
-     - 142.0 ps (miss)
-     - 105.3 ps (miss)
-     - BH
-   * - mean arrival at the top's registers
+     - 113.2 ps (miss)
+     - 111.9 ps (miss)
+     - BN
+   * - mean arrival at the top's ``clk_core`` registers (sign-off)
      -
-     - 490.0 ps
-     - 327.0 ps (385.7 ps at TT)
-     - BH
-   * - port registers, furthest from that mean
+     - 507.0 ps
+     - 331.8 ps (394.5 ps at TT)
+     - BN
+   * - port registers, furthest from that mean (sign-off)
      - 47 ps (sign-off's bar)
-     - 16.5 ps
-     - 13.5 ps
-     - BH
+     - 16.3 ps
+     -
+     - BN
 
-The earliest sinks of the block are the SRAMs' clock pins (432.8 ps at SS), which rest on the
-typical-only SRAM model and so are estimates. The latest at SS is a register that the second
-ECO put behind a clock buffer of its own.
+The earliest sinks of the block at SS are the SRAMs' clock pins (452.7 ps early), which rest
+on the typical-only SRAM model and so are estimates; the latest is a dispatcher chain register
+(566.0 ps late). The tiles' clock pins arrive 244.4 to 256.2 ps early and 284.9 to 298.7 ps
+late, and the tile model's clock tree path adds 211.1 ps (min) to 261.0 ps (max).
 
 ``clk_apb`` reaches only the APB bridge, with a mean arrival of 69.6 ps at SS and no latency
 budget. Each access crosses to ``clk_core`` by a four-phase request and acknowledge through
@@ -202,7 +209,7 @@ Port timing budgets
 
 The budgets are the specification's and count from the mean clock arrival at the block's own
 registers, not from the pin. The chip's tree must therefore reach the block's ``clk_core`` pin
-about one mean arrival (490.0 ps at SS, 327.0 ps at FF in run BH) ahead of the finder's and
+about one mean arrival (507.0 ps at SS, 331.8 ps at FF in run BN) ahead of the finder's and
 the merger's flops.
 
 .. list-table::
@@ -237,9 +244,10 @@ In shift mode both clocks run at 10 ns and every port has 2 ns. Inputs are drive
 ``BUFx4_ASAP7_75t_L`` and outputs load 5 fF. The committed SDC measures the mean arrival with
 the sign-off command's helper, which the chip team does not have, so the hand-off SDC names
 a reference register for each clock instead, the one whose clock pin lies nearest that mean
-at SS and FF. On the hand-off of run BH these are ``u_regs.results[6]`` for ``clk_core`` and
-``u_bridge.request_data[19]`` for ``clk_apb``, and the hand-off SDC read alone gives the worst
-slacks of run BH (setup +31.4 ps at SS, hold +14.4 ps at FF in func).
+at SS and FF. On the hand-off of run BN these are ``u_collector.g_row[0].u_first.q[57]`` for
+``clk_core`` and ``u_bridge.request_data[17]`` for ``clk_apb``, and the hand-off SDC read alone
+gives the worst slacks of the block's own extraction (setup +49.9 ps at SS, hold +11.7 ps at FF
+in func; sign-off's extraction of BN reads +51.8 ps and +11.3 ps).
 
 Resets
 ------
@@ -263,8 +271,9 @@ Scan
 
 Shift runs both clocks at 10 ns with ``scan_en`` high, which is also the clock gates' test
 enable, so every gated flop shifts. Every flop but the synchronizers' is in a chain. The
-lengths come from ``make check-scan-block`` on the first ECO's databases (runs BG and TF),
-whose chains the second ECOs did not change, and every chain shifted through.
+lengths come from ``make check-scan-block`` on the last databases (runs BN and TK): 9 chains,
+eight of 11,991 flops on ``clk_core`` and one of 81 on ``clk_apb``, and every chain shifted
+through a 12,055-bit pattern.
 
 .. list-table::
    :header-rows: 1
@@ -303,30 +312,20 @@ chip's own drop up to those pins comes on top and needs a budget of its own.
      - run
    * - tile, worst cell (clock root by the band)
      - 0.5%
-     - 0.373%
-     - 0.336%
-     - TG
-   * - block, the tiles' supply pins
+     - 0.378%
+     - 0.344%
+     - TK
+   * - block, worst instance (SRAM ``u_collector.u_beat0.u_macro``, estimate)
      - 1.5%
-     - 0.70%
-     -
-     - BG
-   * - block, top cells (north-west corner of the control region)
-     - 1.5%
-     - 1.52% (miss)
-     -
-     - BG
-   * - block, SRAM ``u_collector.u_beat0.u_macro`` (estimate)
-     - 1.5%
-     - 2.72% (miss)
-     - 2.49% (miss)
-     - BH
+     - 0.652%
+     - 0.679%
+     - BN
 
-- The tile draws 10.22 mW at TT on the bench workload (run TG). The block draws 204.4 mW
-  (run BH), with each tile counted at that figure, about 4.4 mW in the top's cells and 5.0 to
-  7.8 mW in each SRAM. The SRAMs' figure is their typical Liberty's power plus the
-  specification's 2 mW budget, so it is an estimate, and so is every drop that rests on it.
-- A tile cell sees at most 0.70% + 0.373%, about 1.1%, from the block's pins.
+- The tile draws 10.62 mW at TT on the bench workload (run TK). The block draws 210.8 mW
+  (run BN), with each tile counted at its own run's figure; 206.4 mW of it is in the tiles and
+  SRAMs. The SRAMs' figure is their typical Liberty's power plus the specification's 2 mW
+  budget, so it is an estimate, and so is every drop that rests on it.
+- A tile cell sees at most about 0.68% + 0.378%, about 1.1%, from the block's pins.
 
 Start-up
 --------
@@ -354,24 +353,21 @@ Known weaknesses
 
 Each item below stands in ``signoff/pending`` or was read in the runs named.
 
-- Static drop at the west end misses the block's 1.5%: 2.72% at the SRAM
-  ``u_collector.u_beat0.u_macro`` (run BH, estimate), which is fed by two thin M5 straps and
-  one M7 strap a supply, and 1.52% at the top cells nearby (run BG). The mend is a macro grid
-  over the SRAMs and a denser top grid, which needs a new floorplan and route.
-- The block's clock skew is 142.0 ps at SS and 105.3 ps at FF against 100 (run BH). At SS the
-  earliest sink is an SRAM's clock pin (432.8 ps) and the latest the register behind the
-  second ECO's clock buffer (574.8 ps).
-- The tile's clock skew is 80.6 ps at SS against 80 (run TG), and its hold at FF is +9.0 ps.
-- Flat timing and the tile's models differ by up to 68.6 ps at SS and 48.2 ps at FF against
-  the 10 ps allowed (runs BH and TG). Flat timing is the worse, because it puts the 5% derates
-  on the tile's internal clock tree, which the models carry inside their arcs. Timing on the
-  tile's models therefore reads optimistic at the tile pins, by about 29 ps on average in run
-  BG. Flat slacks stay positive on every tile pin but the first tiles' scan inputs.
-- Timed in function mode, the paths from ``scan_in[7:0]`` to the first tiles' chains read
-  -326.3 ps of hold in flat timing at SS. Sign-off does not count them in that mode.
-- The block's sign-off run read the tiles' views and report from the tile's first ECO. The
-  tile's second ECO changed three slew buffers and left the abstract the same, and the block
-  has been streamed with it, but no sign-off run has read that GDS yet.
+- The block's clock skew is 113.2 ps at SS and 111.9 ps at FF against 100 (run BN). The tiles'
+  registers alone span 104.2 ps at SS: 49.9 ps inside the tile's own tree and the rest the 5%
+  derates on the trunk to the tiles' pins. The mend is a tighter tile tree and a shorter trunk.
+- The tile's clock skew is 78.1 ps at SS against 80, and its setup slack at SS 3.0 ps (run TK).
+- Flat timing and the tile's models differ by up to 32.0 ps at SS and 25.8 ps at FF against
+  the 10 ps allowed (runs BN and TK). The models' setup and hold arcs are scalars taken at a zero
+  input slew, so a chain input driven with a slow slew (174 ps at ``cand_in_data[40]``) reads up
+  to 23.5 ps optimistic for setup on the models; and a model output has one clock-to-output
+  arc, the longest path's, so the models read tile outputs up to 23.5 ps optimistic for hold
+  (``res_out_data[58]`` into the collector: 9.2 ps flat against 28.4 ps on the models). Time the
+  chip's paths to and from the block on the block's own netlist and parasitics, not on the
+  tile models, where margins are small.
+- The block's double-width trunk and reset-tree wires on M4 carry patches at ten bare line
+  ends (an even-multiple width rule of the deck); at this writing the sign-off run on them has
+  not ended.
 - The collector relies on the register files holding their read data while their read enable
   is low. The simulation models do, and the kit's Liberty says nothing either way.
 - The two result chains must keep the same two-cycle slot grid, which the common release of

@@ -331,7 +331,9 @@ Resets
   registers and counters to their reset values, clears the loaded flag and restarts tags at
   0. The constants RAM keeps its contents. ``cand_ready`` and ``res_valid`` fall within two
   ``clk_core`` edges of ``rst_core_n`` falling, the synchronizer's latency, and stay low until
-  every tile is out of reset. A result cut after beat 0 is never completed:
+  every tile is out of reset. At power-up ``rst_core_n`` is low from the start and has no
+  falling edge: the outputs are undefined until the reset has taken hold, and a beat on the
+  result port while the power-up reset lasts is no result; the receiver ignores it. A result cut after beat 0 is never completed:
   the receiver sees a beat 0 without ``res_last`` and discards it.
 - A candidate frame cut by a core reset is lost. If the finder goes on with it after the
   reset, its remaining beats form a short frame, which is dropped and counted in

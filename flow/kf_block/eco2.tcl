@@ -336,8 +336,21 @@ foreach patch $patches {
     puts "eco2: WARNING no patch at the line end of [$net getName] at $at, within spacing of [lsort -unique [dict get $near $patch]]"
     continue
   }
-  set swire [odb::dbSWire_create $net ROUTED]
-  odb::dbSBox_create $swire $m4 $px0 $py0 $px1 $py1 NONE
+  # The patch joins the net's own wire as a rectangle at a point on the wire (a DEF RECT):
+  # the DEF writer leaves out special wiring of a net that is not special, and run BN's first
+  # patches, made so, never reached the DEF or the GDS.
+  set wire [$net getWire]
+  set ops [wire_decode $wire]
+  set junction 0
+  foreach op $ops {
+    if {[lindex $op 0] in {point via tech_via}} { set junction [expr {max($junction, [lindex $op 1] + 1)}] }
+  }
+  set xc [expr {($px0 + $px1) / 2}]
+  set yc [expr {($py0 + $py1) / 2}]
+  lappend ops [list path $m4 NULL] [list point $junction $xc $yc] \
+    [list rect [expr {$px0 - $xc}] [expr {$py0 - $yc}] [expr {$px1 - $xc}] [expr {$py1 - $yc}]]
+  odb::dbWire_destroy $wire
+  wire_encode [odb::dbWire_create $net] $ops ROUTED
   incr added
   puts "eco2: patch at the line end of [$net getName] at $at"
 }
