@@ -220,141 +220,95 @@ if {$violations > 0} {
   puts "eco2: no routing violations"
 }
 
-# LINE ENDS OF DOUBLE-WIDTH M4
+# SHORT JOGS OF DOUBLE-WIDTH M4
 # The trunk and reset-tree nets carry the clock_trunk rule (cts.tcl), double width on M4 to M7.
-# Where no other shape of the net covers the end of such an M4 wire, the end edge is 48 nm, an
-# even multiple of M4's 24 nm minimum width, which the deck forbids (M4.W.3) where the wire is
-# shorter than M4's 480 nm maximum width (M4.W.2), since the rule reads the end edges of a width
-# below 481 nm: run BN's sign-off read it at both ends of a 228 nm jog of rsttree_upper_1_net,
-# and no longer wire of the 694 M4 segments with the rule. Each such bare end gets a patch of
-# the net, eco2_end_length long and three times the minimum width tall (72 nm, an odd multiple),
-# over the wire's last stretch, so that the end edge is 72 nm. It stands 12 nm above and below
-# the wire, inside the rule's doubled spacing; a patch that would come within the layer's
-# minimum spacing of another net's M4 shape is left out and named in the log.
-set eco2_end_length 48
-set eco2_end_span 481
+# A double-width M4 wire shorter than M4's 480 nm maximum width (M4.W.2) whose two ends no other
+# shape of the net covers has end edges of 48 nm, an even multiple of M4's 24 nm minimum width,
+# which the deck forbids (M4.W.3, which reads the end edges of widths below 481 nm): run BN's
+# sign-off read it at both ends of a 228 nm jog of rsttree_upper_1_net between two M3 risers.
+# Such a jog, a path of its own between two vias, is drawn at M4's default width instead, with
+# its vias' M4 pads, so that its shape stays one rectangle (M4 is RECTONLY) and its end edges
+# are 24 nm. Patches that widened the ends to 72 nm broke both RECTONLY and the 72 nm spacing
+# of wide M4 (run BN, c0de6ed). Nothing else of the wire changes.
+set eco2_jog_span 481
 set m4 [[[ord::get_db] getTech] findLayer M4]
 set m4_min [$m4 getWidth]
-set m4_space [$m4 getSpacing]
-proc m4_rects_of_net {net} {
+proc m4_rects_of_wire {wire} {
   set rects {}
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    set paths [odb::dbWirePathItr]
-    $paths begin $wire
-    set path [odb::dbWirePath]
-    set path_shape [odb::dbWirePathShape]
-    while {[$paths getNextPath $path]} {
-      while {[$paths getNextShape $path_shape]} {
-        set shape [$path_shape cget -shape]
-        if {[$shape isVia]} {
-          set point [$path_shape cget -point]
-          set via [$shape getTechVia]
-          set boxes [expr {$via ne "NULL" ? [$via getBoxes] : [[$shape getVia] getBoxes]}]
-          foreach box $boxes {
-            if {[$box getTechLayer] ne $::m4} continue
-            lappend rects [list via [expr {[$point getX] + [$box xMin]}] [expr {[$point getY] + [$box yMin]}] \
-              [expr {[$point getX] + [$box xMax]}] [expr {[$point getY] + [$box yMax]}]]
-          }
-        } elseif {[$shape getTechLayer] eq $::m4} {
-          set box [$shape getBox]
-          lappend rects [list wire [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set point [$path_shape cget -point]
+        set via [$shape getTechVia]
+        set boxes [expr {$via ne "NULL" ? [$via getBoxes] : [[$shape getVia] getBoxes]}]
+        foreach box $boxes {
+          if {[$box getTechLayer] ne $::m4} continue
+          lappend rects [list via [expr {[$point getX] + [$box xMin]}] [expr {[$point getY] + [$box yMin]}] \
+            [expr {[$point getX] + [$box xMax]}] [expr {[$point getY] + [$box yMax]}]]
         }
-      }
-    }
-  }
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box getTechLayer] eq $::m4} {
-        lappend rects [list special [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      } elseif {[$box isVia]} {
-        set via [$box getTechVia]
-        set vboxes [expr {$via ne "NULL" ? [$via getBoxes] : [[$box getBlockVia] getBoxes]}]
-        lassign [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] cx cy
-        foreach vbox $vboxes {
-          if {[$vbox getTechLayer] ne $::m4} continue
-          lappend rects [list special [expr {$cx + [$vbox xMin]}] [expr {$cy + [$vbox yMin]}] \
-            [expr {$cx + [$vbox xMax]}] [expr {$cy + [$vbox yMax]}]]
-        }
+      } elseif {[$shape getTechLayer] eq $::m4} {
+        set box [$shape getBox]
+        lappend rects [list wire [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
     }
   }
   return $rects
 }
-set patches {}
+set narrowed 0
 foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] eq "NULL"} continue
-  set rects [m4_rects_of_net $net]
+  if {[$net getNonDefaultRule] eq "NULL" || [set wire [$net getWire]] eq "NULL"} continue
+  set rects [m4_rects_of_wire $wire]
+  set jogs {}
   foreach rect $rects {
     lassign $rect kind x0 y0 x1 y1
-    if {$kind ne "wire" || $y1 - $y0 != 2 * $m4_min || $x1 - $x0 <= $y1 - $y0 || $x1 - $x0 >= $eco2_end_span} continue
-    foreach end {left right} {
-      set covered 0
-      foreach other $rects {
-        if {$other eq $rect} continue
-        lassign $other -> a b c d
-        if {$b >= $y1 || $d <= $y0} continue
-        if {$end eq "right" && $a <= $x1 && $c > $x1} { set covered 1; break }
-        if {$end eq "left" && $a < $x0 && $c >= $x0} { set covered 1; break }
-      }
-      if {$covered} continue
-      set length [expr {min($eco2_end_length, $x1 - $x0)}]
-      set yc [expr {($y0 + $y1) / 2}]
-      set half [expr {3 * $m4_min / 2}]
-      if {$end eq "right"} {
-        lappend patches [list $net [expr {$x1 - $length}] [expr {$yc - $half}] $x1 [expr {$yc + $half}]]
-      } else {
-        lappend patches [list $net $x0 [expr {$yc - $half}] [expr {$x0 + $length}] [expr {$yc + $half}]]
-      }
+    if {$kind ne "wire" || $y1 - $y0 != 2 * $m4_min || $x1 - $x0 <= $y1 - $y0 || $x1 - $x0 >= $eco2_jog_span} continue
+    set bare 1
+    foreach other $rects {
+      if {$other eq $rect} continue
+      lassign $other -> a b c d
+      if {$b >= $y1 || $d <= $y0} continue
+      if {($a <= $x1 && $c > $x1) || ($a < $x0 && $c >= $x0)} { set bare 0; break }
     }
+    if {$bare} { lappend jogs [list $x0 $y0 $x1 $y1] }
   }
-}
-puts "eco2: [llength $patches] bare line ends of double-width M4 wires"
-# Other nets' M4 shapes near the patches.
-set near {}
-if {[llength $patches]} {
-  foreach net [$block getNets] {
-    set rects {}
-    foreach patch $patches {
-      lassign $patch owner px0 py0 px1 py1
-      if {$owner eq $net} continue
-      if {![llength $rects]} { set rects [m4_rects_of_net $net]; if {![llength $rects]} break }
-      foreach rect $rects {
-        lassign $rect -> a b c d
-        if {$a < $px1 + $m4_space && $c > $px0 - $m4_space && $b < $py1 + $m4_space && $d > $py0 - $m4_space} {
-          dict lappend near $patch [$net getName]
-        }
-      }
-    }
-  }
-}
-set added 0
-foreach patch $patches {
-  lassign $patch net px0 py0 px1 py1
-  set at [format "(%.3f, %.3f) um" [expr {double($px0 + $px1) / 2 / $dbu}] [expr {double($py0 + $py1) / 2 / $dbu}]]
-  if {[dict exists $near $patch]} {
-    puts "eco2: WARNING no patch at the line end of [$net getName] at $at, within spacing of [lsort -unique [dict get $near $patch]]"
-    continue
-  }
-  # The patch joins the net's own wire as a rectangle at a point on the wire (a DEF RECT):
-  # the DEF writer leaves out special wiring of a net that is not special, and run BN's first
-  # patches, made so, never reached the DEF or the GDS.
-  set wire [$net getWire]
+  if {![llength $jogs]} continue
+  # The jog's path: an M4 path with the rule whose only two points lie on the jog.
   set ops [wire_decode $wire]
-  set junction 0
-  foreach op $ops {
-    if {[lindex $op 0] in {point via tech_via}} { set junction [expr {max($junction, [lindex $op 1] + 1)}] }
+  set changed 0
+  for {set i 0} {$i < [llength $ops]} {incr i} {
+    set op [lindex $ops $i]
+    if {[lindex $op 0] ne "path" || [lindex $op 1] ne $m4 || [lindex $op 2] in {NULL {}}} continue
+    set points {}
+    for {set j [expr {$i + 1}]} {$j < [llength $ops] && [lindex $ops $j 0] eq "point"} {incr j} {
+      lappend points [lindex $ops $j]
+    }
+    if {[llength $points] != 2 || $j < [llength $ops] && [lindex $ops $j 0] ni {path junction short vwire}} continue
+    lassign [lindex $points 0] -> -> px0 py0
+    lassign [lindex $points 1] -> -> px1 py1
+    foreach jog $jogs {
+      lassign $jog x0 y0 x1 y1
+      if {$py0 == $py1 && $py0 == ($y0 + $y1) / 2 && min($px0, $px1) > $x0 && max($px0, $px1) < $x1} {
+        lset ops $i [list path $m4 NULL]
+        incr changed
+        puts [format "eco2: jog of %s at (%.3f to %.3f, %.3f) um drawn at the default width" [$net getName] \
+          [expr {double($x0) / $dbu}] [expr {double($x1) / $dbu}] [expr {double($py0) / $dbu}]]
+      }
+    }
   }
-  set xc [expr {($px0 + $px1) / 2}]
-  set yc [expr {($py0 + $py1) / 2}]
-  lappend ops [list path $m4 NULL] [list point $junction $xc $yc] \
-    [list rect [expr {$px0 - $xc}] [expr {$py0 - $yc}] [expr {$px1 - $xc}] [expr {$py1 - $yc}]]
+  if {$changed != [llength $jogs]} {
+    puts "eco2: ERROR [llength $jogs] bare double-width M4 jogs on [$net getName], $changed of them found as paths of their own"
+    exit 1
+  }
   odb::dbWire_destroy $wire
   wire_encode [odb::dbWire_create $net] $ops ROUTED
-  incr added
-  puts "eco2: patch at the line end of [$net getName] at $at"
+  incr narrowed $changed
 }
-puts "eco2: $added line-end patches on M4"
+puts "eco2: $narrowed short double-width M4 jogs drawn at the default width"
 
 # FILL
 filler_placement {FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_SL}
