@@ -9,3 +9,4 @@ trigger, built in ASAP7 at 1.06 GHz.
 - `Fit arithmetic <fit.rst>`__: the tile's arithmetic, bit by bit
 - `Design review <design_review.rst>`__: findings and the runs that cover them
 - `Integration notes <integration.rst>`__: views, pins, power, clocks and start-up for the chip
+- `Release 1.0 <release.rst>`__: what the release contains, how it was built, and what was not run

@@ -11,13 +11,12 @@ What the ports and registers do is specified in `Interface <interface.rst>`__, a
 structure, floorplan and budgets in the `Plan <plan.rst>`__. These notes give what the chip
 team needs to place, connect, time and power the block.
 
-The tile is signed off (run TK in `Runs <../runs/index.rst>`__, ``SIGNOFF PASS``). The block
-is not signed off against every target: its sign-off run BN passed every check of the sign-off
-command but the deck, on two markers at one double-width M4 jog that a patch now covers, and
-its clock skew and the agreement of flat timing with the tile models miss their limits (known
-weaknesses below). Every figure below names its run. Figures from the hand-off views are from
-``make handoff`` on the databases of runs TK and BN. All of them will change with the next
-rebuild.
+Both levels pass the sign-off command: the tile on run TK and the block on run BN, on TK's
+views and GDS (`Runs <../runs/index.rst>`__). The block is not signed off against every target
+of the specification: its clock skew and the agreement of flat timing with the tile models miss
+their limits (known weaknesses below). Every figure below names its run. Figures from the
+hand-off views are from ``make handoff`` on the databases of runs TK and BN. All of them will
+change with the next rebuild.
 
 Hand-off views
 --------------
@@ -357,17 +356,17 @@ Each item below stands in ``signoff/pending`` or was read in the runs named.
   registers alone span 104.2 ps at SS: 49.9 ps inside the tile's own tree and the rest the 5%
   derates on the trunk to the tiles' pins. The mend is a tighter tile tree and a shorter trunk.
 - The tile's clock skew is 78.1 ps at SS against 80, and its setup slack at SS 3.0 ps (run TK).
-- Flat timing and the tile's models differ by up to 32.0 ps at SS and 25.8 ps at FF against
-  the 10 ps allowed (runs BN and TK). The models' setup and hold arcs are scalars taken at a zero
-  input slew, so a chain input driven with a slow slew (174 ps at ``cand_in_data[40]``) reads up
-  to 23.5 ps optimistic for setup on the models; and a model output has one clock-to-output
-  arc, the longest path's, so the models read tile outputs up to 23.5 ps optimistic for hold
-  (``res_out_data[58]`` into the collector: 9.2 ps flat against 28.4 ps on the models). Time the
-  chip's paths to and from the block on the block's own netlist and parasitics, not on the
-  tile models, where margins are small.
-- The block's double-width trunk and reset-tree wires on M4 carry patches at ten bare line
-  ends (an even-multiple width rule of the deck); at this writing the sign-off run on them has
-  not ended.
+- Flat timing and the tile's models differ by up to 50.4 ps at SS and 38.1 ps at FF against
+  the 10 ps allowed (runs BN and TK); 32.0 ps at SS in function mode. The models' setup and hold
+  arcs are scalars taken at a zero input slew, so a chain input driven with a slow slew (174 ps
+  at ``cand_in_data[40]``) reads up to 23.5 ps optimistic for setup on the models, and the scan
+  chains between tiles through the top's long scan wires up to 50.4 ps in shift mode; and a
+  model output has one clock-to-output arc, the longest path's, so the models read tile outputs
+  up to 23.5 ps optimistic for hold (``res_out_data[58]`` into the collector: 9.2 ps flat against
+  28.4 ps on the models). Time the chip's paths to and from the block on the block's own netlist
+  and parasitics, not on the tile models, where margins are small.
+- The block's short double-width M4 jogs of the trunk and reset tree (five on BN) are drawn at
+  M4's default width by the block's second ECO, to keep the deck's even-width rule.
 - The collector relies on the register files holding their read data while their read enable
   is low. The simulation models do, and the kit's Liberty says nothing either way.
 - The two result chains must keep the same two-cycle slot grid, which the common release of

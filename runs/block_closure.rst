@@ -531,3 +531,59 @@ models: tile-to-tile setup 339.8 and 359.1 ps, hold 157.0 and 165.6 ps; tile-to-
   pin property, and in the flat session that property differs from the worst path through the
   pin by 32.6 ps there; on the tile alone the two agree (287.5 ps). The check's measure is
   therefore itself in question at such pins.
+
+The flat-timing check in shift mode left every scan pin untimed in the flat view: the shift
+SDC holds ``scan_en`` at 1, and a clock gate with its enable held at 1 passes no clock edge in
+sta, so the chains' first registers behind gates were unclocked (read in a flat session: the
+path from ``g_tile[10].u_tile/scan_in[0]`` ends at an unclocked register). The check now takes
+that case off in shift mode in both views (eb030b7). On the same sign-off outputs, at SS:
+``FLAT_TIMING FAIL SS: 8080 slacks on 4304 tile pins compared, largest difference 50.4 ps
+(limit 10): flat and model differ by 50.4 ps at g_tile[1].u_tile/scan_out[1] setup``. Every scan
+pin is now timed in both views; in shift mode the models read 3.6 to 50.4 ps optimistic for
+setup on the chains between tiles, which run through the top's long scan wires (the same
+zero-slew scalar arcs as above), with slacks of about 9.2 ns against the 10 ns shift period.
+Before the change, FF read 25.8 ps in function mode.
+
+BN's line-end patches
+~~~~~~~~~~~~~~~~~~~~~
+
+The first patches (17e54ed) were special wiring on the trunk and reset-tree nets. The second
+ECO found 10 bare ends on 5 jogs shorter than 481 nm (both ends of the flagged jog among them)
+and no conflict, but the DEF writer leaves out special wiring of a net that is not special, so
+the patches reached neither the DEF nor the GDS, and a second whole sign-off run (flow 17e54ed,
+-j 13, about 50 minutes) read the same two M4.W.3 markers and passed every other check
+(``SIGNOFF FAIL kf_block: 28 passed; failed: drc``). The patches now join each net's own wire as
+DEF ``RECT`` patches (c0de6ed); the written DEF holds all ten.
+
+A third whole run on the ``RECT`` patches (c0de6ed, stopped after routing, mutants and lvs had
+passed) failed the routing check: ``rules/Rect_Only/M4: 40`` and ``rules/Metal_Spacing/M4: 1``,
+all at the patched jogs. M4 is RECTONLY in the technology LEF, and a 72 nm patch over a 48 nm
+wire is a stepped polygon; and wide M4 (from 25 nm) keeps 72 nm from its neighbours, which the
+router had kept from the 48 nm wire, not from the wider patch. The patches were replaced by
+narrowing (bb0bf74): each such jog, a path of its own between two vias, is drawn at M4's default
+width, so it stays one rectangle with its vias' M4 pads (40 x 24 nm) inside it and its end edges
+are 24 nm. On BN's database the second ECO found the same 5 jogs (10 ends) as paths of their
+own and narrowed them; a second pass found none.
+
+Sign-off of BN on the narrowed jogs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make kf_block-eco kf_block-gds kf_block-route-picture`` (flow bb0bf74; only the second ECO,
+the read-back and the GDS ran again), then ``signoff run signoff/kf_block.toml --out
+build/signoff/kf_block -j 14 --record``, 43 minutes beside the flat check:
+
+.. code-block:: text
+
+   SIGNOFF PASS kf_block: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   figures: ... power_mw=210.75 setup_slack_ns=0.051827 hold_slack_ns=0.011251 die_area_um2=2.4784e+05 ...
+   drop/VDD 0.652 % (at most 1.5), drop/VSS 0.67929 %, at u_collector.u_beat0.u_macro (estimates)
+   drc: the deck ran on 510 of the die's 2550 windows
+   mutants: 26 of 30 caught, control 16 of 20
+
+Levels reads TK's whole run (PASS) on the GDS that the block streams. Routing is clean with the
+narrowed jogs. ``make handoff`` and ``make check-handoff-lef`` on these databases: PASS (the
+block 749.952 x 330.480 um, top obstruction M7, supply pins on M8 and M9, both M6 bands open).
+Flat timing on the sign-off outputs of the previous run (the same netlist; the jogs change
+only five wires' widths), with the scan pins timed: 50.4 ps at SS and 38.1 ps at FF
+(``make check-flat``; FF from a copy of those outputs, since the next run emptied the folder).
+``runs/kf_block_route.png`` is this database.

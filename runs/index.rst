@@ -440,3 +440,15 @@ and fix of each change.
        double-width M4 jog) on 510 of 2,550 windows
      - not read
      - `block_closure <block_closure.rst>`__, BN's ECOs and sign-off
+   * - BN (final)
+     - kf_block
+     - BN's second ECO with the short double-width M4 jogs narrowed (flow bb0bf74), on TK's
+       views and GDS; **SIGNOFF PASS**
+     - +51.8 (sign-off)
+     - 0
+     - +11.3 (sign-off)
+     - 0
+     - sign-off: routing clean, lvs clean, deck clean outside the stock rules on 510 of 2,550
+       windows
+     - 1,278.7 (top cells)
+     - `block_closure <block_closure.rst>`__, sign-off of BN on the narrowed jogs

@@ -15,16 +15,16 @@ cells a tile and about 11,000 at the top, about 810,000 in all.
 <img src="runs/kf_block_route.png" alt="kf_block routed" width="600">
 
 The picture is the block of run BN after its ECOs (runs/block_closure.rst, flow of commit
-c418f3d): sixteen tiles with their M6 bands open across both rows, and the top's logic, SRAMs and
+bb0bf74): sixteen tiles with their M6 bands open across both rows, and the top's logic, SRAMs and
 pins at the west end.
 
 ## State
 
-**The tile is signed off: `SIGNOFF PASS kf_tile` on run TK (flow of commit c418f3d).**
-**The block is not signed off:** its run BN on TK's views reads `SIGNOFF FAIL kf_block: 28
-passed; failed: drc` (flow 8beccd1), on two M4.W.3 markers at the ends of one double-width M4
-jog of the reset tree, and two of the project's own checks fail: the block's clock tree and
-flat timing against the tile models. All three stand in `signoff/pending` with figure and cause.
+**Both levels pass the sign-off command: `SIGNOFF PASS kf_tile` on run TK (flow of commit
+c418f3d) and `SIGNOFF PASS kf_block` on run BN (flow of commit bb0bf74), the block on TK's
+views and GDS.** Two of the project's own checks fail, the block's clock tree and flat timing
+against the tile models, and stand in `signoff/pending` with figure and cause, so **the block
+is not signed off against every target of the specification.** Release 1.0 is declared below once its release runs are recorded.
 
 - TK is TJ's tile (flow 85cc91f through the first ECO, kept by its stamp) with two further
   ECOs (runs/tile_clock_eco.rst, run TK). The second (96d6bd9) routes again the nets at the
@@ -37,36 +37,37 @@ flat timing against the tile models. All three stand in `signoff/pending` with f
   static drop 0.378% (VDD) and 0.344% (VSS) against 0.5%, 10.62 mW on the workload; the deck
   ran on 36 of 128 windows. The project's tile checks pass: clock 308.0 ps and 78.1 ps at SS
   against 350 and 80 (no margin to the plan's 50 ps budget), SLVT 2.1%, outline, scan.
-- BN: the block of the current flow, routed on TJ's global-route views (2 router
-  violations), its ECOs on TK's routed views (14 nets routed again, 0 markers; setup +49.9 ps at
-  SS, hold +11.7 ps at FF on its own extraction). Its first sign-off run was stopped after
-  gate-level simulation failed from one random start: a beat during the power-up reset, which
-  the bench took for a result. The bench now ignores beats during that reset (8beccd1). The
-  whole run then passed every check but drc: levels, routing, lvs, ir, slack (setup +51.8 ps,
-  hold +11.3 ps), mutants (runs/block_closure.rst, run BN). The two drc markers are the bare
-  48 nm line ends of a double-width M4 wire (the trunk rule of `flow/kf_block/cts.tcl`), an even
-  multiple of M4's minimum width, which the deck forbids.
+- BN: routed on TJ's global-route views (2 router violations), its ECOs on TK's routed views
+  (14 nets routed again, 0 markers; setup +49.9 ps at SS, hold +11.7 ps at FF on its own
+  extraction). Its sign-off: `SIGNOFF PASS kf_block: 29 passed`; setup +51.8 ps at SS, hold +11.3 ps at FF, static drop 0.652% (VDD) and 0.679% (VSS) against 1.5% at an SRAM (estimates), 210.8 mW, mutants 26 of 30 and 16 of 20; the deck ran on 510 of 2,550 windows. Two faults were mended on the way (runs/block_closure.rst, run
+  BN): gate-level simulation failed from one random start on a beat during the power-up reset,
+  which the bench took for a result (the bench now ignores beats during that reset, 8beccd1);
+  and the deck read two M4.W.3 markers at the 48 nm end edges of a short double-width M4 jog of
+  the reset tree, an even multiple of M4's minimum width. Such jogs (five on BN) are now drawn
+  at M4's default width in the second ECO (bb0bf74), after patches that widened their ends broke
+  M4's RECTONLY and wide-metal spacing rules (c0de6ed).
 - The block's clock check on sign-off's extraction: 113.2 ps at SS and 111.9 ps at FF against
   100, insertion 566.0 ps (miss). The tiles' registers alone span 104.2 ps: 49.9 ps inside the
   tile and the rest the derates on the 245 to 299 ps to the tiles' pins, so it needs a tighter
   tile tree and a shorter trunk, which are rebuilds.
-- Flat timing against the tile models: 32.0 ps at SS against 10 (miss), and the chains' scan
-  pins are timed only on the models in shift mode. The models' check arcs are scalars taken at
-  a zero input slew, and a clock-to-output arc has one delay for both min and max analysis, so
-  chain inputs with slow slews read up to 23.5 ps optimistic for setup and tile outputs up to
-  23.5 ps optimistic for hold; the check's own slack at a flat pin differs from the worst path
-  through it at some pins (runs/block_closure.rst).
+- Flat timing against the tile models: 50.4 ps at SS and 38.1 ps at FF against 10 (miss),
+  32.0 ps at SS in function mode. The models' check arcs are scalars taken at a zero input
+  slew, and a clock-to-output arc has one delay for both min and max analysis, so chain inputs
+  with slow slews read up to 23.5 ps optimistic for setup and tile outputs up to 23.5 ps
+  optimistic for hold; in shift mode the chains through the top's long scan wires read up to
+  50.4 ps optimistic. The check's own slack at a flat pin differs from the worst path through
+  it at some pins (runs/block_closure.rst).
 
 Closed in this landing:
 
 - the tile's routing and lvs (TJ's supply shorts) and its setup (-3.9 ps on TJ);
-- the block's routing (BK's faults; BN's routing check is clean) and levels (the block reads
-  the signed-off tile); the block's drc is down from 498 markers on BK to 2.
+- the block's routing, drc and levels (BK: 18 routing violations, 498 deck markers; BN clean);
+- the flat check's shift-mode view, which had left every scan pin untimed.
 
-Open, each in `signoff/pending` with its figure and cause: the block's drc, clock tree and flat
+Open, each in `signoff/pending` with its figure and cause: the block's clock tree and flat
 timing (above).
 
-Release 1.0 is not declared yet.
+CI (`.ci/run`, `make test`) passed from a clean clone with an empty HOME at 96d6bd9 and 8121c04.
 
 ## Targets and results
 
@@ -82,7 +83,7 @@ SRAMs' typical-only Liberty are estimates.
 | coverage, lines and branches | at least 90% | tile 99.88% and 99.82%, block 99.91% and 99.86% | TK, c418f3d; BN, 8beccd1 |
 | mutants caught | 26 of 30, 14 of 20 in control | tile 28 and 20; block 26 and 16 | TK; BN |
 | tile timing at 943 ps | slack >= 0 at every corner | setup +3.0 ps at SS, hold +10.0 ps at FF (func and shift) | TK sign-off, c418f3d |
-| block timing at 943 ps | slack >= 0 at every corner | setup +51.8 ps at SS, hold +11.3 ps at FF (func and shift) | BN sign-off, 8beccd1 |
+| block timing at 943 ps | slack >= 0 at every corner | setup +51.8 ps at SS, hold +11.3 ps at FF (func and shift) | BN sign-off, bb0bf74 |
 | tile die area | at most 11,700 um2 | 11,660.5 um2 (76.302 x 152.820 um) | TK |
 | block die area | at most 255,000 um2 | 247,844 um2 (749.952 x 330.480 um) | BN |
 | tile cells | about 50,000 placed | 52,367 | TK |
@@ -92,8 +93,8 @@ SRAMs' typical-only Liberty are estimates.
 | block clock insertion, skew | at most 595 ps, 100 ps | 566.0 ps, 113.2 ps at SS (miss); 410.4 ps, 111.9 ps at FF (miss) | `make check-clock-block` on BN, sign-off's extraction, c418f3d |
 | static drop | tile 0.5%, block 1.5% | tile 0.378% (VDD) and 0.344% (VSS); block 0.652% (VDD) and 0.679% (VSS) at the SRAM `u_collector.u_beat0.u_macro`, estimates | TK sign-off; BN sign-off |
 | power on the workload, TT | none | tile 10.62 mW; block 210.8 mW, 206.4 mW of it the tiles and SRAMs (SRAMs estimates) | TK; BN |
-| DRC, LVS | nothing beyond a stock block's | tile: deck clean outside the stock rules on 36 of 128 windows, LVS and routing clean; block: LVS and routing clean, deck 2 M4.W.3 on 510 of 2,550 windows (one bare double-width M4 jog; patched in 17e54ed, run pending) | TK; BN, 8beccd1 |
-| flat timing against the tile models | within 10 ps | 32.0 ps at SS, 25.8 ps at FF (miss); scan pins untimed in the flat view | `make check-flat` on BN and TK, 8beccd1 |
+| DRC, LVS | nothing beyond a stock block's | tile: deck clean outside the stock rules on 36 of 128 windows; block: on 510 of 2,550 windows; LVS and routing clean on both | TK sign-off, c418f3d; BN sign-off, bb0bf74 |
+| flat timing against the tile models | within 10 ps | 50.4 ps at SS, 38.1 ps at FF (miss); 32.0 ps at SS in function mode | `make check-flat` on BN and TK, eb030b7 |
 
 The tile is about twice its first planned cell count (24,000), mostly from the third
 multiplier per plane and the four-entry smoother gain that the scattering fix needs (DR-21). N
@@ -120,10 +121,10 @@ stays 16: two rows of eight give the block outline of about 2.5:1 and the 24-cyc
 - The flat-timing check takes each pin's slack property, which in the flat session differs
   from the worst path through the pin by up to 32.6 ps at some pins; its shift-mode view left
   every scan pin untimed on BN, because a clock gate with its enable held at 1 passes no edge in
-  sta (the check now takes the case off in shift mode; not yet run).
-- The block's double-width trunk and reset-tree wires on M4 get patches at bare line ends
-  shorter than 481 nm (17e54ed); no sign-off run has read the patched layout yet at this
-  writing.
+  sta; the check now takes the case off in shift mode (eb030b7), which times them.
+- The block's short double-width M4 jogs of the trunk and reset tree (five on BN) are drawn at
+  M4's default width by the second ECO, which keeps the deck's even-width rule; the rule's
+  double width on M4 (`flow/kf_block/cts.tcl`) can make such jogs on any rebuild.
 - The ECO route holds every untouched wire in a session of its own, near ones as regular wires
   and the rest as special wiring, against which the router's check keeps no corner spacing; each
   round's wires are checked afterwards in the ECO's own database. The router still leaves shorts
