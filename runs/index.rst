@@ -452,3 +452,14 @@ and fix of each change.
        windows
      - 1,278.7 (top cells)
      - `block_closure <block_closure.rst>`__, sign-off of BN on the narrowed jogs
+   * - release 1.0
+     - both
+     - ``signoff run --release`` from a clean checkout of 2314ee9 on TK's and BN's databases;
+       **SIGNOFF PASS** on both (tile 28 passed, block 30 passed, record included)
+     - +3.0 (tile), +51.8 (block)
+     - 0
+     - +10.0 (tile), +11.3 (block)
+     - 0
+     - as TK and BN
+     - as TK and BN
+     - ``doc/release.rst``

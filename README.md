@@ -24,7 +24,7 @@ pins at the west end.
 c418f3d) and `SIGNOFF PASS kf_block` on run BN (flow of commit bb0bf74), the block on TK's
 views and GDS.** Two of the project's own checks fail, the block's clock tree and flat timing
 against the tile models, and stand in `signoff/pending` with figure and cause, so **the block
-is not signed off against every target of the specification.** Release 1.0 is declared below once its release runs are recorded.
+is not signed off against every target of the specification.** **Release 1.0 is commit 2314ee9** (doc/release.rst).
 
 - TK is TJ's tile (flow 85cc91f through the first ECO, kept by its stamp) with two further
   ECOs (runs/tile_clock_eco.rst, run TK). The second (96d6bd9) routes again the nets at the
@@ -67,7 +67,9 @@ Closed in this landing:
 Open, each in `signoff/pending` with its figure and cause: the block's clock tree and flat
 timing (above).
 
-CI (`.ci/run`, `make test`) passed from a clean clone with an empty HOME at 96d6bd9 and 8121c04.
+Release runs, `signoff run --release` from a clean checkout of 2314ee9 on the same build folder: `SIGNOFF PASS kf_tile: 28 passed` (record included) and `SIGNOFF PASS kf_block: 30 passed; not applicable: frozen, antenna, rebuilt, faults`. The two own checks above fail in that release as in every run.
+
+CI (`.ci/run`, `make test`) passed from a clean clone with an empty HOME at 96d6bd9, 8121c04 and 2314ee9.
 
 ## Targets and results
 
