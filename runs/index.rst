@@ -440,6 +440,39 @@ and fix of each change.
        double-width M4 jog) on 510 of 2,550 windows
      - not read
      - `block_closure <block_closure.rst>`__, BN's ECOs and sign-off
+   * - TK (8_eco)
+     - kf_tile
+     - whole sign-off run on the second ECO's database (flow 96d6bd9), before the third ECO;
+       SIGNOFF FAIL on the pending rows of routing and lvs (nothing failed under them) and slack
+       OPEN
+     - -5.9 (sign-off)
+     - -27.1 (flow)
+     - +10.0 (sign-off, FF)
+     - 0
+     - routing and lvs clean, deck clean on 36 windows
+     - 7,301.1
+     - `tile_clock_eco <tile_clock_eco.rst>`__, run TK
+   * - BN (17e54ed)
+     - kf_block
+     - line-end patches as special wiring, which the DEF writer left out; SIGNOFF FAIL on the same
+       two M4.W.3 markers
+     - +51.8 (sign-off)
+     - 0
+     - +11.3 (sign-off)
+     - 0
+     - deck 2 M4.W.3 on 510 windows; routing and lvs clean
+     - not read
+     - `block_closure <block_closure.rst>`__, BN's line-end patches
+   * - BN (c0de6ed)
+     - kf_block
+     - line-end patches as DEF RECT patches; run stopped after the routing check failed
+     - not read
+     - not read
+     - not read
+     - 0
+     - routing check: 40 Rect_Only and 1 Metal_Spacing on M4 at the patched jogs
+     - not read
+     - `block_closure <block_closure.rst>`__, BN's line-end patches
    * - BN (final)
      - kf_block
      - BN's second ECO with the short double-width M4 jogs narrowed (flow bb0bf74), on TK's
