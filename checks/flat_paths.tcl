@@ -25,7 +25,29 @@ if {$view eq "flat"} {
 # Port budgets count from the mean clock arrival only once the tree is declared built, as in
 # sign-off's sessions; before it they count from the ideal edge.
 set ::clock_tree_built 1
+# The port budgets count from the register nearest the mean clock arrival of the registers that
+# sta lists. Sign-off's sessions leave hardened blocks out of that mean; in this session sta
+# lists the tiles' clock pins in the model view and every register inside the tiles in the flat
+# view, and the two views then count the ports' budgets from different registers (11.6 ps
+# apart at the chain heads' scan inputs, shift mode at SS, run BN). While the SDC is read, the
+# registers in and of the tiles are left out in both views, as in sign-off.
+rename sta::all_registers sta::all_registers_listed
+proc sta::all_registers {args} {
+  set prefixes [lmap tile $::tiles {string cat [get_full_name $tile] /}]
+  set kept {}
+  foreach object [sta::all_registers_listed {*}$args] {
+    set name [get_full_name $object]
+    set inside 0
+    foreach prefix $prefixes {
+      if {[string first $prefix $name] == 0} { set inside 1; break }
+    }
+    if {!$inside} { lappend kept $object }
+  }
+  return $kept
+}
 read_sdc $::env(FLAT_SDC)
+rename sta::all_registers {}
+rename sta::all_registers_listed sta::all_registers
 set_propagated_clock [all_clocks]
 # The shift SDC holds scan_en at 1, and a clock gate whose enable is held at 1 passes no clock
 # edge in sta: every register behind one is then unclocked, and the chains' pins through such
@@ -36,6 +58,18 @@ set_propagated_clock [all_clocks]
 if {$::env(FLAT_MODE) eq "shift"} {
   unset_case_analysis [get_ports scan_en]
 }
+
+# CLOCK RECONVERGENCE PESSIMISM
+# Both views are compared without it. sta removes it per path, at the endpoint, but a pin's
+# slack is the endpoint's required time carried back, so where paths from launch clocks of
+# different common paths meet, the pin takes the largest credit: in the flat view of run BN,
+# g_tile[0].u_tile/hold13439/A (the tile's cand_in_valid) read 565.8 ps against 525.2 ps on its
+# worst path, whose credit is 16.2 ps. A path search through each of 8,000 pins took over ten
+# minutes a pin in the flat view. A model also cannot remove the pessimism of the tile's own
+# tree: on a chain that leaves a tile and comes back into it, the flat view removes about 24 ps
+# more (shift mode, g_tile[2] scan_out[0] to scan_in[1]). Without the credit, a pin's slack is
+# its worst path's in both views, and the two differ only in the models' arcs.
+set sta_crpr_enabled 0
 
 # SLACK THROUGH EVERY TILE PIN
 # In the flat view a tile pin is hierarchical. The paths through an input are those through

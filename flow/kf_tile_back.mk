@@ -21,7 +21,7 @@ TILE_IN_eco2     = $(TILE_BACKEND) flow/common/wire_types.tcl flow/common/eco_ro
 TILE_IN_eco3     = $(TILE_BACKEND) flow/kf_tile/eco3.tcl flow/kf_tile/band_check.tcl flow/common/report.tcl
 TILE_IN_gds      = $(TILE_CELL_LEFS) $(TILE_CELL_GDS) $(TILE_PLATFORM)/KLayout/asap7.lyt \
                    $(FLOW_HOME)/util/def2stream.py $(FLOW_HOME)/util/generate_klayout_tech.py
-TILE_IN_views    = $(TILE_BACKEND) flow/kf_tile/views.tcl flow/kf_tile/view_derates.tcl
+TILE_IN_views    = $(TILE_BACKEND) flow/kf_tile/views.tcl flow/kf_tile/view_tables.tcl
 TILE_IN_abstract = $(TILE_BACKEND) flow/kf_tile/abstract.tcl
 
 .PHONY: tile-cts tile-grt tile-route tile-final tile-eco tile-gds tile-views tile-views-grt tile-route-picture

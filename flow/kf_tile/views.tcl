@@ -14,12 +14,18 @@ source flow/common/libraries.tcl
 # the tile routes, with global-route parasitics; its abstract is the same.
 set view_stage [expr {[info exists ::env(TILE_VIEW_STAGE)] ? $::env(TILE_VIEW_STAGE) : "9_eco"}]
 set view_folder [expr {$view_stage eq "5_1_grt" ? "views_grt" : "views"}]
+if {[info exists ::env(TILE_VIEW_FOLDER)]} { set view_folder $::env(TILE_VIEW_FOLDER) }
 read_db $build/$view_stage.odb
 
 # write_timing_model counts a port's driving cell into every arc of the model, and the block
-# times its own drivers, so the driver is dropped in this session.
+# times its own drivers, so the driver is dropped in this session. The routed views' tables
+# (view_tables.tcl) set each output's load themselves, so the SDC's loads are dropped there too.
 rename set_driving_cell {}
 proc set_driving_cell {args} {}
+if {$view_stage ne "5_1_grt"} {
+  rename set_load {}
+  proc set_load {args} {}
+}
 
 set ::clock_tree_built 1
 foreach sdc $sdc_func {
@@ -50,8 +56,9 @@ foreach pin [all_registers -clock_pins] {
 }
 puts [format "$view_folder: %s clock pin slew at most %.1f ps (%s)" $view_corner $worst $worst_pin]
 
-# The routed tile's models carry the tile's own derates on their check arcs. The early views
+# The routed tile's models carry measured check and clock-to-output tables. The early views
 # keep the plain model, on which the block is placed and its tree built.
 if {$view_stage ne "5_1_grt"} {
-  source flow/kf_tile/view_derates.tcl
+  set model_file $build/$view_folder/${design}_$view_corner.lib
+  source flow/kf_tile/view_tables.tcl
 }
