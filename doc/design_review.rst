@@ -159,7 +159,7 @@ the architecture gets the same review, and its findings are added here.
      - Hold at FF and SS on the block, and the flat timing against the tile models on the
        dispatcher-to-tile and tile-to-collector paths.
      - signoff timing of kf_block, hold at FF and SS; ``checks/flat_timing.tcl`` (``make check-flat``)
-     - open: hold passes in the block's sign-off run BH (+36.2 ps at SS, +14.4 ps at FF) and flat hold on the hops stays positive (+18.2 ps tile to top at SS, +20.9 ps at FF), but flat timing and the tile models differ by up to 68.6 ps at SS and 48.2 ps at FF against the 10 ps allowed (flat_timing)
+     - passes: hold in the block's sign-off of BN on the tile's table models is +11.8 ps at SS and +11.5 ps at FF (flow d366166), and flat timing agrees with the tile models within 8.1 ps at SS and 4.1 ps at FF against the 10 ps allowed, compared without clock reconvergence credit (runs/block_closure.rst)
    * - DR-14
      - medium
      - Cells under the tile's M6 band are fed along stock M5 straps over about 44 um. At 6.5
@@ -177,7 +177,7 @@ the architecture gets the same review, and its findings are added here.
      - Budgets of 50 ps inside the tile and 50 ps for the trunks and the top.
      - The project's skew script at both levels, at SS and FF.
      - ``checks/clock_tree.tcl`` (``make check-clock-tile``, ``make check-clock-block``), SS and FF
-     - open: the tile reads 80.6 ps at SS (0.6 ps over) and 52.3 ps at FF against 80 (run TG, clock_tree_tile); the block reads 142.0 ps at SS and 105.3 ps at FF against 100, its SRAMs' clock pins earliest and at SS the register behind the second ECO's clock buffer latest (run BH, clock_tree_block)
+     - open: the tile reads 78.1 ps at SS and 52.8 ps at FF against 80, without the 50 ps budget (run TK); the block reads 113.2 ps at SS and 111.9 ps at FF against 100, of which the tiles' registers alone span 104.2 ps (run BN, clock_tree_block)
    * - DR-16
      - medium
      - The chain flops clocked straight from a trunk tap arrive with the tiles' clock pins,
@@ -193,7 +193,7 @@ the architecture gets the same review, and its findings are added here.
      - Flat latency and skew of the whole block at SS and FF, hold on the hops into and out
        of the tiles.
      - ``checks/clock_tree.tcl`` and ``checks/flat_timing.tcl`` on kf_block; signoff timing of kf_block, hold at FF
-     - open: hold on the hops into and out of the tiles passes in sign-off and in flat timing (run BH); the block's skew over all registers and SRAMs is 142.0 ps at SS against 100 (clock_tree_block)
+     - open: hold on the hops into and out of the tiles passes in sign-off (BN on the table models, +11.8 ps at SS, +11.5 ps at FF) and flat timing agrees with the models; the block's skew over all registers and SRAMs is 113.2 ps at SS against 100 (run BN, clock_tree_block)
    * - DR-17
      - medium
      - The first synthesis gives a tile above its estimate, and N is set to 12 as the plan

@@ -13,8 +13,8 @@ team needs to place, connect, time and power the block.
 
 Both levels pass the sign-off command: the tile on run TK and the block on run BN, on TK's
 views and GDS (`Runs <../runs/index.rst>`__). The block is not signed off against every target
-of the specification: its clock skew and the agreement of flat timing with the tile models miss
-their limits (known weaknesses below). Every figure below names its run. Figures from the
+of the specification: its clock skew misses its limit (known weaknesses below). Flat timing
+agrees with the tile models within 8.1 ps at SS and 4.1 ps at FF (limit 10). Every figure below names its run. Figures from the
 hand-off views are from ``make handoff`` on the databases of runs TK and BN. All of them will
 change with the next rebuild.
 
@@ -35,7 +35,10 @@ nothing here is committed. Each stage is stamped by the content of its scripts a
      - abstract of the tile, with M6 left open in the reserved band
    * - ``kf_tile/kf_tile_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - timing models from the extracted tile, each corner written in a session of its own and
-       without a driving cell on the ports
+       without a driving cell on the ports: setup and hold of each input as tables of the
+       clock pin's and the input's slew, with the sign-off derates; for each output a longest
+       and a shortest clock-to-output arc, the shortest marked ``sdf_cond : "shortest_path"``
+       so that sta keeps both (``flow/kf_tile/view_tables.tcl``)
    * - ``kf_block/kf_block.gds``
      - layout of the block with the tile's layout merged in
    * - ``kf_block/kf_block.lef``
@@ -356,15 +359,12 @@ Each item below stands in ``signoff/pending`` or was read in the runs named.
   registers alone span 104.2 ps at SS: 49.9 ps inside the tile's own tree and the rest the 5%
   derates on the trunk to the tiles' pins. The mend is a tighter tile tree and a shorter trunk.
 - The tile's clock skew is 78.1 ps at SS against 80, and its setup slack at SS 3.0 ps (run TK).
-- Flat timing and the tile's models differ by up to 50.4 ps at SS and 38.1 ps at FF against
-  the 10 ps allowed (runs BN and TK); 32.0 ps at SS in function mode. The models' setup and hold
-  arcs are scalars taken at a zero input slew, so a chain input driven with a slow slew (174 ps
-  at ``cand_in_data[40]``) reads up to 23.5 ps optimistic for setup on the models, and the scan
-  chains between tiles through the top's long scan wires up to 50.4 ps in shift mode; and a
-  model output has one clock-to-output arc, the longest path's, so the models read tile outputs
-  up to 23.5 ps optimistic for hold (``res_out_data[58]`` into the collector: 9.2 ps flat against
-  28.4 ps on the models). Time the chip's paths to and from the block on the block's own netlist
-  and parasitics, not on the tile models, where margins are small.
+- Flat timing and the tile's models agree within 8.1 ps at SS and 4.1 ps at FF (runs BN and TK,
+  models of flow d366166), compared without clock reconvergence credit in either view. A model
+  cannot remove the pessimism of the tile's own tree: a path that leaves a tile and comes back
+  into it reads about 24 ps more pessimistic on the models than flat at SS with that credit
+  (the scan hop from ``scan_out[0]`` to ``scan_in[1]`` of one tile). The models' tables span
+  clock slews of 5 to 60 ps and input slews of 5 to 400 ps; beyond them sta extrapolates.
 - The block's short double-width M4 jogs of the trunk and reset tree (five on BN) are drawn at
   M4's default width by the block's second ECO, to keep the deck's even-width rule.
 - The collector relies on the register files holding their read data while their read enable

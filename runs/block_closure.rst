@@ -587,3 +587,95 @@ Flat timing on the sign-off outputs of the previous run (the same netlist; the j
 only five wires' widths), with the scan pins timed: 50.4 ps at SS and 38.1 ps at FF
 (``make check-flat``; FF from a copy of those outputs, since the next run emptied the folder).
 ``runs/kf_block_route.png`` is this database.
+
+Tile models with measured tables, and the flat check without reconvergence credit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Flow d366166. The tile's routed views (``make tile-views``, from TK's ``9_eco``) are now
+measured rather than taken from ``write_timing_model`` alone (``flow/kf_tile/view_tables.tcl``,
+in place of ``view_derates.tcl``):
+
+- each input's setup and hold arcs are tables of the clock pin's slew (5, 15, 30, 60 ps) and
+  the input's slew (5 to 400 ps), from the input's slacks with an input delay of zero and the
+  sign-off derates in force; at the smallest slews they agree with the scalar arcs of before
+  within 1.2 ps, and over the slews setup moves by up to 71.3 ps at SS (``cand_in_data[29]``);
+- each output has the longest path's clock-to-output arc and a second arc with the shortest
+  path's delays, both tables of the clock pin's slew and the load, without the derates (the
+  block derates a model's delay arcs as a cell's); at SS the shortest is up to 21.2 ps below the
+  longest. sta keeps only one of two arcs that agree in pins, type and condition: a two-arc test
+  model read 300 ps early and late without a condition on the second arc, and 250 ps early and
+  300 ps late with one, so the shortest path's arc carries ``sdf_cond : "shortest_path"``;
+- the SDC's output loads are dropped in the view session: with the SDC's 5 fF on an output, a
+  smaller load set later left the output's delay at the larger load's. At the smallest loads the
+  measured longest arcs stand up to 21.7 ps above ``write_timing_model``'s (``cand_out_data[8]``
+  at 0.72 fF; sta's effective-capacitance delay reads the same delay from 0 to 2.9 fF on that
+  output's 4.4 fF net); from 5.8 fF up they agree within 1.4 ps, the clock slew's share.
+
+The views for the block's early build (``views_grt``) are unchanged, byte for byte, and
+``make kf_block-eco kf_block-gds kf_block-route-picture`` on the new views made the same
+netlist and DEF as BN (the first ECO again inserts 2 slew buffers and 4 hold buffers, with
+setup +49.9 ps and hold +11.7 ps on its own extraction; the second narrows the same 5 jogs).
+
+The flat check (``checks/flat_paths.tcl``) changed in two ways, both read in flat sessions of BN:
+
+- It compares both views without clock reconvergence pessimism removal. sta removes it per path,
+  at the endpoint, but a pin's slack is the endpoint's required time carried back, so where
+  paths from launch clocks of different common paths meet, the pin takes the largest credit:
+  the tile's first cell behind ``cand_in_valid`` of tile 0 (``hold13439/A``) read 565.8 ps,
+  the same as the three buffers after it, while its worst path has 525.2 ps with a 16.2 ps
+  credit; the endpoint's own slack, 430.4 ps, comes from the gate's other input, whose launch
+  has the larger credit. A path search through one pin in the flat view took over ten minutes,
+  so a path-based check over 8,000 pins is out of reach. Without the credit a pin's slack is its
+  worst path's in both views. The credit that a model cannot give is that of the tile's own
+  tree: on the chains that leave a tile and come back into it (``scan_out[0]`` to
+  ``scan_in[1]`` of the same tile, shift mode), the flat view removed 24.3 ps more than the
+  model at SS.
+- The port budgets count, in both views, from the register nearest the mean clock arrival of
+  the top's own registers, as in sign-off's sessions, which leave hardened blocks out. sta had
+  listed the tiles' clock pins in the model view and every register inside the tiles in the
+  flat view, so the chain heads' ``scan_in[0]`` inputs from the block's scan ports read 11.6 ps
+  apart at SS.
+
+The slacks in this check are therefore not sign-off's: without the credit, tile-to-top hold at
+SS reads -6.7 ps flat and -4.1 ps on the models, where sign-off, with the credit, reads hold
+over +11 ps at both corners.
+
+``make check-flat`` equivalent (``tclsh checks/flat_timing.tcl SS`` and ``FF`` on sign-off's
+outputs of BN and TK, which the new run reproduces byte for byte, with the new views):
+
+.. code-block:: text
+
+   FLAT_TIMING PASS SS: 8080 slacks on 4304 tile pins compared, largest difference 8.1 ps (limit 10)
+   FLAT_TIMING PASS FF: 8080 slacks on 4304 tile pins compared, largest difference 4.1 ps (limit 10)
+
+At SS the largest differences are tile-to-top setup at ``res_out_data[58]`` and ``[53]`` of
+tiles 0 and 8 (the models 7.6 to 8.1 ps pessimistic) and hold there (the models 6.4 to 6.7 ps
+optimistic). By class at SS, model less flat: tile-to-tile setup -4.5 to +5.0 ps, hold -3.5 to
++4.6; tile-to-top setup -8.1 to -0.3, hold +1.2 to +6.7; top-to-tile setup +2.4 to +5.1, hold
+-4.3 to -1.1 (function mode); in shift mode every class within 4.1 ps, the chains that leave a
+tile and come back into it 0.2 to 0.5 ps. At FF every class is within 4.1 ps. The same check on
+the same sign-off outputs with the models of before (scalar check arcs with derate corrections,
+one clock-to-output arc) is in the next paragraph.
+
+The check is seen to fail on the models of before: the same command on the same sign-off
+outputs with TK's previous views (scalar check arcs, one clock-to-output arc) gives
+``FLAT_TIMING FAIL SS: 8080 slacks on 4304 tile pins compared, largest difference 50.4 ps
+(limit 10): flat and model differ by 50.4 ps at g_tile[1].u_tile/scan_out[1] setup``.
+
+Sign-off of BN on the table models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/kf_block.toml --out build/signoff/kf_block -j 10 --record`` on the
+rebuilt ``8_eco`` (the same netlist and DEF as BN) with TK's views of flow d366166, 49 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS kf_block: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   figures: ... power_mw=210.75 setup_slack_ns=0.051827 hold_slack_ns=0.011531 ...
+   hold: func SS +11.8 ps, func and shift FF +11.5 ps (BN on the models of before: +28.4 and +11.3 ps)
+   ir: 0.679% (at most 1.5), estimates; drc: the deck ran on 510 of the die's 2550 windows
+   mutants: 26 of 30, control 16 of 20; the bench's RTL runs 27.8 s together
+
+Hold at SS fell from +28.4 to +11.8 ps: the models now give the block the tiles' shortest paths
+to their outputs, which the single arc of before had hidden. The block's clock check on this
+run's extraction is unchanged: 113.2 ps at SS and 111.9 ps at FF (``make check-clock-block``).

@@ -496,3 +496,17 @@ and fix of each change.
      - as TK and BN
      - as TK and BN
      - ``doc/release.rst``
+   * - BN (table models)
+     - kf_block
+     - TK's views with measured check tables and a shortest-path clock-to-output arc (flow
+       d366166); the block's ECOs made again on them give BN's netlist and DEF unchanged;
+       **SIGNOFF PASS**; flat timing within 8.1 ps at SS and 4.1 ps at FF (PASS; 50.4 ps on the
+       models of before under the same check)
+     - +51.8 (sign-off)
+     - 0
+     - +11.5 (sign-off; +11.8 at SS)
+     - 0
+     - as BN (final)
+     - 1,278.7 (top cells)
+     - `block_closure <block_closure.rst>`__, tile models with measured tables; sign-off of BN
+       on the table models

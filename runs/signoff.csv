@@ -8,7 +8,7 @@ kf_block,core_area_um2,243195
 kf_block,die_area_um2,247844
 kf_block,excepted_endpoints,652
 kf_block,exceptions,10
-kf_block,hold_slack_ns,0.011251
+kf_block,hold_slack_ns,0.011531
 kf_block,max_delays_ns,0.943
 kf_block,period_ns,0.943
 kf_block,power_mw,210.751

@@ -739,3 +739,25 @@ The project's own tile checks on TK (``make checks-tile``, sign-off's extraction
 insertion 308.0 ps and skew 78.1 ps at SS, 194.8 ps and 52.8 ps at FF (PASS against 350 and 80,
 still without the plan's 50 ps budget; the wires of the clock nets are TJ's); SLVT 1,099 of
 52,367 cells (2.1%); outline, utilization 57.5%; scan, 2 chains of 2,963 flops.
+
+Hold buffers of TK by stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Counted in each stage's database of TK (instances named ``hold*`` by the timing repair; cells
+without fillers, taps and decaps), with a short OpenROAD script over the stages:
+
+.. code-block:: text
+
+   stage      cells    hold buffers
+   3_place    42,817        0
+   4_cts      49,815    5,460
+   5_1_grt    52,308    7,426
+   6_final    52,308    7,426
+   7_eco      52,364    7,479
+   9_eco      52,367    7,479
+
+So 7,479 of the tile's 52,367 cells (14.3%) are hold buffers: 5,460 from the repair after the
+tree, 1,966 at global route and 53 in the first ECO. The chain inputs' own buffers are among
+them (``cand_in_valid`` passes four before its first gate). The tile was not rebuilt from the
+tree in this round, so the chains are still stitched in global placement, before the tree, and
+the effect of stitching after the tree in clock-leaf order is not measured.

@@ -21,10 +21,11 @@ pins at the west end.
 ## State
 
 **Both levels pass the sign-off command: `SIGNOFF PASS kf_tile` on run TK (flow of commit
-c418f3d) and `SIGNOFF PASS kf_block` on run BN (flow of commit bb0bf74), the block on TK's
-views and GDS.** Two of the project's own checks fail, the block's clock tree and flat timing
-against the tile models, and stand in `signoff/pending` with figure and cause, so **the block
-is not signed off against every target of the specification.** **Release 1.0 is commit 2314ee9** (doc/release.rst).
+c418f3d) and `SIGNOFF PASS kf_block` on run BN (flow of commit bb0bf74), the block last signed
+off on TK's table models (flow d366166).** One of the project's own checks fails, the block's
+clock tree, and stands in `signoff/pending` with figure and cause, so **the block is not
+signed off against every target of the specification.** Flat timing against the tile models
+now passes. **Release 1.0 is commit 2314ee9** (doc/release.rst).
 
 - TK is TJ's tile (flow 85cc91f through the first ECO, kept by its stamp) with two further
   ECOs (runs/tile_clock_eco.rst, run TK). The second (96d6bd9) routes again the nets at the
@@ -50,24 +51,27 @@ is not signed off against every target of the specification.** **Release 1.0 is 
   100, insertion 566.0 ps (miss). The tiles' registers alone span 104.2 ps: 49.9 ps inside the
   tile and the rest the derates on the 245 to 299 ps to the tiles' pins, so it needs a tighter
   tile tree and a shorter trunk, which are rebuilds.
-- Flat timing against the tile models: 50.4 ps at SS and 38.1 ps at FF against 10 (miss),
-  32.0 ps at SS in function mode. The models' check arcs are scalars taken at a zero input
-  slew, and a clock-to-output arc has one delay for both min and max analysis, so chain inputs
-  with slow slews read up to 23.5 ps optimistic for setup and tile outputs up to 23.5 ps
-  optimistic for hold; in shift mode the chains through the top's long scan wires read up to
-  50.4 ps optimistic. The check's own slack at a flat pin differs from the worst path through
-  it at some pins (runs/block_closure.rst).
+- Flat timing against the tile models: within 8.1 ps at SS and 4.1 ps at FF against 10
+  (PASS; runs BN and TK, models of flow d366166). The tile's routed models are measured
+  (`flow/kf_tile/view_tables.tcl`): each input's setup and hold as tables of the clock pin's
+  and the input's slew with the sign-off derates, and each output with a longest and a shortest
+  clock-to-output arc. The check compares both views without clock reconvergence credit, which
+  sta's pin slacks misassign where paths of different launch clocks meet, and counts the port
+  budgets from the top's registers in both views, as sign-off does. On the models of before,
+  the same check reads 50.4 ps (runs/block_closure.rst).
+- BN signed off again on those models (`SIGNOFF PASS kf_block: 29 passed`, flow d366166): the
+  block's ECOs made on them give BN's netlist and DEF unchanged; setup +51.8 ps at SS, hold
+  +11.8 ps at SS (+28.4 on the models of before, whose single clock-to-output arc hid the
+  tiles' shortest paths) and +11.5 ps at FF; the bench's RTL runs take 27.8 s together.
 
-Closed in this landing:
+Closed in this landing: flat timing against the tile models (above).
 
-- the tile's routing and lvs (TJ's supply shorts) and its setup (-3.9 ps on TJ);
-- the block's routing, drc and levels (BK: 18 routing violations, 498 deck markers; BN clean);
-- the flat check's shift-mode view, which had left every scan pin untimed.
+Open, in `signoff/pending` with its figure, cause and three attempts: the block's clock tree
+(above). Not done: a tile rebuild from the tree with the plan's 50 ps skew budget and chains
+stitched after the tree; the tile's hold buffers are counted by stage in
+runs/tile_clock_eco.rst (7,479 of 52,367 cells on TK).
 
-Open, each in `signoff/pending` with its figure and cause: the block's clock tree and flat
-timing (above).
-
-Release runs, `signoff run --release` from a clean checkout of 2314ee9 on the same build folder: `SIGNOFF PASS kf_tile: 28 passed` (record included) and `SIGNOFF PASS kf_block: 30 passed; not applicable: frozen, antenna, rebuilt, faults`. The two own checks above fail in that release as in every run.
+Release runs, `signoff run --release` from a clean checkout of 2314ee9 on the same build folder: `SIGNOFF PASS kf_tile: 28 passed` (record included) and `SIGNOFF PASS kf_block: 30 passed; not applicable: frozen, antenna, rebuilt, faults`. In that release the block's clock tree and flat timing failed; flat timing has passed since flow d366166, which came after it.
 
 CI (`.ci/run`, `make test`) passed from a clean clone with an empty HOME at 96d6bd9, 8121c04 and 2314ee9.
 
@@ -85,7 +89,7 @@ SRAMs' typical-only Liberty are estimates.
 | coverage, lines and branches | at least 90% | tile 99.88% and 99.82%, block 99.91% and 99.86% | TK, c418f3d; BN, 8beccd1 |
 | mutants caught | 26 of 30, 14 of 20 in control | tile 28 and 20; block 26 and 16 | TK; BN |
 | tile timing at 943 ps | slack >= 0 at every corner | setup +3.0 ps at SS, hold +10.0 ps at FF (func and shift) | TK sign-off, c418f3d |
-| block timing at 943 ps | slack >= 0 at every corner | setup +51.8 ps at SS, hold +11.3 ps at FF (func and shift) | BN sign-off, bb0bf74 |
+| block timing at 943 ps | slack >= 0 at every corner | setup +51.8 ps at SS, hold +11.5 ps at FF, +11.8 ps at SS (func and shift) | BN sign-off on TK's table models, d366166 |
 | tile die area | at most 11,700 um2 | 11,660.5 um2 (76.302 x 152.820 um) | TK |
 | block die area | at most 255,000 um2 | 247,844 um2 (749.952 x 330.480 um) | BN |
 | tile cells | about 50,000 placed | 52,367 | TK |
@@ -96,7 +100,7 @@ SRAMs' typical-only Liberty are estimates.
 | static drop | tile 0.5%, block 1.5% | tile 0.378% (VDD) and 0.344% (VSS); block 0.652% (VDD) and 0.679% (VSS) at the SRAM `u_collector.u_beat0.u_macro`, estimates | TK sign-off; BN sign-off |
 | power on the workload, TT | none | tile 10.62 mW; block 210.8 mW, 206.4 mW of it the tiles and SRAMs (SRAMs estimates) | TK; BN |
 | DRC, LVS | nothing beyond a stock block's | tile: deck clean outside the stock rules on 36 of 128 windows; block: on 510 of 2,550 windows; LVS and routing clean on both | TK sign-off, c418f3d; BN sign-off, bb0bf74 |
-| flat timing against the tile models | within 10 ps | 50.4 ps at SS, 38.1 ps at FF (miss); 32.0 ps at SS in function mode | `make check-flat` on BN and TK, eb030b7 |
+| flat timing against the tile models | within 10 ps | 8.1 ps at SS, 4.1 ps at FF | `checks/flat_timing.tcl` on BN and TK, d366166 |
 
 The tile is about twice its first planned cell count (24,000), mostly from the third
 multiplier per plane and the four-entry smoother gain that the scattering fix needs (DR-21). N
@@ -115,15 +119,14 @@ stays 16: two rows of eight give the block outline of about 2.5:1 and the 24-cyc
   that on the extraction but only by threshold swaps.
 - The block's clock check counts the SRAMs' clock pins with the registers; they are the
   earliest sinks at SS (452.7 ps early on BN) and rest on the typical-only SRAM model.
-- The tile models' setup and hold arcs are scalars taken at a zero input slew, with the
-  tile's derates added as a fixed correction a pin, and each output has one clock-to-output arc,
-  the longest path's, which the block uses for hold too: against flat timing, chain inputs with
-  slow slews read up to 23.5 ps optimistic for setup, tile outputs up to 23.5 ps optimistic for
-  hold (BN on TK).
-- The flat-timing check takes each pin's slack property, which in the flat session differs
-  from the worst path through the pin by up to 32.6 ps at some pins; its shift-mode view left
-  every scan pin untimed on BN, because a clock gate with its enable held at 1 passes no edge in
-  sta; the check now takes the case off in shift mode (eb030b7), which times them.
+- The flat-timing check compares the views without clock reconvergence credit, so its slacks
+  are not sign-off's (tile-to-top hold at SS reads -6.7 ps flat and -4.1 ps on the models, where
+  sign-off reads +11.8 ps), and it cannot show the credit that a model lacks on a path that
+  leaves a tile and comes back into it (about 24 ps at SS on the scan hop from `scan_out[0]` to
+  `scan_in[1]` of one tile, pessimistic on the models).
+- The tile models' tables span clock slews of 5 to 60 ps and input slews of 5 to 400 ps. At
+  loads under 3 fF, sta's effective-capacitance delay reads an output's delay as flat, up to
+  21.7 ps above `write_timing_model`'s own figure (`cand_out_data[8]`); the models take sta's.
 - The block's short double-width M4 jogs of the trunk and reset tree (five on BN) are drawn at
   M4's default width by the second ECO, which keeps the deck's even-width rule; the rule's
   double width on M4 (`flow/kf_block/cts.tcl`) can make such jogs on any rebuild.
