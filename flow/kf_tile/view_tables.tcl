@@ -32,7 +32,8 @@ set input_slews {5 20 50 100 200 400}
 set clock_port [get_ports clk_core]
 
 # THE MODEL AS WRITTEN
-# Each pin's block of lines, with its timing types and, for an output, its load index.
+# Each pin's timing types and, for an output, its load index and the first value of its first
+# cell_rise table (the smallest load), which the log compares with the measured arc.
 set handle [open $model_file]
 set lines [split [read $handle] \n]
 close $handle
@@ -42,23 +43,23 @@ if {![regexp {time_unit\s*:\s*"1ps"} [join [lrange $lines 0 40] \n]]
 }
 set pin_types {}
 set pin_loads {}
-set pin_scalars {}
+set pin_first_rise {}
 set pin ""
+set group ""
 foreach line $lines {
   if {[regexp {^\s*pin\("(.+)"\)\s*\{} $line -> name]} {
     set pin $name
     set type ""
   } elseif {$pin ne "" && [regexp {^\s*timing_type : (\S+);} $line -> type]} {
     dict lappend pin_types $pin $type
+  } elseif {$pin ne "" && $type eq "rising_edge" && [regexp {^\s*(\w+)\(\w+\)\s*\{} $line -> group]} {
+    # A table group opens: its name is kept for the values line that follows.
   } elseif {$pin ne "" && $type eq "rising_edge" && ![dict exists $pin_loads $pin]
             && [regexp {^\s*index_1\("([^"]+)"\);} $line -> index]} {
     dict set pin_loads $pin [lmap value [split $index ,] {string trim $value}]
-  } elseif {$pin ne "" && $type in {setup_rising hold_rising}
-            && [regexp {^\s*(rise|fall)_constraint\(scalar\)} $line -> edge]} {
-    set scalar_edge $edge
-  } elseif {[info exists scalar_edge] && [regexp {^\s*values\("([^"]+)"\);} $line -> value]} {
-    dict set pin_scalars $pin $type $scalar_edge [string trim $value]
-    unset scalar_edge
+  } elseif {$pin ne "" && $group eq "cell_rise" && ![dict exists $pin_first_rise $pin]
+            && [regexp {^\s*values\("([^"]+)"\);} $line -> values]} {
+    dict set pin_first_rise $pin [string trim [lindex [split $values ,] 0]]
   }
 }
 set check_pins {}
@@ -157,17 +158,10 @@ set_input_transition 0 $clock_port
 # At the smallest slews and with the derates taken out again, the measured longest arcs should
 # stand close to write_timing_model's own; the figures go to the log.
 set largest_arc 0.0
-set in_pin ""
-set in_cell_rise 0
-foreach line $lines {
-  if {[regexp {^\s*pin\("(.+)"\)\s*\{} $line -> name]} { set in_pin $name }
-  if {$in_pin in $output_pins && [regexp {^\s*cell_rise\(} $line]} { set in_cell_rise 1 }
-  if {$in_cell_rise && [regexp {^\s*values\("([^"]+)"\);} $line -> values]} {
-    set written [string trim [lindex [split $values ,] 0]]
-    set measured [dict get $arcs $in_pin max cell_rise [lindex $clock_slews 0] 0]
-    set largest_arc [expr {max($largest_arc, abs($written - $measured))}]
-    set in_cell_rise 0
-  }
+foreach pin $output_pins {
+  if {![dict exists $pin_first_rise $pin]} { error "views: no cell_rise table for $pin" }
+  set measured [dict get $arcs $pin max cell_rise [lindex $clock_slews 0] 0]
+  set largest_arc [expr {max($largest_arc, abs([dict get $pin_first_rise $pin] - $measured))}]
 }
 
 # LIBERTY
@@ -241,7 +235,6 @@ foreach line $lines {
   }
   if {[regexp {^\s*pin\("(.+)"\)\s*\{} $line -> name]} {
     set pin [expr {$name in $check_pins || $name in $output_pins ? $name : ""}]
-    set depth 0
   }
   if {$pin ne "" && !$skipping && [regexp {^\s*timing\(\)\s*\{} $line]} {
     # The first timing group of a covered pin: all of the pin's groups are written in its place.

@@ -14,7 +14,6 @@ source flow/common/libraries.tcl
 # the tile routes, with global-route parasitics; its abstract is the same.
 set view_stage [expr {[info exists ::env(TILE_VIEW_STAGE)] ? $::env(TILE_VIEW_STAGE) : "9_eco"}]
 set view_folder [expr {$view_stage eq "5_1_grt" ? "views_grt" : "views"}]
-if {[info exists ::env(TILE_VIEW_FOLDER)]} { set view_folder $::env(TILE_VIEW_FOLDER) }
 read_db $build/$view_stage.odb
 
 # write_timing_model counts a port's driving cell into every arc of the model, and the block
