@@ -84,10 +84,14 @@ the architecture gets the same review, and its findings are added here.
      - A short ``rst_apb_n`` just after an access. The bridge's acknowledge synchronizer still
        shows the old acknowledge after the reset, so the next access completes at once with
        stale data and every later one is a step out of phase.
-     - After its reset the bridge raises no request until it has seen the acknowledge low.
+     - After its reset the bridge raises no request until it has seen the acknowledge low. That
+       holds only within the interface's limit on APB resets: when ``rst_apb_n`` cuts an access,
+       ``clk_core`` runs at least twice as fast as ``clk_apb``. At a closer ratio the core can
+       raise the cut request's acknowledge after the bridge has left its wait, and each later
+       access gets the response of the one before it.
      - ``rst_apb_n`` during and right after an access, then an access in the first cycle after
        the reset, with its data checked.
-     - block ``test=apb_reset``
+     - block ``test=apb_reset``, at ``clk_core`` 943 ps and ``clk_apb`` 10 ns
      - passes on the RTL
    * - DR-07
      - medium

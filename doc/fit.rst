@@ -200,7 +200,8 @@ forward step of layer k computes the gain off the filter's recurrence::
     C01 = mul(h, g0, 10, 20)
     C00 = sub(32768, mul(h, C10, 10, 20), 20)
 
-where ``norm(v, e) = sat(v >> (e - 17), 20)`` when e >= 17, else ``sat(v << (17 - e), 20)``,
+where ``norm(v, e) = sat(v >> (e - 17), 20)`` when e >= 17, with ``>>`` the arithmetic shift
+(floor), else ``sat(v << (17 - e), 20)``,
 and q * PHt0 and q * PHt1 are exact. The gain and the layer's predicted covariance
 (pp00, pp01, pp11) are stored with layer k - 1.
 

@@ -205,6 +205,9 @@ two-flop synchronizers, with the address, data and response held while the hands
 The SDC bounds each crossing to one ``clk_core`` period with ``set_max_delay
 -ignore_clock_latency`` and removes its hold check. The two clocks need no phase relation,
 and both must run whenever a reset is asserted, because the resets are synchronized inside.
+Either may stop while no reset is asserted; an access then waits for it. When ``rst_apb_n``
+cuts an access, ``clk_core`` must run at least twice as fast as ``clk_apb`` (the interface,
+Resets).
 
 Port timing budgets
 -------------------
@@ -264,7 +267,8 @@ clock, and synchronized inside. What each does alone is specified in
   ``res_last`` high together with the beat just before it, and drops any other beat.
 - A candidate frame cut by a core reset is lost, and its rest ends as a counted frame error.
 - An APB reset alone leaves the traffic running. An access that it cut may or may not have
-  taken effect, so software repeats it.
+  taken effect, so software repeats it. When it cuts an access, ``clk_core`` must run at least
+  twice as fast as ``clk_apb``; at a closer ratio we assert it only between accesses.
 - At power-up we assert both resets together and release them in either order. ``cand_ready``
   rises once the core and every tile are out of reset.
 

@@ -42,7 +42,8 @@ Block ports
      - in, out, in
      - 1
      - core
-     - candidate handshake, a beat moves when valid and ready are both high
+     - candidate handshake, a beat moves when valid and ready are both high; ``cand_valid``
+       may fall, and ``cand_data`` change, before the beat is taken
    * - ``cand_data``
      - in
      - 64
@@ -142,8 +143,9 @@ order. ``cand_last`` is high on beat 7 and low on every other beat. Reserved bit
      - reserved
 
 A frame ends at the first beat with ``cand_last`` high. A frame of exactly eight beats is
-accepted. Any other frame is dropped whole and counted in ``FRAME_ERRORS``, and the next beat
-starts a new frame. Beats after the eighth of a long frame are discarded until its last beat.
+accepted. Any other frame is dropped whole and counted in ``FRAME_ERRORS`` (a long frame at its
+eighth beat), and the next beat starts a new frame. Beats after the eighth of a long frame are
+discarded until its last beat.
 
 Result frame on ``res_``
 ------------------------
@@ -190,8 +192,8 @@ Order and rates
 ---------------
 
 - Results leave in the order in which their candidates' last beats were accepted.
-- Each result leaves at most 448 cycles after its candidate's last beat, when ``cand_`` is
-  offered at the sustained rate and ``res_ready`` is high.
+- Each result leaves at most 448 cycles after its candidate's last beat, when candidates
+  arrive at most one per 24 cycles and ``res_ready`` is high.
 - With candidates always offered and ``res_ready`` high, the block accepts one candidate per
   24 cycles or faster on average (384 / N).
 - ``cand_ready`` is high whenever the 32-candidate FIFO has room for a frame and the core is
@@ -319,10 +321,13 @@ Register access timing
 
 An access is carried to the core by a four-phase request and acknowledge with held address
 and data. The crossing holds at any ratio of the two clock frequencies, and every access has the
-same outcome and response whichever clock is the faster. With ``clk_core`` at 943 ps, an access
-ends with ``apb_pready`` high within eight ``clk_apb`` cycles of the setup phase, and later when a
-constants access waits for the dispatcher. A slower ``clk_core`` makes every access longer,
-because the request and the acknowledge each wait for its edges.
+same outcome and response whichever clock is the faster, within the limit on APB resets under
+Resets. With ``clk_core`` at 943 ps and ``clk_apb`` at 10 ns or slower, an access ends with
+``apb_pready`` high within eight ``clk_apb`` cycles of the setup phase, and later when a
+constants access waits for the dispatcher. The request and the acknowledge each wait for edges
+of the other clock, so a slower ``clk_core`` makes every access longer, and a faster ``clk_apb``
+makes it take more ``clk_apb`` cycles.
+Either clock may stop while no reset is asserted; an access then waits for it.
 
 Resets
 ------
@@ -344,26 +349,30 @@ Resets
   ``clk_core`` cycles to cross, and the core's reset as many after ``rst_core_n`` changes, so an
   access that starts within a few cycles of a short core reset can land on either side of it.
   Either way its response tells whether it took effect.
-- ``rst_apb_n`` alone resets only the register port. ``apb_pready`` is low during it. An
-  access that the core has already taken completes in the core, so a write may or may not take
-  effect, and its response is discarded. The next access after the reset completes normally,
-  also in the first cycle after it.
+- ``rst_apb_n`` alone resets only the register port. ``apb_pready`` falls within three
+  ``clk_apb`` edges of ``rst_apb_n`` falling, and an access that ends before then ends with its
+  own response; ``apb_pready`` then stays low until the reset ends. At power-up the port's
+  outputs are undefined until the reset has taken hold. When ``rst_apb_n`` cuts an access,
+  ``clk_core`` must run at least twice as fast as ``clk_apb``. At a closer ratio, assert
+  ``rst_apb_n`` only between accesses. Within that limit, an access that the core has already
+  taken completes in the core, so a write may or may not take effect, and its response is
+  discarded; the next access after the reset completes normally, also in the first cycle after
+  it.
 - The two resets are independent. They can be asserted and released in either order, and
   each does only what is stated above.
 
 Scan enable
 -----------
 
-``scan_en`` must be held low in functional operation. It is also the test enable of every clock
-gate, so while it is high every gated register loads in every ``clk_core`` cycle whatever its own
-enable. The tiles' fit registers are gated, so the fit of a candidate that is in a tile while
-``scan_en`` is high is corrupted. Its result, if one is sent, is not defined, and the results after
-it can be held back until the next core reset. Candidates must not be offered while ``scan_en`` is
-high, and counters and ``STATUS`` are not defined until that reset.
-
-The register port is not affected. Accesses complete within the usual bound, and the read-write
-registers and the constants RAM keep what is written. After ``scan_en`` falls, a core reset
-returns the block to normal operation.
+``scan_en`` must be held low in functional operation. It selects the scan input of every flop
+but the synchronizers' and is the test enable of every clock gate, so while it is high every flop
+but the synchronizers' shifts. (In the RTL, which has no scan flops, it opens only the clock
+gates.) The fit of a candidate that is in a tile while ``scan_en`` is high is then corrupted: its
+result, if one is sent, is not defined, and the results after it can be held back until the next
+core reset. The register port, the registers, the counters and ``STATUS`` are not defined, and
+the constants RAM can be written. Candidates must not be offered, nor accesses made, while
+``scan_en`` is high. After ``scan_en`` falls, both resets and a rewrite of the constants return
+the block to normal.
 
 Tile ports
 ----------

@@ -62,7 +62,7 @@ reason = "four-phase request and acknowledge between clk_apb and clk_core"
 [[crossing]]
 scheme = "qualified"
 from = ["u_bridge.request_word*", "u_bridge.request_write", "u_bridge.request_data*", "u_regs.response_data*", "u_regs.response_error"]
-reason = "loaded with the request or the acknowledge and held by the sender while it is high, and taken only after the synchronized handshake"
+reason = "loaded with the request or the acknowledge and held by the sender while it is high, and taken only after the synchronized handshake; held so only within the interface's limit on APB resets (when rst_apb_n cuts an access, clk_core at least twice as fast as clk_apb)"
 
 [[crossing]]
 scheme = "reset"

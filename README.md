@@ -150,8 +150,11 @@ stays 16: two rows of eight give the block outline of about 2.5:1 and the 24-cyc
   proof does not finish on the block), a covariance sign bit that no candidate can make
   negative, and the scan-only SE pin of one clock gate in tile 6, which changes only which
   register loads while `scan_en` is high, when results are not defined.
-- The `scan_enable` run checks that not every fit comes back right while `scan_en` is high,
-  which rests on the interface's statement that such fits are corrupted.
+- The `scan_enable` run is on the RTL, where `scan_en` opens only the clock gates. It checks that
+  not every fit comes back right while `scan_en` is high, which rests on the interface's statement
+  that such fits are corrupted, and that the register port and the constants RAM still work then,
+  which holds for the RTL only: in the scan-inserted block every flop but the synchronizers'
+  shifts, and the interface leaves the port, the registers and the RAM undefined.
 - One reorder-buffer write per macro per cycle is not visible at the ports, and no committed test
   checks it.
 - The four-state reset check has no negative case at the tile: a control flop without reset there
@@ -164,8 +167,9 @@ stays 16: two rows of eight give the block outline of about 2.5:1 and the 24-cyc
   every raw product in the schedule has a shift of 0.
 - A missing stub's scattering is placed at the last radius before it, which overestimates its
   noise at later layers on purpose.
-- The S floor of the fit arithmetic is no longer reached by any valid input since S became 22
-  bits. It is tested on the reciprocal alone.
+- Legal frames can reach the S floor of the fit arithmetic (in the reference model, a refit of
+  a frame with layer 4's stub missing gives S = -3659, clamped to 16), and the project's own
+  tests reach it on the reciprocal alone.
 
 ## Layout of the repository
 
