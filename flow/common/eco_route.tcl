@@ -31,33 +31,23 @@ foreach name $names {
 }
 
 # HOLD
-# A wire's shapes are read path by path: each segment and patch as a box on its layer, each
-# via at its point.
+# A wire's shapes (wire_shapes): each segment and patch as a box on its layer, each via at its
+# point.
 proc hold_wire {net wire} {
+  set shapes [wire_shapes $wire]
   set swire [odb::dbSWire_create $net ROUTED]
-  set paths [odb::dbWirePathItr]
-  $paths begin $wire
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  set count 0
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {[$shape isVia]} {
-        set point [$path_shape cget -point]
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} { set via [$shape getVia] }
-        odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
-      } else {
-        set box [$shape getBox]
-        odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
-      }
-      incr count
+  foreach shape $shapes {
+    if {[lindex $shape 0] eq "via"} {
+      lassign $shape -> via x y
+      odb::dbSBox_create $swire $via $x $y NONE
+    } else {
+      lassign $shape -> layer x0 y0 x1 y1
+      odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 NONE
     }
   }
   odb::dbWire_destroy $wire
   $net setSpecial
-  return $count
+  return [llength $shapes]
 }
 
 # NEAR NETS
@@ -101,34 +91,18 @@ proc near_box {x0 y0 x1 y1} {
 # A wire's boxes and via points, sorted: its geometry, whatever its encoding.
 proc wire_geometry {wire} {
   set boxes {}
-  set paths [odb::dbWirePathItr]
-  $paths begin $wire
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {[$shape isVia]} {
-        set point [$path_shape cget -point]
-        lappend boxes [list via [$point getX] [$point getY]]
-      } else {
-        set box [$shape getBox]
-        lappend boxes [list [[$shape getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
+  foreach shape [wire_shapes $wire] {
+    if {[lindex $shape 0] eq "via"} {
+      lappend boxes [list via {*}[lrange $shape 2 3]]
+    } else {
+      lappend boxes [list [[lindex $shape 1] getName] {*}[shape_box $shape]]
     }
   }
   return [lsort $boxes]
 }
 proc is_near {wire} {
-  set paths [odb::dbWirePathItr]
-  $paths begin $wire
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $path_shape]} {
-      set box [[$path_shape cget -shape] getBox]
-      if {[near_box [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} { return 1 }
-    }
+  foreach shape [wire_shapes $wire] {
+    if {[near_box {*}[shape_box $shape]]} { return 1 }
   }
   return 0
 }

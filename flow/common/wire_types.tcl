@@ -456,6 +456,39 @@ proc marker_net_name {block name} {
   error "marker_net_name: net $name of a marker is not in the database"
 }
 
+# WIRE SHAPES
+# A wire's shapes path by path, in database units: {box LAYER x0 y0 x1 y1} for each segment
+# and patch, and {via VIA x y x0 y0 x1 y1} for each via, VIA the technology's via or the
+# block's, at its point x y, with its bounding box. Every reader of a wire's geometry in the
+# ECOs takes it from here.
+proc wire_shapes {wire} {
+  set shapes {}
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      set b [$shape getBox]
+      if {[$shape isVia]} {
+        set point [$path_shape cget -point]
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        lappend shapes [list via $via [$point getX] [$point getY] [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
+      } else {
+        lappend shapes [list box [$shape getTechLayer] [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
+      }
+    }
+  }
+  return $shapes
+}
+
+# A shape's bounding box, {x0 y0 x1 y1}.
+proc shape_box {shape} {
+  return [lrange $shape end-3 end]
+}
+
 # A net's pins and wire shapes, {x0 y0 x1 y1} each, in database units.
 proc net_rects {net} {
   set rects {}
@@ -469,22 +502,16 @@ proc net_rects {net} {
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    set paths [odb::dbWirePathItr]
-    $paths begin $wire
-    set path [odb::dbWirePath]
-    set path_shape [odb::dbWirePathShape]
-    while {[$paths getNextPath $path]} {
-      while {[$paths getNextShape $path_shape]} {
-        set b [[$path_shape cget -shape] getBox]
-        lappend rects [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
-      }
+    foreach shape [wire_shapes $wire] {
+      lappend rects [shape_box $shape]
     }
   }
   return $rects
 }
 
-# A router report's markers: {type layer {x0 y0 x1 y1} nets}, the box in database units. A
-# marker that cannot be read stops the ECO.
+# A router report's markers: {type layer {x0 y0 x1 y1} nets sources}, the box in database
+# units, nets as the report writes them, and sources the report's whole list of sources
+# (obstructions too). A marker that cannot be read stops the ECO.
 proc read_markers {file units} {
   set handle [open $file]
   set text [read $handle]
@@ -504,7 +531,7 @@ proc read_markers {file units} {
       lappend nets $name
     }
     lappend markers [list [string trim $type] $layer \
-      [lmap v [list $x0 $y0 $x1 $y1] {expr {round($v * $units)}}] $nets]
+      [lmap v [list $x0 $y0 $x1 $y1] {expr {round($v * $units)}}] $nets [string trim $sources]]
   }
   return $markers
 }

@@ -59,12 +59,15 @@ foreach inst [$block getInsts] {
 # The wires of every net that touches a new or resized cell are routed again, and so are those
 # of the nets that the detailed route left in a violation.
 set changed 0
-set handle [open $reports/route_drc.rpt]
-set left [regexp -all -inline -line {net:(\S+)} [read $handle]]
-close $handle
-foreach {match name} $left {
+set left {}
+foreach marker [read_markers $reports/route_drc.rpt [$block getDbUnitsPerMicron]] {
+  foreach name [lindex $marker 3] {
+    lappend left [marker_net_name $block $name]
+  }
+}
+foreach name [lsort -unique $left] {
   set net [$block findNet $name]
-  if {$net eq "NULL" || [$net isSpecial]} continue
+  if {[$net isSpecial]} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
@@ -90,9 +93,7 @@ global_route -end_incremental
 set_routing_layers -signal M2-M7 -clock M4-M7
 source flow/kf_block/eco_setup.tcl
 route_cleared_nets eco $eco_setup $eco_route_setup -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
-set handle [open $reports/eco_drc.rpt]
-set violations [regexp -all -line {^\s*violation type:} [read $handle]]
-close $handle
+set violations [violation_count $reports/eco_drc.rpt]
 # As after the first detailed route, violations are reported and the block goes on to sign-off,
 # whose routing and drc checks then fail on them.
 if {$violations > 0} {

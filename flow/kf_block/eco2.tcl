@@ -60,14 +60,13 @@ puts "eco2: [dict size $by_net] clock nets with a register clock pin above $eco2
 
 # The first ECO's routing violations. Their nets are routed again, and a net short against an
 # M6 obstruction is kept below M6.
-set handle [open $reports/eco_drc.rpt]
-set drc [read $handle]
-close $handle
 set band_nets {}
-foreach {match type nets layer} [regexp -all -inline {violation type: (\S+)\s+srcs:([^\n]*)\n\s+bbox = [^\n]* on Layer (\S+)} $drc] {
-  foreach {m name} [regexp -all -inline {net:(\S+)} $nets] {
+foreach marker [read_markers $reports/eco_drc.rpt $dbu] {
+  lassign $marker type layer box nets sources
+  foreach name $nets {
+    set name [marker_net_name $block $name]
     lappend eco2_reroute_nets $name
-    if {$layer eq "M6" && [string match "*obstruction*" $nets]} { lappend band_nets $name }
+    if {$layer eq "M6" && [string match "*obstruction*" $sources]} { lappend band_nets $name }
   }
 }
 set eco2_reroute_nets [lsort -unique $eco2_reroute_nets]
@@ -211,9 +210,7 @@ foreach name $band_nets {
 set_routing_layers -signal M2-M7 -clock M4-M7
 source flow/kf_block/eco_setup.tcl
 route_cleared_nets eco2 $eco_setup $eco_route_setup -output_drc $reports/eco2_drc.rpt -droute_end_iter 64 -verbose 1
-set handle [open $reports/eco2_drc.rpt]
-set violations [regexp -all -line {^\s*violation type:} [read $handle]]
-close $handle
+set violations [violation_count $reports/eco2_drc.rpt]
 if {$violations > 0} {
   puts "eco2: WARNING $violations routing violations left, see $reports/eco2_drc.rpt"
 } else {
@@ -235,26 +232,16 @@ set m4 [[[ord::get_db] getTech] findLayer M4]
 set m4_min [$m4 getWidth]
 proc m4_rects_of_wire {wire} {
   set rects {}
-  set paths [odb::dbWirePathItr]
-  $paths begin $wire
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {[$shape isVia]} {
-        set point [$path_shape cget -point]
-        set via [$shape getTechVia]
-        set boxes [expr {$via ne "NULL" ? [$via getBoxes] : [[$shape getVia] getBoxes]}]
-        foreach box $boxes {
-          if {[$box getTechLayer] ne $::m4} continue
-          lappend rects [list via [expr {[$point getX] + [$box xMin]}] [expr {[$point getY] + [$box yMin]}] \
-            [expr {[$point getX] + [$box xMax]}] [expr {[$point getY] + [$box yMax]}]]
-        }
-      } elseif {[$shape getTechLayer] eq $::m4} {
-        set box [$shape getBox]
-        lappend rects [list wire [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  foreach shape [wire_shapes $wire] {
+    if {[lindex $shape 0] eq "via"} {
+      lassign $shape -> via x y
+      foreach box [$via getBoxes] {
+        if {[$box getTechLayer] ne $::m4} continue
+        lappend rects [list via [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+          [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
       }
+    } elseif {[lindex $shape 1] eq $::m4} {
+      lappend rects [list wire {*}[shape_box $shape]]
     }
   }
   return $rects

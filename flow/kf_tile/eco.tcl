@@ -147,9 +147,7 @@ global_route -end_incremental
 # special wiring; the others are checked unchanged after it (flow/common/wire_types.tcl).
 source flow/kf_tile/eco_setup.tcl
 route_cleared_nets eco $eco_setup $eco_route_setup -output_drc $build/reports/eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
-set handle [open $build/reports/eco_drc.rpt]
-set violations [regexp -all -line {^\s*violation type:} [read $handle]]
-close $handle
+set violations [violation_count $build/reports/eco_drc.rpt]
 # As after the first detailed route, violations are reported and the tile goes on to its views
 # and sign-off, whose routing and drc checks then fail on them.
 if {$violations > 0} {

@@ -200,9 +200,7 @@ global_route -end_incremental
 # special wiring; the others are checked unchanged after it (flow/common/wire_types.tcl).
 source flow/kf_tile/eco_setup.tcl
 route_cleared_nets eco2 $eco_setup $eco_route_setup -output_drc $build/reports/eco2_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
-set handle [open $build/reports/eco2_drc.rpt]
-set violations [regexp -all -line {^\s*violation type:} [read $handle]]
-close $handle
+set violations [violation_count $build/reports/eco2_drc.rpt]
 if {$violations > 0} {
   puts "eco2: WARNING $violations routing violations left, see $build/reports/eco2_drc.rpt"
 } else {
