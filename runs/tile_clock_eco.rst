@@ -761,3 +761,76 @@ tree, 1,966 at global route and 53 in the first ECO. The chain inputs' own buffe
 them (``cand_in_valid`` passes four before its first gate). The tile was not rebuilt from the
 tree in this round, so the chains are still stitched in global placement, before the tree, and
 the effect of stitching after the tree in clock-leaf order is not measured.
+
+Rebuild on a new machine (run TL, stopped in its first ECO)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The build folder came back empty, and ``make`` rebuilt the tile from its synthesis with the flow
+of TK (tile flow unchanged since c418f3d; the ECO scripts as of a4243cc, whose single reader of
+wire shapes gave the same shapes as the old loops on all 13,064 routed nets of the block's
+``6_final`` of this rebuild, checked by a scratch script). This time the stages repeated TH's,
+not TJ's and TK's: after the tree the same 49,815 cells and 5,460 hold buffers; at global
+route 52,904 cells (7,938 hold buffers), setup -1.2 ps at SS, hold +6.5 ps at FF; detailed
+route pass for pass as TH (22,115, 6,694, 6,040, 458, 69, 31, 28, 28, 0) in 1 h 25 min on ten
+threads, the router reporting a peak of 44 GB; ``6_final`` setup -2.0 ps at SS, hold +6.1 ps at
+FF. Which of the two paths a machine takes was not traced.
+
+The first ECO added or resized 222 cells and routed 539 nets: round 1 in 2,043 s with 46
+markers at routed nets, round 2 (59 nets) in 1,842 s with 15. At about 35 minutes a round, its
+two ECOs would not have ended in time for the block's sign-off in this session, so the run was
+stopped in round 3 and the machine given to the SLVT tree below. TL therefore has no sign-off.
+
+Clock tree in SLVT (runs TX and TM)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block's clock check fails on the derates of the whole insertion, and the tile's tree is
+half of it. The tile's stock tree is built of LVT buffers. On TL's placed tile, the tree step
+alone (``flow/kf_tile/cts.tcl`` up to the gate trim, placement parasitics, two threads each,
+a scratch script) gave, as mean of early and late:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree buffers
+     - SS arrival after trim (ps)
+     - spread at SS (ps)
+     - FF arrival (ps)
+     - spread at FF (ps)
+   * - LVT BUFx8 and BUFx12f, root BUFx16f (TK's flow)
+     - 235.6 to 263.6, mean 248.6
+     - 28.0
+     - 140.0 to 158.2
+     - 18.1
+   * - SLVT, the same sizes
+     - 207.6 to 230.8, mean 217.7
+     - 23.2
+     - 131.5 to 147.6
+     - 16.1
+   * - SLVT BUFx12f and BUFx16f
+     - mean 224.1
+     - 23.9
+     - 135.0 to 157.2
+     - 22.2
+   * - SLVT, clusters of 30 sinks within 80 um
+     - mean 216.4
+     - 26.0
+     - 131.5 to 150.3
+     - 18.8
+
+Run TX took the SLVT tree (same sizes) through the flow's tree step and global route on six
+threads, in a scratch build:
+
+.. code-block:: text
+
+   stage      cells    hold buffers   (TL, LVT tree)
+   4_cts      49,322    5,031          49,815   5,460
+   5_1_grt    50,104    5,518          52,904   7,938
+
+Global route: setup +7.3 ps at SS (TL -1.2), hold +30.2 ps at SS and +10.0 ps at FF. The
+global-route models' clock tree path at SS is 174.7 ps (min) to 231.1 ps (max), against 207.4
+to 302.5 ps for TL's, and at FF 119.7 to 158.5 against 130.8 to 202.6 ps; the clock pin slew
+is at most 34.5 ps at SS. TX's detailed route was stopped at once, since beside the first ECO's
+route session (20 GB) the machine had no memory for it.
+
+The flow now builds the tile's tree in SLVT (``flow/kf_tile/settings_backend.tcl``), and run TM
+is the tile rebuilt from the tree with it at the flow's thread counts.

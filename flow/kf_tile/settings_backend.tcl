@@ -4,8 +4,12 @@
 set clock_rc_layer M5
 set clock_min_layer M4
 set clock_max_layer M6
-set cts_root_buffer BUFx16f_ASAP7_75t_L
-set cts_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# The tree's buffers are SLVT. Every clock arrival enters the block's skew twice, early and
+# late with the 5% derates, so a shorter tile tree narrows the block's window. On one placed tile
+# the SLVT tree's estimate was 215.7 ps at SS against 248.6 ps for LVT, with 2,400 fewer hold
+# buffers by global route (runs/tile_clock_eco.rst, run TX).
+set cts_root_buffer BUFx16f_ASAP7_75t_SL
+set cts_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set trim_buffer BUFx4_ASAP7_75t_L
 set trim_tolerance 3
 set cts_setup_margin 10
