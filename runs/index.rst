@@ -510,3 +510,57 @@ and fix of each change.
      - 1,278.7 (top cells)
      - `block_closure <block_closure.rst>`__, tile models with measured tables; sign-off of BN
        on the table models
+   * - TL
+     - kf_tile
+     - TK's flow rebuilt from an empty build folder on a new machine; repeated TH's stages, not
+       TK's; stopped in the first ECO's third round, unsigned
+     - -2.0 (``6_final``)
+     - not read
+     - +6.1 (``6_final``)
+     - 0
+     - route 0 violations; first ECO's check 46, then 15 markers at routed nets
+     - 7,341.2 (global route)
+     - `tile_clock_eco <tile_clock_eco.rst>`__, run TL
+   * - BO
+     - kf_block
+     - the block on TL's global-route views, to ``6_final``; overwritten by BP, no ECO
+     - +49.5 (``6_final``)
+     - 0
+     - -1.6 (``6_final``, before the ECOs' hold repair)
+     - 0
+     - route 1 violation (an M6 short against an obstruction)
+     - not read
+     - this table only
+   * - TX
+     - kf_tile
+     - TL's placement, the tree in SLVT; tree step and global route on six threads in a scratch
+       build; detailed route stopped at once for memory
+     - +7.3 (global route)
+     - not read
+     - +10.0 (global route)
+     - 0
+     - not run
+     - not read
+     - `tile_clock_eco <tile_clock_eco.rst>`__, clock tree in SLVT
+   * - TM
+     - kf_tile
+     - the flow with the SLVT tree, from TL's placement; global route repeated TX's (50,104
+       cells, 5,518 hold buffers); detailed route running at this landing
+     - +7.3 (global route)
+     - 0
+     - +10.0 (global route)
+     - 0
+     - not yet
+     - 7,121.7 (global route)
+     - `tile_clock_eco <tile_clock_eco.rst>`__, clock tree in SLVT
+   * - BP
+     - kf_block
+     - the block on TM's global-route views (tiles' registers aimed at about 494 ps at SS,
+       against 554 on BO's); detailed route running at this landing
+     - +19.0 (global route)
+     - 0
+     - +20.9 (global route)
+     - 0
+     - not yet
+     - not read
+     - this table only

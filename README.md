@@ -64,12 +64,37 @@ now passes. **Release 1.0 is commit 2314ee9** (doc/release.rst).
   +11.8 ps at SS (+28.4 on the models of before, whose single clock-to-output arc hid the
   tiles' shortest paths) and +11.5 ps at FF; the bench's RTL runs take 27.8 s together.
 
-Closed in this landing: flat timing against the tile models (above).
+**The flow at HEAD is not the signed-off one.** Since the commit after a4243cc the tile's clock
+tree is built of SLVT buffers (`flow/kf_tile/settings_backend.tcl`), so `make` now rebuilds a tile that
+differs from TK from its tree on, and a block built on it. That tile (run TM) and its block
+(run BP) have reached detailed routing, and neither has been through its ECOs or sign-off. The
+figures above and in the table below are TK's and BN's, from the flows they name.
+
+- Why: the block's clock check adds each sink's early and late derates, so every picosecond of
+  insertion counts about 0.15 ps against its 100 ps. On the same placed tile, the SLVT tree
+  came out about 31 ps shorter at SS than the LVT one by the tree's estimate (run TX), and at
+  global route the tile had 50,104 cells with 5,518 hold buffers against 52,904 and 7,938
+  (run TL, the LVT tree), setup +7.3 ps at SS against -1.2 ps, and the global-route models'
+  clock tree path at SS 174.7 to 231.1 ps against 207.4 to 302.5 ps (runs/tile_clock_eco.rst).
+  These are global-route estimates; the routed tile's figures are not yet read.
+- The rebuild of the signed-off flow on this machine (run TL) did not repeat TK: its stages
+  repeated TH's (52,904 cells at global route, setup -1.2 ps), and it was stopped in its first
+  ECO, unsigned, to give the machine to TM.
+- The ECO scripts now read wire shapes through one helper (`wire_shapes` in
+  `flow/common/wire_types.tcl`) and the router's reports through `read_markers` on both levels
+  (a4243cc); on the block's routed database of this rebuild the old and new readers agreed on
+  all 13,064 routed nets, and TL's first ECO ran two rounds with them.
+
+Closed in this landing: the interface, integration notes, README and design review now state
+the limit on APB resets (`clk_core` at least twice as fast as `clk_apb` when `rst_apb_n` cuts an
+access), what `scan_en` does in the scan-inserted block, when `apb_pready` falls in an APB
+reset, the `clk_apb` for which the eight-cycle bound holds, and five smaller gaps.
 
 Open, in `signoff/pending` with its figure, cause and three attempts: the block's clock tree
-(above). Not done: a tile rebuild from the tree with the plan's 50 ps skew budget and chains
-stitched after the tree; the tile's hold buffers are counted by stage in
-runs/tile_clock_eco.rst (7,479 of 52,367 cells on TK).
+(above). Next: TM through its three ECOs and sign-off, BP's ECOs on TM's routed views and the
+block's clock check and sign-off on them. Not done: chains stitched after the tree in
+clock-leaf order; the tile's hold buffers are counted by stage in runs/tile_clock_eco.rst
+(7,479 of 52,367 cells on TK).
 
 Release runs, `signoff run --release` from a clean checkout of 2314ee9 on the same build folder: `SIGNOFF PASS kf_tile: 28 passed` (record included) and `SIGNOFF PASS kf_block: 30 passed; not applicable: frozen, antenna, rebuilt, faults`. In that release the block's clock tree and flat timing failed; flat timing has passed since flow d366166, which came after it.
 
