@@ -545,12 +545,13 @@ and fix of each change.
    * - TM
      - kf_tile
      - the flow with the SLVT tree, from TL's placement; global route repeated TX's (50,104
-       cells, 5,518 hold buffers); detailed route running at this landing
-     - +7.3 (global route)
+       cells, 5,518 hold buffers); ``6_final``; tile clock check on its own extraction 256.7 ps
+       and 79.5 ps at SS (PASS, no margin); ECOs started
+     - +1.1 (``6_final``)
      - 0
-     - +10.0 (global route)
+     - +7.4 (``6_final``)
      - 0
-     - not yet
+     - route 0 violations
      - 7,121.7 (global route)
      - `tile_clock_eco <tile_clock_eco.rst>`__, clock tree in SLVT
    * - BP

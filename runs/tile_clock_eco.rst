@@ -833,4 +833,19 @@ is at most 34.5 ps at SS. TX's detailed route was stopped at once, since beside 
 route session (20 GB) the machine had no memory for it.
 
 The flow now builds the tile's tree in SLVT (``flow/kf_tile/settings_backend.tcl``), and run TM
-is the tile rebuilt from the tree with it at the flow's thread counts.
+is the tile rebuilt from the tree with it at the flow's thread counts. Its global route repeated
+TX's (50,104 cells, setup +7.3 ps). Detailed route (ten threads, beside the block's at seven)
+went 20,795, 6,074, 5,651, 372, 55, 26, 24, 23, 23, 1, 1 and 0 violations in about 1 h 40 min.
+``6_final``: setup +1.1 ps at SS, hold +7.4 ps at FF, before the ECOs.
+
+``checks/clock_tree.tcl`` on TM's ``6_final`` with its own extraction (not sign-off's, and before
+the first ECO's clock balance; TK's figures are after it, on sign-off's extraction):
+
+.. code-block:: text
+
+   CLOCK_TREE PASS kf_tile: SS insertion 256.7 ps (limit 350), skew 79.5 ps (limit 80), 5926 sinks, 1347 buffers, SPEF
+   CLOCK_TREE PASS kf_tile: FF insertion 167.5 ps (limit 350), skew 52.1 ps (limit 80), 5926 sinks, 1347 buffers, SPEF
+
+Against TK's 308.0 ps, the latest register comes 51.3 ps earlier at SS; the skew, earliest
+early (177.2 ps) to latest late, has no margin. TM's ECOs were started at the end of the session
+that built it.

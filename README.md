@@ -66,8 +66,10 @@ now passes. **Release 1.0 is commit 2314ee9** (doc/release.rst).
 
 **The flow at HEAD is not the signed-off one.** Since the commit after a4243cc the tile's clock
 tree is built of SLVT buffers (`flow/kf_tile/settings_backend.tcl`), so `make` now rebuilds a tile that
-differs from TK from its tree on, and a block built on it. That tile (run TM) and its block
-(run BP) have reached detailed routing, and neither has been through its ECOs or sign-off. The
+differs from TK from its tree on, and a block built on it. That tile (run TM) is routed
+(setup +1.1 ps at SS, hold +7.4 ps at FF at `6_final`; tile clock check on its own extraction
+256.7 ps and 79.5 ps at SS against 350 and 80, TK 308.0 and 78.1) and its block (run BP) is in
+detailed routing; neither has been through its ECOs or sign-off. The
 figures above and in the table below are TK's and BN's, from the flows they name.
 
 - Why: the block's clock check adds each sink's early and late derates, so every picosecond of
