@@ -557,11 +557,13 @@ and fix of each change.
    * - BP
      - kf_block
      - the block on TM's global-route views (tiles' registers aimed at about 494 ps at SS,
-       against 554 on BO's); detailed route running at this landing
-     - +19.0 (global route)
+       against 554 on BO's), to ``6_final``; block clock check with its own extraction and TM's
+       global-route models 527.7 ps and 126.1 ps at SS (FAIL; BN on TJ's global-route models
+       read 595.9 and 143.2)
+     - +60.8 (``6_final``)
      - 0
-     - +20.9 (global route)
+     - -4.7 (``6_final``, before the ECOs' hold repair)
      - 0
-     - not yet
+     - route 3 violations
      - not read
      - this table only

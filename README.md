@@ -68,8 +68,12 @@ now passes. **Release 1.0 is commit 2314ee9** (doc/release.rst).
 tree is built of SLVT buffers (`flow/kf_tile/settings_backend.tcl`), so `make` now rebuilds a tile that
 differs from TK from its tree on, and a block built on it. That tile (run TM) is routed
 (setup +1.1 ps at SS, hold +7.4 ps at FF at `6_final`; tile clock check on its own extraction
-256.7 ps and 79.5 ps at SS against 350 and 80, TK 308.0 and 78.1) and its block (run BP) is in
-detailed routing; neither has been through its ECOs or sign-off. The
+256.7 ps and 79.5 ps at SS against 350 and 80, TK 308.0 and 78.1) and its block (run BP) is routed
+(3 router violations, setup +60.8 ps at SS at `6_final`); neither has been through its ECOs or
+sign-off. BP's clock check, on its own extraction and TM's global-route models (an estimate;
+BN's last figures are on routed models), reads 527.7 ps and 126.1 ps at SS, where BN on TJ's
+global-route models read 595.9 ps and 143.2 ps; its earliest sink is an SRAM clock pin
+(`u_fifo.u_odd.u_macro/rclk`, 401.5 ps early) and its latest a tile's registers (tile 2). The
 figures above and in the table below are TK's and BN's, from the flows they name.
 
 - Why: the block's clock check adds each sink's early and late derates, so every picosecond of
