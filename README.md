@@ -82,7 +82,8 @@ figures above and in the table below are TK's and BN's, from the flows they name
   global route the tile had 50,104 cells with 5,518 hold buffers against 52,904 and 7,938
   (run TL, the LVT tree), setup +7.3 ps at SS against -1.2 ps, and the global-route models'
   clock tree path at SS 174.7 to 231.1 ps against 207.4 to 302.5 ps (runs/tile_clock_eco.rst).
-  These are global-route estimates; the routed tile's figures are not yet read.
+  These are global-route figures; TM's routed ones are in the paragraph above. The SLVT
+  buffers' leakage has not been measured (no power run on TM).
 - The rebuild of the signed-off flow on this machine (run TL) did not repeat TK: its stages
   repeated TH's (52,904 cells at global route, setup -1.2 ps), and it was stopped in its first
   ECO, unsigned, to give the machine to TM.
@@ -96,8 +97,8 @@ the limit on APB resets (`clk_core` at least twice as fast as `clk_apb` when `rs
 access), what `scan_en` does in the scan-inserted block, when `apb_pready` falls in an APB
 reset, the `clk_apb` for which the eight-cycle bound holds, and five smaller gaps.
 
-Open, in `signoff/pending` with its figure, cause and three attempts: the block's clock tree
-(above). Next: TM through its three ECOs and sign-off, BP's ECOs on TM's routed views and the
+Open, in `signoff/pending` with its figure, cause, three attempts and the fourth under way: the
+block's clock tree (above). Next: TM through its three ECOs and sign-off, BP's ECOs on TM's routed views and the
 block's clock check and sign-off on them. Not done: chains stitched after the tree in
 clock-leaf order; the tile's hold buffers are counted by stage in runs/tile_clock_eco.rst
 (7,479 of 52,367 cells on TK).
