@@ -847,5 +847,7 @@ the first ECO's clock balance; TK's figures are after it, on sign-off's extracti
    CLOCK_TREE PASS kf_tile: FF insertion 167.5 ps (limit 350), skew 52.1 ps (limit 80), 5926 sinks, 1347 buffers, SPEF
 
 Against TK's 308.0 ps, the latest register comes 51.3 ps earlier at SS; the skew, earliest
-early (177.2 ps) to latest late, has no margin. TM's ECOs were started at the end of the session
-that built it.
+early (177.2 ps) to latest late, has no margin. TM's first ECO, started at the end of the
+session that built it, added or resized 335 cells and routed 645 nets; round 1 took 2,103 s and
+left 50 markers at routed nets, round 2's route took 1,332 s; it had not ended when this record
+was written.
