@@ -786,7 +786,8 @@ Clock tree in SLVT (runs TX and TM)
 The block's clock check fails on the derates of the whole insertion, and the tile's tree is
 half of it. The tile's stock tree is built of LVT buffers. On TL's placed tile, the tree step
 alone (``flow/kf_tile/cts.tcl`` up to the gate trim, placement parasitics, two threads each,
-a scratch script) gave, as mean of early and late:
+a scratch script; in the SLVT rows the trim buffer was SLVT too, where the flow keeps its LVT
+BUFx4, which gave a mean of 215.7 ps in TX below) gave, as mean of early and late:
 
 .. list-table::
    :header-rows: 1
@@ -850,4 +851,5 @@ Against TK's 308.0 ps, the latest register comes 51.3 ps earlier at SS; the skew
 early (177.2 ps) to latest late, has no margin. TM's first ECO, started at the end of the
 session that built it, added or resized 335 cells and routed 645 nets; round 1 took 2,103 s and
 left 50 markers at routed nets, round 2's route took 1,332 s; it had not ended when this record
-was written.
+was written. ``runs/kf_tile_tm_final.png`` is TM's ``6_final`` (``flow/common/picture.tcl``, at
+half size).

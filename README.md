@@ -64,7 +64,7 @@ now passes. **Release 1.0 is commit 2314ee9** (doc/release.rst).
   +11.8 ps at SS (+28.4 on the models of before, whose single clock-to-output arc hid the
   tiles' shortest paths) and +11.5 ps at FF; the bench's RTL runs take 27.8 s together.
 
-**The flow at HEAD is not the signed-off one.** Since the commit after a4243cc the tile's clock
+**The flow at HEAD is not the signed-off one.** Since 950e402 the tile's clock
 tree is built of SLVT buffers (`flow/kf_tile/settings_backend.tcl`), so `make` now rebuilds a tile that
 differs from TK from its tree on, and a block built on it. That tile (run TM) is routed
 (setup +1.1 ps at SS, hold +7.4 ps at FF at `6_final`; tile clock check on its own extraction
