@@ -23,10 +23,11 @@ kf_block: kf_block-place
 # A stamp changes only when the sha256 of its inputs and settings changes, so a fresh
 # checkout with new file dates reuses the build folder. The tile's views come from the tile's
 # own rules. Before they exist, TILE_LEF can name a provisional abstract, and an empty
-# TILE_LIB_SLOW leaves the tile untimed, which the timing reports then list.
+# TILE_LIB_SLOW leaves the tile untimed, which the timing reports then list. A named input
+# that is missing fails the stamp, and with it the stage.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@set -o pipefail; { sha256sum $(1) && echo '$(2)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 

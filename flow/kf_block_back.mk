@@ -41,7 +41,10 @@ kf_block-route-picture: $(BLOCK_DIR)/8_eco.png
 # STAMPS
 $(BLOCK_DIR)/back_%.inputs.sha: FORCE
 	$(call stamp,$(BACK_IN_$*),$(BACK_SETTINGS))
-# The routed tile's views are built by the tile's rules before the stages that read them.
+# The tile's views are built by the tile's rules before the stages that read them: the
+# global-route views, all three, before the clock tree and routing stages, and the routed
+# tile's views before the ECO.
+$(foreach stage,cts grt route final,$(BLOCK_DIR)/back_$(stage).inputs.sha): $(TILE_LEF) $(TILE_LIB_SLOW) $(TILE_LIB_FAST)
 $(BLOCK_DIR)/back_eco.inputs.sha: $(TILE_FINAL_LEF) $(TILE_FINAL_SLOW) $(TILE_FINAL_FAST)
 $(BLOCK_DIR)/back_eco2.inputs.sha: $(TILE_FINAL_LEF) $(TILE_FINAL_SLOW) $(TILE_FINAL_FAST)
 $(BLOCK_DIR)/back_rebind.inputs.sha: $(TILE_FINAL_LEF)

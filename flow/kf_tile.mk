@@ -35,12 +35,12 @@ ci-tile: $(TILE_BUILD)/check_3_1_global.ok $(TILE_BUILD)/bad_3_1_global.ok $(TIL
 
 # STAMPS
 # A stamp is rewritten only when the sha256 of its stage's inputs changes, so the fresh file
-# dates of a new checkout rebuild nothing.
+# dates of a new checkout rebuild nothing. A missing input fails the stamp, and with it the stage.
 FORCE:
 
 $(TILE_BUILD)/%.inputs.sha: FORCE
 	@mkdir -p $(@D)/logs
-	@{ sha256sum $(TILE_IN_$*) && echo '$(TILE_THREADS) $(TILE_TOOLS)'; } | sha256sum > $@.new
+	@set -o pipefail; { sha256sum $(TILE_IN_$*) && echo '$(TILE_THREADS) $(TILE_TOOLS)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # SYNTHESIS
