@@ -3,7 +3,7 @@ SHELL := /bin/bash
 export TMPDIR ?= /tmp
 
 .DEFAULT_GOAL := all
-.PHONY: all ci test model-test bench-tile bench-block early-block signoff clean handoff
+.PHONY: all ci test model-test make-order bench-tile bench-block early-block signoff clean handoff
 
 include flow/kf_tile.mk
 -include flow/kf_tile_back.mk
@@ -21,6 +21,12 @@ all: tile-place kf_block-place
 model-test:
 	python3 model/test_kf_model.py
 
+# Every build product that a stage's stamp hashes is made before the stamp (a dry run from an
+# empty folder), and the check refuses a Makefile without the block's wait for the tile's views.
+make-order:
+	python3 tests/flow/make_order.py
+	python3 tests/flow/make_order.py --self-test
+
 bench-tile:
 	signoff run signoff/kf_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_tile
 
@@ -31,7 +37,7 @@ early-block: $(BLOCK_DIR)/1_synth.v $(TILE_BUILD)/views_placed/kf_tile.lef
 	signoff run signoff/kf_block.toml --early $(BLOCK_DIR)/1_synth.v -D tile_lef=$(TILE_BUILD)/views_placed/kf_tile.lef \
 	  --out build/signoff/early_block
 
-ci: model-test unit bench-tile bench-block ci-tile early-block
+ci: model-test make-order unit bench-tile bench-block ci-tile early-block
 
 test: ci
 

@@ -92,10 +92,20 @@ figures above and in the table below are TK's and BN's, from the flows they name
   (a4243cc); on the block's routed database of this rebuild the old and new readers agreed on
   all 13,064 routed nets, and TL's first ECO ran two rounds with them.
 
-Closed in this landing: the interface, integration notes, README and design review now state
-the limit on APB resets (`clk_core` at least twice as fast as `clk_apb` when `rst_apb_n` cuts an
-access), what `scan_en` does in the scan-inserted block, when `apb_pready` falls in an APB
-reset, the `clk_apb` for which the eight-cycle bound holds, and five smaller gaps.
+Closed in this landing: `make -j2 signoff` from an empty build folder stopped at the block's
+clock-tree stage (`build/kf_tile/views_grt/kf_tile_FF.lib is missing`). The stamps of the
+block's clock-tree, global-route, detailed-route and final stages hash the tile's global-route
+abstract and both its models but did not wait for them, and no target on the way to sign-off
+made the FF model. Those stages now wait for all three views (13ecbcf), and a stamp with a
+missing input fails with the file's name instead of leaving the stage to find it.
+`make make-order` (part of `make test`) dry-runs, from an empty folder, the targets that
+`make signoff` builds before its sign-off runs and the hand-off, and fails on any build product
+that a stamp hashes before it is made; it passes on 28 stamps and refuses the Makefile without
+the wait. A full `make -j2 signoff` from an empty build folder on the flow of 13ecbcf was
+started on this machine (tile run TN, block run BQ); it had passed the tile's global route and
+the block's synthesis when this was written, and has not finished, so **no sign-off of the flow
+at HEAD exists yet**: the sign-off figures in this README and in `runs/signoff.csv` are TK's and
+BN's, from the flows they name.
 
 Open, in `signoff/pending` with its figure, cause, three attempts and the fourth under way: the
 block's clock tree (above). Next: TM through its three ECOs and sign-off, BP's ECOs on TM's routed views and the
@@ -168,6 +178,10 @@ stays 16: two rows of eight give the block outline of about 2.5:1 and the 24-cyc
   against the supply grid's via stacks within few iterations; the second ECO routes again the
   nets at the first ECO's leftover markers, and the router's own count carries hundreds of false
   markers against the special wiring.
+- `make -n signoff` is not a dry run of sign-off: its recipe calls `$(MAKE)` for the project
+  checks in the same shell line as the two `signoff run` commands, and make runs a line that
+  calls `$(MAKE)` even with `-n`, so both sign-off runs start. `make make-order` therefore
+  dry-runs the sign-off target's prerequisites and the hand-off rather than `signoff` itself.
 - The ECO route's test for near held nets (`near_box` in `flow/common/eco_route.tcl`) is written
   once, in the route session; the mend of fadcd4f that released held neighbours of repeated
   markers was withdrawn for its route time.
@@ -230,6 +244,7 @@ Python 3.11. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 | `make test` | the CI checks (this is what `.ci/run` calls) |
 | `make` | both levels through placement |
 | `make -j2 signoff` | every level from a clean checkout to GDS, the sign-off command and the own checks; `-j2` builds the block beside the tile's router |
+| `make make-order` | the build-order check: a dry run from an empty folder in which every build product that a stage's stamp hashes is made before it, and its refusal of a Makefile without the block's wait for the tile's views |
 | `make tile-eco`, `make kf_block-eco` | each level's last stages: the ECOs on the routed database (three on the tile, the last of threshold swaps only; two on the block, read back on the tile's final abstract) |
 | `make handoff` | the hand-off views of both levels in `build/handoff/`: GDS, LEF and Liberty of the tile; GDS, LEF, netlists, SPEF and SDC of the block |
 | `make checks` | the project's own checks on the latest databases: SLVT share, outlines, scan shift, clock trees, flat timing, the hand-off LEFs |
