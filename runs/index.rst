@@ -567,3 +567,26 @@ and fix of each change.
      - route 3 violations
      - not read
      - this table only
+   * - TN
+     - kf_tile
+     - ``make -j2 signoff`` from an empty build folder on the flow of 13ecbcf (the SLVT tree),
+       synthesis on; global route setup +5.3 ps at SS, hold +7.7 ps at FF (TM, from TL's
+       placement: +7.3); detailed route under way at this writing
+     - +5.3 (global route)
+     - 0
+     - +7.7 (global route)
+     - 0
+     - not yet run
+     - not read
+     - this table only
+   * - BQ
+     - kf_block
+     - the block of the same ``make -j2 signoff``, on TN's global-route views, to ``6_final``;
+       waits there for TN's routed views before its ECOs
+     - +66.0 (``6_final``)
+     - 0
+     - -2.1 (``6_final``, before the ECOs' hold repair)
+     - 0
+     - route 1 violation
+     - not read
+     - this table only

@@ -102,8 +102,9 @@ missing input fails with the file's name instead of leaving the stage to find it
 `make signoff` builds before its sign-off runs and the hand-off, and fails on any build product
 that a stamp hashes before it is made; it passes on 28 stamps and refuses the Makefile without
 the wait. A full `make -j2 signoff` from an empty build folder on the flow of 13ecbcf was
-started on this machine (tile run TN, block run BQ); it had passed the tile's global route and
-the block's synthesis when this was written, and has not finished, so **no sign-off of the flow
+started on this machine (tile run TN, block run BQ, runs/index.rst); the block reached
+`6_final` (setup +66.0 ps at SS, one router violation for its ECO) and waits for the tile's
+routed views, and the tile was in detailed routing when this was written. It has not finished, so **no sign-off of the flow
 at HEAD exists yet**: the sign-off figures in this README and in `runs/signoff.csv` are TK's and
 BN's, from the flows they name.
 
@@ -115,7 +116,8 @@ clock-leaf order; the tile's hold buffers are counted by stage in runs/tile_cloc
 
 Release runs, `signoff run --release` from a clean checkout of 2314ee9 on the same build folder: `SIGNOFF PASS kf_tile: 28 passed` (record included) and `SIGNOFF PASS kf_block: 30 passed; not applicable: frozen, antenna, rebuilt, faults`. In that release the block's clock tree and flat timing failed; flat timing has passed since flow d366166, which came after it.
 
-CI (`.ci/run`, `make test`) passed from a clean clone with an empty HOME at 96d6bd9, 8121c04, 2314ee9, aac4f4b, cba7b69 (454 s) and eddedf3 (about 10 minutes beside the tile's ECO).
+CI (`.ci/run`, `make test`) passed from a clean clone with an empty HOME at 96d6bd9, 8121c04, 2314ee9, aac4f4b, cba7b69 (454 s) and eddedf3 (about 10 minutes beside the tile's ECO) and 2882230 (625 s beside the tile's router;
+the build-order check passed and its self-test refused the broken Makefile).
 
 ## Targets and results
 
