@@ -571,12 +571,14 @@ and fix of each change.
      - kf_tile
      - ``make -j2 signoff`` from an empty build folder on the flow of 13ecbcf (the SLVT tree),
        synthesis on; global route setup +5.3 ps at SS, hold +7.7 ps at FF (TM, from TL's
-       placement: +7.3); detailed route under way at this writing
-     - +5.3 (global route)
+       placement: +7.3); detailed route 0 violations in about 75 minutes at 10 threads beside
+       the block; ``6_final`` setup -4.0 ps at SS, hold +5.4 ps at FF; first ECO under way at
+       this writing
+     - -4.0 (``6_final``)
      - 0
-     - +7.7 (global route)
+     - +5.4 (``6_final``)
      - 0
-     - not yet run
+     - route 0 violations
      - not read
      - this table only
    * - BQ

@@ -104,7 +104,8 @@ that a stamp hashes before it is made; it passes on 28 stamps and refuses the Ma
 the wait. A full `make -j2 signoff` from an empty build folder on the flow of 13ecbcf was
 started on this machine (tile run TN, block run BQ, runs/index.rst); the block reached
 `6_final` (setup +66.0 ps at SS, one router violation for its ECO) and waits for the tile's
-routed views, and the tile was in detailed routing when this was written. It has not finished, so **no sign-off of the flow
+routed views; the tile routed with no violations (`6_final` setup -4.0 ps at SS, hold +5.4 ps
+at FF, before its ECOs) and was in its first ECO when this was written. It has not finished, so **no sign-off of the flow
 at HEAD exists yet**: the sign-off figures in this README and in `runs/signoff.csv` are TK's and
 BN's, from the flows they name.
 
