@@ -572,11 +572,13 @@ and fix of each change.
      - ``make -j2 signoff`` from an empty build folder on the flow of 13ecbcf (the SLVT tree),
        synthesis on; global route setup +5.3 ps at SS, hold +7.7 ps at FF (TM, from TL's
        placement: +7.3); detailed route 0 violations in about 75 minutes at 10 threads beside
-       the block; ``6_final`` setup -4.0 ps at SS, hold +5.4 ps at FF; first ECO under way at
-       this writing
-     - -4.0 (``6_final``)
-     - 0
-     - +5.4 (``6_final``)
+       the block; ``6_final`` setup -4.0 ps at SS, hold +5.4 ps at FF; first ECO (148 cells
+       new or resized, 336 nets routed in its six rounds, 0 markers left, about 3 hours): setup
+       -5.0 ps at SS, hold +9.8 ps at FF on its extraction, slews left to the second ECO, which
+       was under way at this writing
+     - -5.0 (first ECO)
+     - -41.1
+     - +9.8 (first ECO)
      - 0
      - route 0 violations
      - not read
