@@ -112,8 +112,8 @@ at HEAD exists yet**: the sign-off figures in this README and in `runs/signoff.c
 BN's, from the flows they name.
 
 Open, in `signoff/pending` with its figure, cause, three attempts and the fourth under way: the
-block's clock tree (above). Next: TM through its three ECOs and sign-off, BP's ECOs on TM's routed views and the
-block's clock check and sign-off on them. Not done: chains stitched after the tree in
+block's clock tree (above). Next: the rest of `make -j2 signoff` on TN and BQ (TM and BP were not carried further; their
+build folder is gone), then the block's clock check on them. Not done: chains stitched after the tree in
 clock-leaf order; the tile's hold buffers are counted by stage in runs/tile_clock_eco.rst
 (7,479 of 52,367 cells on TK).
 
