@@ -106,8 +106,8 @@ started on this machine (tile run TN, block run BQ, runs/index.rst); the block r
 `6_final` (setup +66.0 ps at SS, one router violation for its ECO) and waits for the tile's
 routed views; the tile routed with no violations (`6_final` setup -4.0 ps at SS, hold +5.4 ps
 at FF), came through its first ECO with no markers left (setup -5.0 ps at SS, hold +9.8 ps at FF,
-slews left to the second), and its second ECO (60 cells, 164 nets) was in its fourth route
-round after two hours when the session that ran it ended; the third ECO, the tile's views, the
+slews left to the second), and its second ECO (60 cells, 164 nets) was in its fifth route
+round (7 markers left by the fourth) after two and a half hours when the session that ran it ended; the third ECO, the tile's views, the
 block's two ECOs and both sign-off runs were not reached. The ECOs take about five hours of the
 run (TN), so `make -j2 signoff` from an empty folder takes over ten hours on this machine. It has not finished, so **no sign-off of the flow
 at HEAD exists yet**: the sign-off figures in this README and in `runs/signoff.csv` are TK's and
