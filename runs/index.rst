@@ -575,8 +575,9 @@ and fix of each change.
        the block; ``6_final`` setup -4.0 ps at SS, hold +5.4 ps at FF; first ECO (148 cells
        new or resized, 336 nets routed in its six rounds, 0 markers left, about 3 hours): setup
        -5.0 ps at SS, hold +9.8 ps at FF on its extraction, slews left to the second ECO; the
-       second (60 cells new or resized, 164 nets to route) was in its fifth route round (7 markers left by the fourth)
-       after two and a half hours when the session that ran it ended, so TN and BQ stop there unsigned
+       second (60 cells new or resized, 164 nets to route) was in its fifth route round (7
+       markers left by the fourth) after two and a half hours when the run was stopped, so TN
+       and BQ stop there unsigned
      - -5.0 (first ECO)
      - -41.1
      - +9.8 (first ECO)

@@ -107,15 +107,17 @@ started on this machine (tile run TN, block run BQ, runs/index.rst); the block r
 routed views; the tile routed with no violations (`6_final` setup -4.0 ps at SS, hold +5.4 ps
 at FF), came through its first ECO with no markers left (setup -5.0 ps at SS, hold +9.8 ps at FF,
 slews left to the second), and its second ECO (60 cells, 164 nets) was in its fifth route
-round (7 markers left by the fourth) after two and a half hours when the session that ran it ended; the third ECO, the tile's views, the
-block's two ECOs and both sign-off runs were not reached. The ECOs take about five hours of the
-run (TN), so `make -j2 signoff` from an empty folder takes over ten hours on this machine. It has not finished, so **no sign-off of the flow
-at HEAD exists yet**: the sign-off figures in this README and in `runs/signoff.csv` are TK's and
+round (7 markers left by the fourth) after two and a half hours when the run was stopped; the
+third ECO, the tile's views, the block's two ECOs and both sign-off runs were not reached. The
+ECOs take about five hours of the run (TN), so `make -j2 signoff` from an empty folder takes
+over ten hours on this machine. Run again on the same build folder, it goes on from the stage
+whose stamp or database is missing (here the tile's second ECO). **No sign-off of the flow at
+HEAD exists yet**: the sign-off figures in this README and in `runs/signoff.csv` are TK's and
 BN's, from the flows they name.
 
-Open, in `signoff/pending` with its figure, cause, three attempts and the fourth under way: the
-block's clock tree (above). Next: the rest of `make -j2 signoff` on TN and BQ (TM and BP were not carried further; their
-build folder is gone), then the block's clock check on them. Not done: chains stitched after the tree in
+Open, in `signoff/pending` with its figure, cause, three attempts and a fourth not yet checked:
+the block's clock tree (above). Next: the rest of `make -j2 signoff` on TN and BQ (TM and BP
+were not carried further; their build folder is gone), then the block's clock check on them. Not done: chains stitched after the tree in
 clock-leaf order; the tile's hold buffers are counted by stage in runs/tile_clock_eco.rst
 (7,479 of 52,367 cells on TK).
 
