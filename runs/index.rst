@@ -584,7 +584,7 @@ and fix of each change.
      - 0
      - route 0 violations
      - not read
-     - this table only
+     - `tile_clock_eco <tile_clock_eco.rst>`__, rebuild from an empty build folder
    * - BQ
      - kf_block
      - the block of the same ``make -j2 signoff``, on TN's global-route views, to ``6_final``;
@@ -595,4 +595,4 @@ and fix of each change.
      - 0
      - route 1 violation
      - not read
-     - this table only
+     - `tile_clock_eco <tile_clock_eco.rst>`__, rebuild from an empty build folder

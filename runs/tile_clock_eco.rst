@@ -853,3 +853,33 @@ session that built it, added or resized 335 cells and routed 645 nets; round 1 t
 left 50 markers at routed nets, round 2's route took 1,332 s; it had not ended when this record
 was written. ``runs/kf_tile_tm_final.png`` is TM's ``6_final`` (``flow/common/picture.tcl``, at
 half size).
+
+Rebuild from an empty build folder (runs TN and BQ)
+---------------------------------------------------
+
+``make -j2 signoff`` on the flow of 13ecbcf, stopped in the tile's second ECO. The tools' own lines:
+
+.. code-block:: text
+
+   grt: setup_wns_SS_ps 5.3
+   grt: hold_wns_FF_ps 7.7
+   route: detail route: no violations
+   final: setup_wns_SS_ps -4.0
+   final: hold_wns_FF_ps 5.4
+   balance_after: SS clock arrival 196.8 to 230.0 ps, skew 33.2 ps
+   balance_after: FF clock arrival 125.9 to 149.8 ps, skew 23.8 ps
+   eco: 148 new or resized cells, 183 nets rerouted
+   eco: 336 nets routed in 6 rounds, 25 of them released from the held set; all 49411 held wires unchanged, 1013 of them clock nets; 0 markers left at routed nets
+   eco: no routing violations
+   setup_wns_SS_ps -5.0
+   hold_wns_FF_ps 9.8
+   eco2: 60 new or resized cells, 0 removed, 157 nets rerouted
+   eco2: round 1, 164 + 0 nets: 164 routed, check 18 markers at routed nets, 0 held clock nets at markers
+   eco2: round 2, 25 + 0 nets: 25 routed, check 16 markers at routed nets, 0 held clock nets at markers
+   eco2: round 3, 8 nets at markers in two rounds running routed on their own, 10 iterations [line cut]
+   eco2: round 3, 4 + 8 nets: 12 routed, check 8 markers at routed nets, 0 held clock nets at markers
+   eco2: round 4, 4 nets at markers in two rounds running routed on their own, 10 iterations [line cut]
+   eco2: round 4, 1 + 4 nets: 5 routed, check 7 markers at routed nets, 2 held clock nets at markers
+   block final: setup_wns_SS_ps 66.0
+   block final: hold_wns_FF_ps -2.1
+   block route: detail route: WARNING 1 violations left, see build/kf_block/reports/route_drc.rpt
