@@ -18,7 +18,8 @@ TILE_IN_eco      = $(TILE_BACKEND) flow/common/wire_types.tcl flow/common/eco_ro
                    flow/kf_tile/clock_balance.tcl flow/kf_tile/eco.tcl flow/kf_tile/band_check.tcl flow/common/report.tcl
 TILE_IN_eco2     = $(TILE_BACKEND) flow/common/wire_types.tcl flow/common/eco_route.tcl flow/common/eco_check.tcl flow/kf_tile/eco_setup.tcl \
                    flow/kf_tile/eco2.tcl flow/kf_tile/band_check.tcl flow/common/report.tcl
-TILE_IN_eco3     = $(TILE_BACKEND) flow/kf_tile/eco3.tcl flow/kf_tile/band_check.tcl flow/common/report.tcl
+TILE_IN_eco3     = $(TILE_BACKEND) flow/common/wire_types.tcl flow/common/eco_route.tcl flow/common/eco_check.tcl flow/kf_tile/eco_setup.tcl \
+                   flow/kf_tile/eco3.tcl flow/kf_tile/band_check.tcl flow/common/report.tcl
 TILE_IN_gds      = $(TILE_CELL_LEFS) $(TILE_CELL_GDS) $(TILE_PLATFORM)/KLayout/asap7.lyt \
                    $(FLOW_HOME)/util/def2stream.py $(FLOW_HOME)/util/generate_klayout_tech.py
 TILE_IN_views    = $(TILE_BACKEND) flow/kf_tile/views.tcl flow/kf_tile/view_tables.tcl
@@ -59,8 +60,8 @@ $(TILE_BUILD)/7_eco.def $(TILE_BUILD)/7_eco.v $(TILE_BUILD)/7_eco.spef: $(TILE_B
 # A second round for the slews that the first round's extraction shows (eco2.tcl).
 $(eval $(call tile_stage,8_eco.odb,eco2,7_eco.odb,flow/kf_tile/eco2.tcl))
 $(TILE_BUILD)/8_eco.def $(TILE_BUILD)/8_eco.v $(TILE_BUILD)/8_eco.spef: $(TILE_BUILD)/8_eco.odb ;
-# A third, of threshold swaps only, timed on the second's extraction with every wire kept
-# (eco3.tcl); its database is the tile's last.
+# A third (eco3.tcl): the nets at the second's leftover markers routed again, then threshold
+# swaps only, timed on the extraction with every wire kept; its database is the tile's last.
 $(eval $(call tile_stage,9_eco.odb,eco3,8_eco.odb,flow/kf_tile/eco3.tcl))
 $(TILE_BUILD)/9_eco.def $(TILE_BUILD)/9_eco.v $(TILE_BUILD)/9_eco.spef: $(TILE_BUILD)/9_eco.odb ;
 

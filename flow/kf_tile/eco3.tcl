@@ -3,6 +3,7 @@ source flow/kf_tile/settings_backend.tcl
 source flow/common/strict_log.tcl
 source flow/common/checks.tcl
 source flow/kf_tile/band_check.tcl
+source flow/common/wire_types.tcl
 set_thread_count $threads
 source flow/common/libraries.tcl
 
@@ -16,8 +17,8 @@ source flow/common/libraries.tcl
 #
 # Here each swap is a change of threshold only, LVT to the SLVT cell of the same footprint and
 # pins, made in the database (swapMaster), which leaves every wire and every extracted
-# parasitic in place: the timing after each swap is the extraction's. No cell moves and no net is
-# routed again. On the worst setup path at SS, each LVT cell of the data path is tried in turn,
+# parasitic in place: the timing after each swap is the extraction's. A swap moves no cell and
+# routes no net. On the worst setup path at SS, each LVT cell of the data path is tried in turn,
 # and the swap that gives the best worst slack is kept, until the worst slack reaches
 # eco3_setup_margin. A swap that takes hold at either corner below the smaller of
 # eco3_hold_margin and its value before this ECO is undone and its cell left out.
@@ -28,8 +29,66 @@ set eco3_max_swaps 60
 read_db $build/8_eco.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# THE SECOND ECO'S LEFTOVER MARKERS
+# The second ECO's route stops after its last round with the markers of that round left (run TN:
+# one M3 net of a slew buffer, eco2_slew_net_213917, at four end-of-line and one spacing marker
+# of its own and one corner-spacing marker against the held net _02729_, which sign-off's
+# routing check failed). Every signal net that its report names, held neighbours included, is
+# routed again here, with every other wire held, in the rounds of route_cleared_nets
+# (flow/common/wire_types.tcl); a clock net is kept as it is, since its wire sets the tree's
+# balance, and named in the log. The swaps below are then timed on this stage's own extraction.
+# With no marker left, no net is routed and the second ECO's extraction serves.
+set leftover {}
+foreach marker [read_markers $build/reports/eco2_drc.rpt $dbu] {
+  foreach name [lindex $marker 3] {
+    set net [$block findNet [marker_net_name $block $name]]
+    if {$net eq "NULL"} { error "eco3: net $name of a marker in the second ECO's report is not in the database" }
+    if {[$net isSpecial] || [$net getName] in $leftover} continue
+    if {[$net getSigType] eq "CLOCK"} {
+      puts "eco3: WARNING clock net [$net getName] at a marker the second ECO left is kept as it is"
+      continue
+    }
+    if {[$net getWire] eq "NULL"} { error "eco3: net [$net getName] at a marker has no wire" }
+    lappend leftover [$net getName]
+    puts "eco3: net [$net getName] at a marker the second ECO left ([lindex $marker 0] on [lindex $marker 1]) routed again"
+  }
+}
+define_process_corner -ext_model_index 0 X
+if {[llength $leftover]} {
+  remove_fillers
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$clock_max_layer
+  dict for {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -start_incremental
+  foreach name $leftover {
+    odb::dbWire_destroy [[$block findNet $name] getWire]
+  }
+  global_route -end_incremental
+  source flow/kf_tile/eco_setup.tcl
+  route_cleared_nets eco3 $eco_setup $eco_route_setup -output_drc $build/reports/eco3_drc.rpt \
+    -droute_end_iter $route_end_iteration -verbose 1
+  set violations [violation_count $build/reports/eco3_drc.rpt]
+  if {$violations > 0} {
+    puts "eco3: WARNING $violations routing violations left, see $build/reports/eco3_drc.rpt"
+  } else {
+    puts "eco3: no routing violations"
+  }
+  filler_placement [concat $fillers {FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}]
+  global_connect
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build/9_eco_reroute.spef
+  set swap_spef $build/9_eco_reroute.spef
+} else {
+  close [open $build/reports/eco3_drc.rpt w]
+  puts "eco3: the second ECO left no markers, no net routed again"
+  set swap_spef $build/8_eco.spef
+}
+puts "eco3: [llength $leftover] nets at the second ECO's leftover markers routed again"
 foreach corner [dict keys $corners] {
-  read_spef -corner $corner $build/8_eco.spef
+  read_spef -corner $corner $swap_spef
 }
 set ::clock_tree_built 1
 foreach sdc $sdc_func {
@@ -149,9 +208,8 @@ foreach lib [$db getLibs] {
 write_verilog $build/9_eco.v -remove_cells $physical
 
 # EXTRACTION
-# No wire changed, so the extraction repeats the second ECO's; it is run again so that the
-# stage's parasitics come from its own database.
-define_process_corner -ext_model_index 0 X
+# The swaps change no wire, so this extraction repeats the one the swaps were timed on; it is
+# run again so that the stage's parasitics come from its own database.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/9_eco.spef
 foreach corner [dict keys $corners] {
