@@ -32,28 +32,115 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
 # THE SECOND ECO'S LEFTOVER MARKERS
-# The second ECO's route stops after its last round with the markers of that round left (run TN:
-# one M3 net of a slew buffer, eco2_slew_net_213917, at four end-of-line and one spacing marker
-# of its own and one corner-spacing marker against the held net _02729_, which sign-off's
-# routing check failed). Every signal net that its report names, held neighbours included, is
-# routed again here, with every other wire held, in the rounds of route_cleared_nets
-# (flow/common/wire_types.tcl); a clock net is kept as it is, since its wire sets the tree's
-# balance, and named in the log. The swaps below are then timed on this stage's own extraction.
-# With no marker left, no net is routed and the second ECO's extraction serves.
+# The second ECO's route stops after its last round with that round's markers left. Run TN: six
+# at the slew buffer's net eco2_slew_net_213917 on M3, five of them inside its own wire (a 33 nm
+# M3 jog between a V2 and a V3 that stand 33 nm apart, under the end-of-line rule) and one
+# corner spacing against the held net _02729_, on which sign-off's routing check failed.
+#
+# Of each marker between two signal nets, the net with the smaller bounding box is routed again
+# here, in the rounds of route_cleared_nets (flow/common/wire_types.tcl) with every other wire
+# held, and the other net of the marker is held as a regular wire in every session of this
+# stage, so that the router sees its corners (held special wiring has no corner spacing in the
+# router's check). Routing both again did not converge on TN: the slew net's new wire met
+# other held nets' corners in each round (6, 8, 6 and 7 markers at routed nets after rounds one
+# to four, the same jog among them each time; stopped in the fifth). A marker inside one net's
+# own wire is not routed again, since the router drew the same jog in every round; it is named
+# in the log. A clock net is never routed again here, since its wire sets the tree's balance.
 set leftover {}
+set eco3_visible {}
 foreach marker [read_markers $build/reports/eco2_drc.rpt $dbu] {
+  set nets {}
   foreach name [lindex $marker 3] {
     set net [$block findNet [marker_net_name $block $name]]
     if {$net eq "NULL"} { error "eco3: net $name of a marker in the second ECO's report is not in the database" }
-    if {[$net isSpecial] || [$net getName] in $leftover} continue
-    if {[$net getSigType] eq "CLOCK"} {
-      puts "eco3: WARNING clock net [$net getName] at a marker the second ECO left is kept as it is"
-      continue
-    }
-    if {[$net getWire] eq "NULL"} { error "eco3: net [$net getName] at a marker has no wire" }
-    lappend leftover [$net getName]
-    puts "eco3: net [$net getName] at a marker the second ECO left ([lindex $marker 0] on [lindex $marker 1]) routed again"
+    if {[$net isSpecial] || $net in $nets} continue
+    lappend nets $net
   }
+  set where "[lindex $marker 0] on [lindex $marker 1] at [lindex $marker 2]"
+  if {[llength $nets] < 2} {
+    puts "eco3: WARNING marker inside one net's wire kept as it is ($where, [lindex $marker 4])"
+    continue
+  }
+  set signal [lmap net $nets {expr {[$net getSigType] eq "CLOCK" ? [continue] : $net}}]
+  if {![llength $signal]} {
+    puts "eco3: WARNING marker between clock nets kept as it is ($where, [lindex $marker 4])"
+    continue
+  }
+  set smallest {}
+  set smallest_area {}
+  foreach net $signal {
+    if {[$net getWire] eq "NULL"} { error "eco3: net [$net getName] at a marker has no wire" }
+    set rects [net_rects $net]
+    set xs [concat [lmap r $rects {lindex $r 0}] [lmap r $rects {lindex $r 2}]]
+    set ys [concat [lmap r $rects {lindex $r 1}] [lmap r $rects {lindex $r 3}]]
+    set area [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) \
+                      * ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+    if {$smallest eq "" || $area < $smallest_area} {
+      set smallest $net
+      set smallest_area $area
+    }
+  }
+  foreach net $nets {
+    if {$net ne $smallest && [$net getName] ni $eco3_visible} { lappend eco3_visible [$net getName] }
+  }
+  if {[$smallest getName] ni $leftover} {
+    lappend leftover [$smallest getName]
+    puts "eco3: net [$smallest getName] at a marker the second ECO left ($where) routed again,\
+      [join [lmap net $nets {expr {$net eq $smallest ? [continue] : [$net getName]}}] " "] held as a regular wire"
+  }
+}
+set eco3_visible [lmap name $eco3_visible {expr {$name in $leftover ? [continue] : $name}}]
+# Every route session of this stage holds those nets as regular wires, beside the ones that
+# route_cleared_nets names itself, and so every held net with a wire shape inside the box of a
+# net to route's pins, grown by eco3_near_pad, since the route session's own test (within 1 um
+# of a terminal, flow/common/eco_route.tcl) leaves the wires that a long net passes as special
+# wiring: on TN, with only that test, the rerouted _02729_ pulled in _05573_, whose new M3 wire
+# met the corners of three special-wired neighbours (_31531_, net6760, net7436) in each round.
+# The route session still holds as special wiring the nets that it always does (over 40 pins,
+# scan enable, clock nets in a round's second session).
+set eco3_near_pad 2.0
+rename eco_route_session eco_route_session_base
+proc eco_route_session {stage dir names setup route_setup visible clocks_special args} {
+  set block [ord::get_db_block]
+  set pad [expr {round($::eco3_near_pad * [$block getDbUnitsPerMicron])}]
+  set boxes {}
+  foreach name $names {
+    set pins {}
+    set net [$block findNet $name]
+    foreach iterm [$net getITerms] { lappend pins [$iterm getBBox] }
+    foreach bterm [$net getBTerms] { lappend pins [$bterm getBBox] }
+    if {![llength $pins]} continue
+    set xs [concat [lmap b $pins {$b xMin}] [lmap b $pins {$b xMax}]]
+    set ys [concat [lmap b $pins {$b yMin}] [lmap b $pins {$b yMax}]]
+    lappend boxes [list [expr {[tcl::mathfunc::min {*}$xs] - $pad}] [expr {[tcl::mathfunc::min {*}$ys] - $pad}] \
+                        [expr {[tcl::mathfunc::max {*}$xs] + $pad}] [expr {[tcl::mathfunc::max {*}$ys] + $pad}]]
+  }
+  set all $visible
+  foreach name $::eco3_visible {
+    if {$name ni $all && $name ni $names} { lappend all $name }
+  }
+  set inside 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [set wire [$net getWire]] eq "NULL"} continue
+    set name [$net getName]
+    if {$name in $names || $name in $all} continue
+    set found 0
+    foreach shape [wire_shapes $wire] {
+      lassign [shape_box $shape] x0 y0 x1 y1
+      foreach box $boxes {
+        lassign $box a b c d
+        if {$x0 <= $c && $x1 >= $a && $y0 <= $d && $y1 >= $b} { set found 1; break }
+      }
+      if {$found} break
+    }
+    if {$found} {
+      lappend all $name
+      incr inside
+    }
+  }
+  puts "eco3: $inside held nets with a wire inside the grown pin boxes of the [llength $names] nets to route,\
+    [llength $all] held as regular wires in all"
+  eco_route_session_base $stage $dir $names $setup $route_setup $all $clocks_special {*}$args
 }
 define_process_corner -ext_model_index 0 X
 if {[llength $leftover]} {
