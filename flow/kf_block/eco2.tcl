@@ -217,7 +217,7 @@ if {$violations > 0} {
   puts "eco2: no routing violations"
 }
 
-# SHORT JOGS OF DOUBLE-WIDTH M4
+# SHORT JOGS OF DOUBLE-WIDTH M4 AND M5
 # The trunk and reset-tree nets carry the clock_trunk rule (cts.tcl), double width on M4 to M7.
 # A double-width M4 wire shorter than M4's 480 nm maximum width (M4.W.2) whose two ends no other
 # shape of the net covers has end edges of 48 nm, an even multiple of M4's 24 nm minimum width,
@@ -228,74 +228,100 @@ if {$violations > 0} {
 # are 24 nm. Patches that widened the ends to 72 nm broke both RECTONLY and the 72 nm spacing
 # of wide M4 (run BN, c0de6ed). Nothing else of the wire changes.
 set eco2_jog_span 481
-set m4 [[[ord::get_db] getTech] findLayer M4]
-set m4_min [$m4 getWidth]
-proc m4_rects_of_wire {wire} {
+# M5 the same, along its vertical direction: run BQ's trial sign-off read M5.W.3 at both ends of
+# a 384 nm double-width M5 jog of rsttree_root_net between two M4 legs, whose VIA45 pads are
+# M5's default width.
+proc layer_rects_of_wire {wire layer} {
   set rects {}
   foreach shape [wire_shapes $wire] {
     if {[lindex $shape 0] eq "via"} {
       lassign $shape -> via x y
       foreach box [$via getBoxes] {
-        if {[$box getTechLayer] ne $::m4} continue
+        if {[$box getTechLayer] ne $layer} continue
         lappend rects [list via [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
           [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
       }
-    } elseif {[lindex $shape 1] eq $::m4} {
+    } elseif {[lindex $shape 1] eq $layer} {
       lappend rects [list wire {*}[shape_box $shape]]
     }
   }
   return $rects
 }
+# A rectangle {x0 y0 x1 y1} with its axes swapped, so that a vertical layer reads as a
+# horizontal one.
+proc swap_axes {rect} {
+  lassign $rect x0 y0 x1 y1
+  return [list $y0 $x0 $y1 $x1]
+}
 set narrowed 0
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] eq "NULL" || [set wire [$net getWire]] eq "NULL"} continue
-  set rects [m4_rects_of_wire $wire]
-  set jogs {}
-  foreach rect $rects {
-    lassign $rect kind x0 y0 x1 y1
-    if {$kind ne "wire" || $y1 - $y0 != 2 * $m4_min || $x1 - $x0 <= $y1 - $y0 || $x1 - $x0 >= $eco2_jog_span} continue
-    set bare 1
-    foreach other $rects {
-      if {$other eq $rect} continue
-      lassign $other -> a b c d
-      if {$b >= $y1 || $d <= $y0} continue
-      if {($a <= $x1 && $c > $x1) || ($a < $x0 && $c >= $x0)} { set bare 0; break }
+foreach layer_name {M4 M5} {
+  set layer [[[ord::get_db] getTech] findLayer $layer_name]
+  set layer_min [$layer getWidth]
+  set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL" || [set wire [$net getWire]] eq "NULL"} continue
+    # Rectangles along the layer's direction: x along it, y across it.
+    set rects {}
+    foreach rect [layer_rects_of_wire $wire $layer] {
+      set box [lrange $rect 1 4]
+      if {$vertical} { set box [swap_axes $box] }
+      lappend rects [list [lindex $rect 0] {*}$box]
     }
-    if {$bare} { lappend jogs [list $x0 $y0 $x1 $y1] }
-  }
-  if {![llength $jogs]} continue
-  # The jog's path: an M4 path with the rule whose only two points lie on the jog.
-  set ops [wire_decode $wire]
-  set changed 0
-  for {set i 0} {$i < [llength $ops]} {incr i} {
-    set op [lindex $ops $i]
-    if {[lindex $op 0] ne "path" || [lindex $op 1] ne $m4 || [lindex $op 2] in {NULL {}}} continue
-    set points {}
-    for {set j [expr {$i + 1}]} {$j < [llength $ops] && [lindex $ops $j 0] eq "point"} {incr j} {
-      lappend points [lindex $ops $j]
+    set jogs {}
+    foreach rect $rects {
+      lassign $rect kind x0 y0 x1 y1
+      if {$kind ne "wire" || $y1 - $y0 != 2 * $layer_min || $x1 - $x0 <= $y1 - $y0 || $x1 - $x0 >= $eco2_jog_span} continue
+      set bare 1
+      foreach other $rects {
+        if {$other eq $rect} continue
+        lassign $other -> a b c d
+        if {$b >= $y1 || $d <= $y0} continue
+        if {($a <= $x1 && $c > $x1) || ($a < $x0 && $c >= $x0)} { set bare 0; break }
+      }
+      if {$bare} { lappend jogs [list $x0 $y0 $x1 $y1] }
     }
-    if {[llength $points] != 2 || $j < [llength $ops] && [lindex $ops $j 0] ni {path junction short vwire}} continue
-    lassign [lindex $points 0] -> -> px0 py0
-    lassign [lindex $points 1] -> -> px1 py1
-    foreach jog $jogs {
-      lassign $jog x0 y0 x1 y1
-      if {$py0 == $py1 && $py0 == ($y0 + $y1) / 2 && min($px0, $px1) > $x0 && max($px0, $px1) < $x1} {
-        lset ops $i [list path $m4 NULL]
-        incr changed
-        puts [format "eco2: jog of %s at (%.3f to %.3f, %.3f) um drawn at the default width" [$net getName] \
-          [expr {double($x0) / $dbu}] [expr {double($x1) / $dbu}] [expr {double($py0) / $dbu}]]
+    if {![llength $jogs]} continue
+    # The jog's path: a path on the layer with the rule whose only two points lie on the jog.
+    set ops [wire_decode $wire]
+    set changed 0
+    for {set i 0} {$i < [llength $ops]} {incr i} {
+      set op [lindex $ops $i]
+      if {[lindex $op 0] ne "path" || [lindex $op 1] ne $layer || [lindex $op 2] in {NULL {}}} continue
+      set points {}
+      for {set j [expr {$i + 1}]} {$j < [llength $ops] && [lindex $ops $j 0] eq "point"} {incr j} {
+        lappend points [lindex $ops $j]
+      }
+      if {[llength $points] != 2 || $j < [llength $ops] && [lindex $ops $j 0] ni {path junction short vwire}} continue
+      lassign [lindex $points 0] -> -> px0 py0
+      lassign [lindex $points 1] -> -> px1 py1
+      if {$vertical} {
+        lassign [list $py0 $px0 $py1 $px1] px0 py0 px1 py1
+      }
+      foreach jog $jogs {
+        lassign $jog x0 y0 x1 y1
+        if {$py0 == $py1 && $py0 == ($y0 + $y1) / 2 && min($px0, $px1) > $x0 && max($px0, $px1) < $x1} {
+          lset ops $i [list path $layer NULL]
+          incr changed
+          set real [expr {$vertical ? [swap_axes $jog] : $jog}]
+          lassign $real rx0 ry0 rx1 ry1
+          puts [format "eco2: %s jog of %s at (%.3f, %.3f) to (%.3f, %.3f) um drawn at the default width" $layer_name \
+            [$net getName] [expr {double($rx0) / $dbu}] [expr {double($ry0) / $dbu}] [expr {double($rx1) / $dbu}] \
+            [expr {double($ry1) / $dbu}]]
+        }
       }
     }
+    if {$changed != [llength $jogs]} {
+      puts "eco2: ERROR [llength $jogs] bare double-width $layer_name jogs on [$net getName], $changed of them found as paths of their own"
+      exit 1
+    }
+    odb::dbWire_destroy $wire
+    wire_encode [odb::dbWire_create $net] $ops ROUTED
+    incr count $changed
   }
-  if {$changed != [llength $jogs]} {
-    puts "eco2: ERROR [llength $jogs] bare double-width M4 jogs on [$net getName], $changed of them found as paths of their own"
-    exit 1
-  }
-  odb::dbWire_destroy $wire
-  wire_encode [odb::dbWire_create $net] $ops ROUTED
-  incr narrowed $changed
+  puts "eco2: $count short double-width $layer_name jogs drawn at the default width"
+  incr narrowed $count
 }
-puts "eco2: $narrowed short double-width M4 jogs drawn at the default width"
 
 # FILL
 filler_placement {FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_SL}
