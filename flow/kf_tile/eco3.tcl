@@ -165,8 +165,21 @@ if {[llength $leftover]} {
   }
   filler_placement [concat $fillers {FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}]
   global_connect
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build/9_eco_reroute.spef
+  # The swaps are timed on an extraction of this database made in a session of its own: the
+  # extractor re-encodes every wire of the database it runs in, and a database written after it
+  # (a first try of this stage on TN) lost the router's M2 patches in the DEF and so in the GDS
+  # (sign-off's lvs: 5 wires, vias or pins of the database missing from the GDS).
+  write_db $build/9_eco_reroute.odb
+  set handle [open $build/9_eco_reroute_rcx.tcl w]
+  puts $handle "read_db $build/9_eco_reroute.odb
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/9_eco_reroute.spef"
+  close $handle
+  if {[catch {exec openroad -no_init -no_splash -exit -threads $threads $build/9_eco_reroute_rcx.tcl \
+                >& $build/logs/eco3_reroute_rcx.log} message]} {
+    error "eco3: the extraction session failed ($message), see $build/logs/eco3_reroute_rcx.log"
+  }
   set swap_spef $build/9_eco_reroute.spef
 } else {
   close [open $build/reports/eco3_drc.rpt w]
