@@ -575,24 +575,32 @@ and fix of each change.
        the block; ``6_final`` setup -4.0 ps at SS, hold +5.4 ps at FF; first ECO (148 cells
        new or resized, 336 nets routed in its six rounds, 0 markers left, about 3 hours): setup
        -5.0 ps at SS, hold +9.8 ps at FF on its extraction, slews left to the second ECO; the
-       second (60 cells new or resized, 164 nets to route) was in its fifth route round (7
-       markers left by the fourth) after two and a half hours when the run was stopped, so TN
-       and BQ stop there unsigned
-     - -5.0 (first ECO)
-     - -41.1
-     - +9.8 (first ECO)
+       second (60 cells new or resized, 187 nets routed in six rounds) left 6 markers at the
+       slew net ``eco2_slew_net_213917``; with the third ECO of 13ecbcf (one SLVT swap, +2.1 ps)
+       sign-off FAIL on one M3 corner spacing (routing; 26 passed). The third ECO of f8f13c4
+       routed ``_02729_`` again in one round, 0 markers at routed nets, five markers inside the
+       slew net's wire kept; setup +2.1 ps at SS, hold +9.8 ps at FF on its extraction; its
+       sign-off failed lvs (5 M2 patches missing from the GDS, lost when the extractor
+       re-encoded the wires before the database was written; mended in 1dc3ff2)
+     - +2.1 (third ECO)
      - 0
-     - route 0 violations
+     - +9.8 (third ECO)
+     - 0
+     - second ECO: 6 markers; third (f8f13c4): 0 at routed nets, 5 kept inside one net
      - not read
      - `tile_clock_eco <tile_clock_eco.rst>`__, rebuild from an empty build folder
    * - BQ
      - kf_block
-     - the block of the same ``make -j2 signoff``, on TN's global-route views, to ``6_final``;
-       waits there for TN's routed views before its ECOs
-     - +66.0 (``6_final``)
+     - the block of the same ``make -j2 signoff``, on TN's global-route views, to ``6_final``
+       (+66.0 ps); its ECOs on TN's routed views of the third ECO of 13ecbcf: 47 nets routed,
+       0 markers, seven M4 jogs narrowed; trial sign-off FAIL on drc (the tile's M3 corner
+       spacing in tiles 2 and 3, and M5.W.3 at a double-width M5 jog, mended in 54c4460),
+       levels (the tile's run failed) and record (BN's figures); block clock check on the
+       trial's extraction 111.5 ps at SS and 116.4 ps at FF (FAIL)
+     - +60.1 (trial sign-off)
      - 0
-     - -2.1 (``6_final``, before the ECOs' hold repair)
+     - +10.4 (trial sign-off)
      - 0
-     - route 1 violation
-     - not read
+     - ECO 0 markers; deck M3.S.6 and M5.W.3, 2 each
+     - 1,233 (top cells, trial sign-off)
      - `tile_clock_eco <tile_clock_eco.rst>`__, rebuild from an empty build folder

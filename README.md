@@ -92,32 +92,44 @@ figures above and in the table below are TK's and BN's, from the flows they name
   (a4243cc); on the block's routed database of this rebuild the old and new readers agreed on
   all 13,064 routed nets, and TL's first ECO ran two rounds with them.
 
-Closed in this landing: `make -j2 signoff` from an empty build folder stopped at the block's
-clock-tree stage (`build/kf_tile/views_grt/kf_tile_FF.lib is missing`). The stamps of the
-block's clock-tree, global-route, detailed-route and final stages hash the tile's global-route
-abstract and both its models but did not wait for them, and no target on the way to sign-off
-made the FF model. Those stages now wait for all three views (13ecbcf), and a stamp with a
-missing input fails with the file's name instead of leaving the stage to find it.
-`make make-order` (part of `make test`) dry-runs, from an empty folder, the targets that
-`make signoff` builds before its sign-off runs and the hand-off, and fails on any build product
-that a stamp hashes before it is made; it passes on 28 stamps and refuses the Makefile without
-the wait. A full `make -j2 signoff` from an empty build folder on the flow of 13ecbcf was
-started on this machine (tile run TN, block run BQ, runs/index.rst); the block reached
-`6_final` (setup +66.0 ps at SS, one router violation for its ECO) and waits for the tile's
-routed views; the tile routed with no violations (`6_final` setup -4.0 ps at SS, hold +5.4 ps
-at FF), came through its first ECO with no markers left (setup -5.0 ps at SS, hold +9.8 ps at FF,
-slews left to the second), and its second ECO (60 cells, 164 nets) was in its fifth route
-round (7 markers left by the fourth) after two and a half hours when the run was stopped; the
-third ECO, the tile's views, the block's two ECOs and both sign-off runs were not reached. The
-ECOs take about five hours of the run (TN), so `make -j2 signoff` from an empty folder takes
-over ten hours on this machine. Run again on the same build folder, it goes on from the stage
-whose stamp or database is missing (here the tile's second ECO). **No sign-off of the flow at
-HEAD exists yet**: the sign-off figures in this README and in `runs/signoff.csv` are TK's and
-BN's, from the flows they name.
+`make -j2 signoff` from an empty build folder no longer stops at the block's clock-tree stage
+(`build/kf_tile/views_grt/kf_tile_FF.lib is missing`): the block's clock-tree, global-route,
+detailed-route and final stages wait for the tile's global-route abstract and both its models
+(13ecbcf), and a stamp with a missing input fails with the file's name. `make make-order` (part
+of `make test`) dry-runs, from an empty folder, the targets that `make signoff` builds before
+its sign-off runs and the hand-off, and fails on any build product that a stamp hashes before it
+is made; it passes on 28 stamps and refuses the Makefile without the wait.
 
-Open, in `signoff/pending` with its figure, cause, three attempts and a fourth not yet checked:
-the block's clock tree (above). Next: the rest of `make -j2 signoff` on TN and BQ (TM and BP
-were not carried further; their build folder is gone), then the block's clock check on them. Not done: chains stitched after the tree in
+**No sign-off of the flow at HEAD exists yet**: the sign-off figures in this README and in
+`runs/signoff.csv` are TK's and BN's, from the flows they name. The full `make -j2 signoff`
+from an empty build folder (tile run TN, block run BQ; runs/index.rst, runs/tile_clock_eco.rst)
+has reached every stage, and three faults on the way were mended; it takes over ten hours on this
+machine, about five of them in the tile's ECOs. Run again on the same build folder, it goes on
+from the first stage whose stamp or database is missing or out of date.
+
+- The tile's second ECO ends after six route rounds with six markers at one slew net, one of
+  them a corner spacing against a held net, and the tile's sign-off failed routing on it
+  (`SIGNOFF FAIL kf_tile: 26 passed; failed: routing`, setup +2.1 ps at SS, hold +9.8 ps at FF).
+  The third ECO now routes again the smaller net of each such two-net marker, with the other and
+  every held net near it held as regular wires so the router sees their corners (f8f13c4): one
+  round, 0 markers at routed nets. Five markers inside the slew net's own wire (a 33 nm M3 jog
+  between stacked vias, which the router draws the same way each time) are kept and named in
+  its log; the tile's sign-off did not report them.
+- That third ECO extracted before writing its database, and the extractor re-encodes every wire:
+  five M2 patches went missing from the GDS (sign-off lvs). It now extracts a copy in a session of
+  its own (1dc3ff2).
+- A trial sign-off of the block on the tile's views of before (BQ) failed drc on the tile's
+  corner spacing (in two tiles) and on M5.W.3 at both ends of a short double-width M5 jog of the
+  reset tree; the block's second ECO now draws such M5 jogs at the default width, as it did M4's
+  (54c4460). It also failed levels (the tile's run had failed) and record (`runs/signoff.csv`
+  holds BN's figures); every other check passed, setup +60.1 ps, hold +10.4 ps. The block clock
+  check on that trial's extraction reads 111.5 ps at SS and 116.4 ps at FF against 100 (miss).
+- `make -j2 signoff` on the flow of 1dc3ff2 was started on the same build folder; its results
+  are not in this commit.
+
+Open, in `signoff/pending` with its figure, cause and four attempts: the block's clock tree
+(above). Next: the end of `make -j2 signoff` on TN and BQ, and the record of its figures
+(`signoff run --record`), then the block's clock tree. Not done: chains stitched after the tree in
 clock-leaf order; the tile's hold buffers are counted by stage in runs/tile_clock_eco.rst
 (7,479 of 52,367 cells on TK).
 
@@ -191,6 +203,10 @@ stays 16: two rows of eight give the block outline of about 2.5:1 and the 24-cyc
   checks in the same shell line as the two `signoff run` commands, and make runs a line that
   calls `$(MAKE)` even with `-n`, so both sign-off runs start. `make make-order` therefore
   dry-runs the sign-off target's prerequisites and the hand-off rather than `signoff` itself.
+- The tile's third ECO keeps five router markers inside one net's own wire (run TN,
+  `eco2_slew_net_213917`: a 33 nm M3 jog between a V2 and a V3, under the end-of-line rule),
+  which the router drew the same way in every round; sign-off's routing check on TN did not
+  report them, whether the deck does was not looked for, and they are named in the ECO's log.
 - The ECO route's test for near held nets (`near_box` in `flow/common/eco_route.tcl`) is written
   once, in the route session; the mend of fadcd4f that released held neighbours of repeated
   markers was withdrawn for its route time.
