@@ -17,15 +17,15 @@ kf_block,synth_cells,5045
 kf_block,timed_endpoints,9856
 kf_block,wire_length_um,138483
 kf_tile,bench_latency_cycles,287
-kf_tile,cell_area_um2,7301.14
+kf_tile,cell_area_um2,7120.42
 kf_tile,core_area_um2,11170.2
 kf_tile,die_area_um2,11660.5
 kf_tile,excepted_endpoints,0
 kf_tile,exceptions,2
-kf_tile,hold_slack_ns,0.010015
+kf_tile,hold_slack_ns,0.009802
 kf_tile,period_ns,0.943
-kf_tile,power_mw,10.624
-kf_tile,setup_slack_ns,0.003028
+kf_tile,power_mw,10.7045
+kf_tile,setup_slack_ns,0.002067
 kf_tile,synth_cells,43586
 kf_tile,timed_endpoints,24228
-kf_tile,wire_length_um,281413
+kf_tile,wire_length_um,271683
