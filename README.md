@@ -20,9 +20,13 @@ pins at the west end.
 
 ## State
 
-**Both levels pass the sign-off command: `SIGNOFF PASS kf_tile` on run TK (flow of commit
-c418f3d) and `SIGNOFF PASS kf_block` on run BN (flow of commit bb0bf74), the block last signed
-off on TK's table models (flow d366166).** One of the project's own checks fails, the block's
+**The tile of the flow at HEAD passes the sign-off command: `SIGNOFF PASS kf_tile: 27 passed`
+on run TN (flow of commit 1dc3ff2, built by `make -j2 signoff` from an empty build folder;
+setup +2.1 ps at SS, hold +9.8 ps at FF, static drop 0.407% VDD and 0.368% VSS, 10.71 mW; tile
+clock check on its extraction 250.0 ps and 70.2 ps at SS against 350 and 80).** The block of
+that flow (run BQ) is built and its sign-off had not ended when this was written; the block's
+last `SIGNOFF PASS kf_block` is run BN (flow of commit bb0bf74) on TK's table models (flow
+d366166), and TK (flow c418f3d) is the tile it was signed off with. One of the project's own checks fails, the block's
 clock tree, and stands in `signoff/pending` with figure and cause, so **the block is not
 signed off against every target of the specification.** Flat timing against the tile models
 now passes. **Release 1.0 is commit 2314ee9** (doc/release.rst).
@@ -100,8 +104,9 @@ of `make test`) dry-runs, from an empty folder, the targets that `make signoff` 
 its sign-off runs and the hand-off, and fails on any build product that a stamp hashes before it
 is made; it passes on 28 stamps and refuses the Makefile without the wait.
 
-**No sign-off of the flow at HEAD exists yet**: the sign-off figures in this README and in
-`runs/signoff.csv` are TK's and BN's, from the flows they name. The full `make -j2 signoff`
+The tile's sign-off on the flow at HEAD is TN's above; the figures in the table below are TK's
+and BN's, from the flows they name, and `runs/signoff.csv` holds TN's tile figures and BQ's
+block figures but bench and power (BN's). The full `make -j2 signoff`
 from an empty build folder (tile run TN, block run BQ; runs/index.rst, runs/tile_clock_eco.rst)
 has reached every stage, and three faults on the way were mended; it takes over ten hours on this
 machine, about five of them in the tile's ECOs. Run again on the same build folder, it goes on
@@ -124,8 +129,12 @@ from the first stage whose stamp or database is missing or out of date.
   (54c4460). It also failed levels (the tile's run had failed) and record (`runs/signoff.csv`
   holds BN's figures); every other check passed, setup +60.1 ps, hold +10.4 ps. The block clock
   check on that trial's extraction reads 111.5 ps at SS and 116.4 ps at FF against 100 (miss).
-- `make -j2 signoff` on the flow of 1dc3ff2 was started on the same build folder; its results
-  are not in this commit.
+- `make -j2 signoff` on the flow of 1dc3ff2, on the same build folder, rebuilt the tile's third
+  ECO and views and the block's ECOs and GDS (setup +60.3 ps at SS, hold +10.4 ps at FF on the
+  ECO's extraction), and was in its sign-off runs when this was written. A separate
+  `signoff run signoff/kf_tile.toml --record` on that tile gave the pass above
+  (runs/kf_tile_tn_final.png is its layout), and `--only placement,routing,slack,size,constrained
+  --record` on the block read setup +60.1 ps and hold +10.4 ps.
 
 Open, in `signoff/pending` with its figure, cause and four attempts: the block's clock tree
 (above). Next: the end of `make -j2 signoff` on TN and BQ, and the record of its figures
