@@ -581,12 +581,15 @@ and fix of each change.
        routed ``_02729_`` again in one round, 0 markers at routed nets, five markers inside the
        slew net's wire kept; setup +2.1 ps at SS, hold +9.8 ps at FF on its extraction; its
        sign-off failed lvs (5 M2 patches missing from the GDS, lost when the extractor
-       re-encoded the wires before the database was written; mended in 1dc3ff2)
-     - +2.1 (third ECO)
+       re-encoded the wires before the database was written; mended in 1dc3ff2). With 1dc3ff2,
+       in ``make -j2 signoff``: SIGNOFF PASS (28 passed); tile clock check 250.0 ps and 70.2 ps
+       at SS on sign-off's extraction
+     - +2.1 (sign-off)
      - 0
-     - +9.8 (third ECO)
+     - +9.8 (sign-off)
      - 0
-     - second ECO: 6 markers; third (f8f13c4): 0 at routed nets, 5 kept inside one net
+     - second ECO: 6 markers; third: 0 at routed nets, 5 kept inside one net; routing and deck
+       clean in sign-off
      - not read
      - `tile_clock_eco <tile_clock_eco.rst>`__, rebuild from an empty build folder
    * - BQ
@@ -595,12 +598,14 @@ and fix of each change.
        (+66.0 ps); its ECOs on TN's routed views of the third ECO of 13ecbcf: 47 nets routed,
        0 markers, seven M4 jogs narrowed; trial sign-off FAIL on drc (the tile's M3 corner
        spacing in tiles 2 and 3, and M5.W.3 at a double-width M5 jog, mended in 54c4460),
-       levels (the tile's run failed) and record (BN's figures); block clock check on the
-       trial's extraction 111.5 ps at SS and 116.4 ps at FF (FAIL)
-     - +60.1 (trial sign-off)
+       levels (the tile's run failed) and record (BN's figures). ECOs again on TN's views of
+       1dc3ff2 with the M5 jogs narrowed, in ``make -j2 signoff``: SIGNOFF PASS (30 passed);
+       block clock check on sign-off's extraction 111.7 ps at
+       SS and 116.6 ps at FF (FAIL, signoff/pending)
+     - +60.1 (sign-off)
      - 0
-     - +10.4 (trial sign-off)
+     - +10.4 (sign-off)
      - 0
-     - ECO 0 markers; deck M3.S.6 and M5.W.3, 2 each
-     - 1,233 (top cells, trial sign-off)
+     - ECO 0 markers; deck clean outside the stock rules on 510 of 2,550 windows
+     - 1,233 (top cells, sign-off)
      - `tile_clock_eco <tile_clock_eco.rst>`__, rebuild from an empty build folder

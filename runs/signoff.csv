@@ -11,7 +11,7 @@ kf_block,exceptions,10
 kf_block,hold_slack_ns,0.01037
 kf_block,max_delays_ns,0.943
 kf_block,period_ns,0.943
-kf_block,power_mw,210.751
+kf_block,power_mw,211.889
 kf_block,setup_slack_ns,0.060077
 kf_block,synth_cells,5045
 kf_block,timed_endpoints,9856

@@ -20,16 +20,17 @@ pins at the west end.
 
 ## State
 
-**The tile of the flow at HEAD passes the sign-off command: `SIGNOFF PASS kf_tile: 27 passed`
-on run TN (flow of commit 1dc3ff2, built by `make -j2 signoff` from an empty build folder;
-setup +2.1 ps at SS, hold +9.8 ps at FF, static drop 0.407% VDD and 0.368% VSS, 10.71 mW; tile
-clock check on its extraction 250.0 ps and 70.2 ps at SS against 350 and 80).** The block of
-that flow (run BQ) is built and its sign-off had not ended when this was written; the block's
-last `SIGNOFF PASS kf_block` is run BN (flow of commit bb0bf74) on TK's table models (flow
-d366166), and TK (flow c418f3d) is the tile it was signed off with. One of the project's own checks fails, the block's
-clock tree, and stands in `signoff/pending` with figure and cause, so **the block is not
-signed off against every target of the specification.** Flat timing against the tile models
-now passes. **Release 1.0 is commit 2314ee9** (doc/release.rst).
+**Both levels of the flow at HEAD pass the sign-off command, built by `make -j2 signoff` from
+an empty build folder (flow of commit 1dc3ff2): `SIGNOFF PASS kf_tile: 28 passed` on run TN and
+`SIGNOFF PASS kf_block: 30 passed` on run BQ.** Tile: setup +2.1 ps at SS, hold +9.8 ps at FF,
+static drop 0.407% (VDD) and 0.368% (VSS), 10.71 mW; block: setup +60.1 ps at SS, hold +10.4 ps
+at FF, static drop 0.652% (VDD) and 0.679% (VSS) at an SRAM (estimates), 211.9 mW. The run
+exits with 2 because one of the project's own checks fails, the block's clock tree (111.7 ps at
+SS and 116.6 ps at FF against 100); every other own check passes (tile clock 250.0 ps and 70.2 ps
+at SS against 350 and 80, flat timing within 4.4 ps, scan, SLVT, outlines, x-propagation, the
+hand-off LEFs, the checks' self-tests). The block's clock tree stands in `signoff/pending` with figure and cause, so **the block is
+not signed off against every target of the specification.** The bullets below are the earlier
+sign-offs, TK and BN, whose figures the table still gives. **Release 1.0 is commit 2314ee9** (doc/release.rst).
 
 - TK is TJ's tile (flow 85cc91f through the first ECO, kept by its stamp) with two further
   ECOs (runs/tile_clock_eco.rst, run TK). The second (96d6bd9) routes again the nets at the
@@ -68,17 +69,13 @@ now passes. **Release 1.0 is commit 2314ee9** (doc/release.rst).
   +11.8 ps at SS (+28.4 on the models of before, whose single clock-to-output arc hid the
   tiles' shortest paths) and +11.5 ps at FF; the bench's RTL runs take 27.8 s together.
 
-**The flow at HEAD is not the signed-off one.** Since 950e402 the tile's clock
-tree is built of SLVT buffers (`flow/kf_tile/settings_backend.tcl`), so `make` now rebuilds a tile that
-differs from TK from its tree on, and a block built on it. That tile (run TM) is routed
-(setup +1.1 ps at SS, hold +7.4 ps at FF at `6_final`; tile clock check on its own extraction
-256.7 ps and 79.5 ps at SS against 350 and 80, TK 308.0 and 78.1) and its block (run BP) is routed
-(3 router violations, setup +60.8 ps at SS at `6_final`); neither has been through its ECOs or
-sign-off. BP's clock check, on its own extraction and TM's global-route models (an estimate;
-BN's last figures are on routed models), reads 527.7 ps and 126.1 ps at SS, where BN on TJ's
-global-route models read 595.9 ps and 143.2 ps; its earliest sink is an SRAM clock pin
-(`u_fifo.u_odd.u_macro/rclk`, 401.5 ps early) and its latest a tile's registers (tile 2). The
-figures above and in the table below are TK's and BN's, from the flows they name.
+**The tile's tree in SLVT.** Since 950e402 the tile's clock tree is built of SLVT buffers
+(`flow/kf_tile/settings_backend.tcl`), so the tile of the flow at HEAD (TN) differs from TK from
+its tree on. Before TN, that tile was routed as run TM (setup +1.1 ps at SS, hold +7.4 ps at FF
+at `6_final`; tile clock check on its own extraction 256.7 ps and 79.5 ps at SS) with its block
+BP routed on TM's global-route views (clock check 527.7 ps and 126.1 ps at SS on those views);
+neither went through its ECOs. TN's sign-off extraction gives 250.0 ps and 70.2 ps at SS
+against TK's 308.0 and 78.1, and BQ's 111.7 ps against BN's 113.2.
 
 - Why: the block's clock check adds each sink's early and late derates, so every picosecond of
   insertion counts about 0.15 ps against its 100 ps. On the same placed tile, the SLVT tree
@@ -104,9 +101,8 @@ of `make test`) dry-runs, from an empty folder, the targets that `make signoff` 
 its sign-off runs and the hand-off, and fails on any build product that a stamp hashes before it
 is made; it passes on 28 stamps and refuses the Makefile without the wait.
 
-The tile's sign-off on the flow at HEAD is TN's above; the figures in the table below are TK's
-and BN's, from the flows they name, and `runs/signoff.csv` holds TN's tile figures and BQ's
-block figures but bench and power (BN's). The full `make -j2 signoff`
+`runs/signoff.csv` holds TN's and BQ's figures (`signoff run --record`; the block's with
+`--only`, check by check); the table below still gives TK's and BN's. The full `make -j2 signoff`
 from an empty build folder (tile run TN, block run BQ; runs/index.rst, runs/tile_clock_eco.rst)
 has reached every stage, and three faults on the way were mended; it takes over ten hours on this
 machine, about five of them in the tile's ECOs. Run again on the same build folder, it goes on
@@ -131,14 +127,12 @@ from the first stage whose stamp or database is missing or out of date.
   check on that trial's extraction reads 111.5 ps at SS and 116.4 ps at FF against 100 (miss).
 - `make -j2 signoff` on the flow of 1dc3ff2, on the same build folder, rebuilt the tile's third
   ECO and views and the block's ECOs and GDS (setup +60.3 ps at SS, hold +10.4 ps at FF on the
-  ECO's extraction), and was in its sign-off runs when this was written. A separate
-  `signoff run signoff/kf_tile.toml --record` on that tile gave the pass above
-  (runs/kf_tile_tn_final.png is its layout), and `--only placement,routing,slack,size,constrained
-  --record` on the block read setup +60.1 ps and hold +10.4 ps.
+  ECO's extraction) and passed both sign-off runs; the block's deck ran on 510 of 2,550
+  windows, mutants 26 of 30 and 16 of 20. Its log ends `make: *** [Makefile:48: signoff] Error
+  1` from the block clock check alone. runs/kf_tile_tn_final.png is TN's layout.
 
 Open, in `signoff/pending` with its figure, cause and four attempts: the block's clock tree
-(above). Next: the end of `make -j2 signoff` on TN and BQ, and the record of its figures
-(`signoff run --record`), then the block's clock tree. Not done: chains stitched after the tree in
+(above). Next: the table below on TN's and BQ's figures, then the block's clock tree. Not done: chains stitched after the tree in
 clock-leaf order; the tile's hold buffers are counted by stage in runs/tile_clock_eco.rst
 (7,479 of 52,367 cells on TK).
 
