@@ -24,13 +24,13 @@ pins at the west end.
 an empty build folder (flow of commit 1dc3ff2): `SIGNOFF PASS kf_tile: 28 passed` on run TN and
 `SIGNOFF PASS kf_block: 30 passed` on run BQ.** Tile: setup +2.1 ps at SS, hold +9.8 ps at FF,
 static drop 0.407% (VDD) and 0.368% (VSS), 10.71 mW; block: setup +60.1 ps at SS, hold +10.4 ps
-at FF, static drop 0.652% (VDD) and 0.679% (VSS) at an SRAM (estimates), 211.9 mW. The run
+(the lowest of all corners), static drop 0.652% (VDD) and 0.679% (VSS) at an SRAM (estimates), 211.9 mW. The run
 exits with 2 because one of the project's own checks fails, the block's clock tree (111.7 ps at
 SS and 116.6 ps at FF against 100); every other own check passes (tile clock 250.0 ps and 70.2 ps
 at SS against 350 and 80, flat timing within 4.4 ps, scan, SLVT, outlines, x-propagation, the
 hand-off LEFs, the checks' self-tests). The block's clock tree stands in `signoff/pending` with figure and cause, so **the block is
 not signed off against every target of the specification.** The bullets below are the earlier
-sign-offs, TK and BN, whose figures the table still gives. **Release 1.0 is commit 2314ee9** (doc/release.rst).
+sign-offs, TK and BN; rows of the table that name them are theirs. **Release 1.0 is commit 2314ee9** (doc/release.rst).
 
 - TK is TJ's tile (flow 85cc91f through the first ECO, kept by its stamp) with two further
   ECOs (runs/tile_clock_eco.rst, run TK). The second (96d6bd9) routes again the nets at the
@@ -102,7 +102,7 @@ its sign-off runs and the hand-off, and fails on any build product that a stamp 
 is made; it passes on 28 stamps and refuses the Makefile without the wait.
 
 `runs/signoff.csv` holds TN's and BQ's figures (`signoff run --record`; the block's with
-`--only`, check by check); the table below still gives TK's and BN's. The full `make -j2 signoff`
+`--only`, check by check); the table below gives TN's and BQ's where a row names them. The full `make -j2 signoff`
 from an empty build folder (tile run TN, block run BQ; runs/index.rst, runs/tile_clock_eco.rst)
 has reached every stage, and three faults on the way were mended; it takes over ten hours on this
 machine, about five of them in the tile's ECOs. Run again on the same build folder, it goes on
@@ -132,7 +132,7 @@ from the first stage whose stamp or database is missing or out of date.
   1` from the block clock check alone. runs/kf_tile_tn_final.png is TN's layout.
 
 Open, in `signoff/pending` with its figure, cause and four attempts: the block's clock tree
-(above). Next: the table below on TN's and BQ's figures, then the block's clock tree. Not done: chains stitched after the tree in
+(above). Next: the block's clock tree. Not done: chains stitched after the tree in
 clock-leaf order; the tile's hold buffers are counted by stage in runs/tile_clock_eco.rst
 (7,479 of 52,367 cells on TK).
 
@@ -154,19 +154,19 @@ SRAMs' typical-only Liberty are estimates.
 | block latency at the sustained rate | at most 448 cycles | 361 | BN sign-off bench `test=sustained`, 8beccd1 |
 | coverage, lines and branches | at least 90% | tile 99.88% and 99.82%, block 99.91% and 99.86% | TK, c418f3d; BN, 8beccd1 |
 | mutants caught | 26 of 30, 14 of 20 in control | tile 28 and 20; block 26 and 16 | TK; BN |
-| tile timing at 943 ps | slack >= 0 at every corner | setup +3.0 ps at SS, hold +10.0 ps at FF (func and shift) | TK sign-off, c418f3d |
-| block timing at 943 ps | slack >= 0 at every corner | setup +51.8 ps at SS, hold +11.5 ps at FF, +11.8 ps at SS (func and shift) | BN sign-off on TK's table models, d366166 |
+| tile timing at 943 ps | slack >= 0 at every corner | setup +2.1 ps at SS, hold +9.8 ps at FF (func and shift) | TN sign-off, 1dc3ff2 |
+| block timing at 943 ps | slack >= 0 at every corner | setup +60.1 ps at SS, hold +10.4 ps, the lowest of all corners (func and shift) | BQ sign-off on TN's table models, 1dc3ff2 |
 | tile die area | at most 11,700 um2 | 11,660.5 um2 (76.302 x 152.820 um) | TK |
 | block die area | at most 255,000 um2 | 247,844 um2 (749.952 x 330.480 um) | BN |
 | tile cells | about 50,000 placed | 52,367 | TK |
 | top cells | about 11,000 | 10,793 | BN |
-| SLVT share | at most 25% of cells | tile 2.1%, block top 8.5% | `make checks` on TK and BN |
-| tile clock insertion, skew | at most 350 ps, 80 ps | 308.0 ps, 78.1 ps at SS; 194.8 ps, 52.8 ps at FF | `make check-clock-tile` on TK, sign-off's extraction, c418f3d |
-| block clock insertion, skew | at most 595 ps, 100 ps | 566.0 ps, 113.2 ps at SS (miss); 410.4 ps, 111.9 ps at FF (miss) | `make check-clock-block` on BN, sign-off's extraction, c418f3d |
-| static drop | tile 0.5%, block 1.5% | tile 0.378% (VDD) and 0.344% (VSS); block 0.652% (VDD) and 0.679% (VSS) at the SRAM `u_collector.u_beat0.u_macro`, estimates | TK sign-off; BN sign-off |
-| power on the workload, TT | none | tile 10.62 mW; block 210.8 mW, 206.4 mW of it the tiles and SRAMs (SRAMs estimates) | TK; BN |
-| DRC, LVS | nothing beyond a stock block's | tile: deck clean outside the stock rules on 36 of 128 windows; block: on 510 of 2,550 windows; LVS and routing clean on both | TK sign-off, c418f3d; BN sign-off, bb0bf74 |
-| flat timing against the tile models | within 10 ps | 8.1 ps at SS, 4.1 ps at FF | `checks/flat_timing.tcl` on BN and TK, d366166 |
+| SLVT share | at most 25% of cells | tile 3.3%, block top 9.0% | `make checks` on TN and BQ, 1dc3ff2 |
+| tile clock insertion, skew | at most 350 ps, 80 ps | 250.0 ps, 70.2 ps at SS; 162.0 ps, 45.1 ps at FF | `make check-clock-tile` on TN, sign-off's extraction, 1dc3ff2 |
+| block clock insertion, skew | at most 595 ps, 100 ps | 510.5 ps, 111.7 ps at SS (miss); 381.3 ps, 116.6 ps at FF (miss) | `make check-clock-block` on BQ, sign-off's extraction, 1dc3ff2 |
+| static drop | tile 0.5%, block 1.5% | tile 0.407% (VDD) and 0.368% (VSS); block 0.652% (VDD) and 0.679% (VSS) at the SRAM `u_collector.u_beat0.u_macro`, estimates | TN sign-off; BQ sign-off, 1dc3ff2 |
+| power on the workload, TT | none | tile 10.71 mW; block 211.9 mW (SRAMs estimates) | TN; BQ, 1dc3ff2 |
+| DRC, LVS | nothing beyond a stock block's | tile: deck clean outside the stock rules on 36 of 128 windows; block: on 510 of 2,550 windows; LVS and routing clean on both | TN and BQ sign-off, 1dc3ff2 |
+| flat timing against the tile models | within 10 ps | 4.4 ps at SS, 3.3 ps at FF | `checks/flat_timing.tcl` on BQ and TN, 1dc3ff2 |
 
 The tile is about twice its first planned cell count (24,000), mostly from the third
 multiplier per plane and the four-entry smoother gain that the scattering fix needs (DR-21). N
