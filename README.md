@@ -139,7 +139,8 @@ clock-leaf order; the tile's hold buffers are counted by stage in runs/tile_cloc
 Release runs, `signoff run --release` from a clean checkout of 2314ee9 on the same build folder: `SIGNOFF PASS kf_tile: 28 passed` (record included) and `SIGNOFF PASS kf_block: 30 passed; not applicable: frozen, antenna, rebuilt, faults`. In that release the block's clock tree and flat timing failed; flat timing has passed since flow d366166, which came after it.
 
 CI (`.ci/run`, `make test`) passed from a clean clone with an empty HOME at 96d6bd9, 8121c04, 2314ee9, aac4f4b, cba7b69 (454 s) and eddedf3 (about 10 minutes beside the tile's ECO) and 2882230 (625 s beside the tile's router;
-the build-order check passed and its self-test refused the broken Makefile).
+the build-order check passed and its self-test refused the broken Makefile), 551ff40 (about 8
+minutes) and 638fdb2 (about 7 minutes).
 
 ## Targets and results
 
