@@ -12,11 +12,11 @@ registers and five SRAMs at its west end. Candidates travel to the tiles, and re
 along registered chains rather than broadcast buses. The planned size is about 50,000 placed
 cells a tile and about 11,000 at the top, about 810,000 in all.
 
-<img src="runs/kf_block_route.png" alt="kf_block routed" width="600">
+<img src="runs/kf_block_bq_route.png" alt="kf_block routed" width="600">
 
-The picture is the block of run BN after its ECOs (runs/block_closure.rst, flow of commit
-bb0bf74): sixteen tiles with their M6 bands open across both rows, and the top's logic, SRAMs and
-pins at the west end.
+The picture is the block of run BQ after its ECOs (flow of commit 1dc3ff2,
+`flow/kf_block/route_picture.tcl`): sixteen tiles with their M6 bands open across both rows,
+and the top's logic, SRAMs and pins at the west end.
 
 ## State
 
@@ -211,6 +211,12 @@ stays 16: two rows of eight give the block outline of about 2.5:1 and the 24-cyc
   `eco2_slew_net_213917`: a 33 nm M3 jog between a V2 and a V3, under the end-of-line rule),
   which the router drew the same way in every round; sign-off's routing check on TN did not
   report them, whether the deck does was not looked for, and they are named in the ECO's log.
+- The tile's third ECO widens the route session's near-net test by wrapping
+  `eco_route_session` in its own script (held nets inside a routed net's pin box grown by 2 um
+  are regular wires), rather than in `flow/common/wire_types.tcl` and `eco_route.tcl`, which the
+  first two ECOs' stamps hash; the two tests stand apart until those ECOs are rerun. Its log
+  prints the second ECO's marker boxes a thousand times too large, since `read_markers` scales
+  micrometres and that report is in database units; only the names are used.
 - The ECO route's test for near held nets (`near_box` in `flow/common/eco_route.tcl`) is written
   once, in the route session; the mend of fadcd4f that released held neighbours of repeated
   markers was withdrawn for its route time.
